@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in it. Each finding below came with a concrete failing case. The plan was
+then fixed, and the specification and the physical plan carry the fixes. The
+last column names the test or run that covers the finding. A run named there
+that has not yet passed is listed as open in the README.
+
+Findings on the architecture
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A seed at slice 0 (10,31) with growth cells at slice 1 (10,0..2) and no
+       seed in slice 1: slice 1 never labels them and the top reports the seed
+       alone. Two clusters that touch across an edge only through boundary
+       cells were joined.
+     - high
+     - Slices open provisional clusters at unclaimed edge cells. Boundary
+       labels carry the class. The top joins only growth-or-higher cells and
+       drops groups without a real seed.
+     - Case ``edges`` (testbench run ``edges``). Model test comparing the
+       hierarchy with a flat clustering of the sector on random events.
+   * - DR-2
+     - An event with no seed leaves nothing marked last on the output port, so
+       the trigger link assigns the next event's clusters to it.
+     - high
+     - Every processed event ends with one status word, also when empty.
+     - Case ``empty``: one status word per event, counted.
+   * - DR-3
+     - Bank by index mod 4 puts three neighbors of cell 100 in bank 1, so the
+       write-back lands in the eighth cycle.
+     - high
+     - Bank ``(row + column) mod 4`` at address ``index / 4``. At most two
+       neighbors share a bank and the write-back lands in the sixth cycle.
+     - Assertion on the pop-to-write-back distance of uncontended pops in the
+       grower. Case ``growth`` (seed pop with six unclaimed neighbors).
+   * - DR-4
+     - Energy, weight and two weighted positions need about 72 bits, and a
+       record without its weight sum makes the top divide by zero for a part
+       of +100, -60, -60, -60 joined to +80.
+     - medium
+     - A 64-bit accumulator word with a stated exact range and a saturation
+       flag. Records carry their weight sums, and weights are never zero.
+     - Case ``accum`` (weight sums of 2047, 2048 and far beyond, wrapping
+       energies, the opposite-sign join).
+   * - DR-5
+     - Link 3 loses a last flag, or ``rst_n`` hits while link 0 is at word
+       100. The slices stay out of step for good.
+     - high
+     - Event tags on every link. The ingress frames every event to 256 words
+       with short and long flags. The top compares tags and realigns.
+     - Case ``framing``. Testbench run with a core reset in mid-traffic,
+       checking realignment within one event.
+   * - DR-6
+     - Software clears run and writes a neighbor table while slice 7 still
+       grows its last event.
+     - high
+     - Run lives in the ``clk`` domain, reset only by ``rst_n``. A table write
+       gets ERROR unless run is clear and the core is idle, and ends only when
+       the slice has taken the word.
+     - Testbench run ``tables``: writes during a long event get ERROR until
+       idle, then OKAY.
+   * - DR-7
+     - The first AHB write after ``hresetn`` rises is lost behind a
+       synchronizer.
+     - high
+     - The bridge uses ``hresetn`` directly, timed against ``hclk``.
+     - Testbench reset runs: an access in the first cycle after ``hresetn``
+       alone, ``rst_n`` alone and both.
+   * - DR-8
+     - The clock trunk balanced slice pins, not slice registers, so about
+       1,160 band-to-slice paths see the slice's insertion delay as skew.
+     - medium
+     - The band's slice-facing registers are balanced to the slice's register
+       latency, which is a slice budget at SS and FF.
+     - Flat timing at SS and FF across both levels, and the count of hold
+       buffers in the top (both after the clock tree is built).
+   * - DR-9
+     - The top's own logic is above its 14,000-cell estimate.
+     - medium
+     - One ingress pipeline stage only where a hop misses the period. The top
+       is counted at its first synthesis and the plan corrected from that.
+     - First synthesis of the top, recorded in the run table.
+   * - DR-10
+     - Two stacked 42 um macros and a 25 um strip fill 109 of 110 um with no
+       room for the 2 um keep-out.
+     - low
+     - Slice about 140 x 112 um, recomputed from the first synthesis at 52%.
+     - Floorplan check in CI (utilization, keep-outs, macro placement).
+
+Findings of the second review
+-----------------------------
+
+These cases were found by reading the plan and the statement of work. Each
+was worked against the design as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Run is cleared while link 0 has started event 6 and link 1 is still in
+       event 5. Each link stops at its own boundary, slice 1 never gets event
+       6, the top waits for ever and idle never rises.
+     - high
+     - While run is clear a link starts an event only if it has started fewer
+       than the link that has started most. All links stop after the same
+       event.
+     - Testbench run ``tables``: run cleared with links one event apart, then
+       idle and a table write.
+   * - R2-2
+     - Slice 0 (10,31) is boundary and (11,31) growth, slice 1 (11,0) is a
+       seed. Opening provisional clusters in index order gives (10,31) a
+       cluster of its own, which is later dropped, so its energy is lost.
+     - medium
+     - Provisional clusters open first at unclaimed growth-or-higher edge
+       cells and grow, and only then at boundary cells still unclaimed.
+     - Case ``edges`` with both orders of the two classes.
+   * - R2-3
+     - The clock reaches the west and east port registers some hundreds of
+       picoseconds late, which eats the 650 ps and 450 ps port budgets unless
+       the neighbors' clocks are equally late.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers.
+       The integration notes require the link receivers and the trigger link
+       to be clocked at that arrival, within a stated window per corner.
+     - Sign-off port budgets and port skew after the clock tree. The latency
+       window is measured on the routed top.
+   * - R2-4
+     - A slice full of growth cells with one seed at its center overflows a
+       64-entry frontier queue. Waiting pushes hang the slice, and dropped
+       pushes cut clusters short without a flag.
+     - high
+     - Frontier depth 64, counted with pops in flight. A push into a full
+       queue is dropped, the cell keeps its label and energy, and the event is
+       flagged.
+     - Case ``full``, and model tests of the counting rule.
+   * - R2-5
+     - A boundary-only provisional cell touches only a boundary cell of a
+       seeded cluster across the edge and is attached to it, although inside a
+       slice it would stay out. Touching a seeded and a seedless group, a
+       fixed rule can pick the seedless one and lose the cell.
+     - medium
+     - Such a cell attaches only through a touching growth-or-higher cell, and
+       only to a seeded group, the one whose touching cell has the lowest
+       sector index.
+     - Case ``edges`` (both cases) and model tests of the attachment rule.
+   * - R2-6
+     - The slice's IR-drop run is fed over whole M6 straps and the top's run
+       stops at the slice pins, so the drop along the straps between the top's
+       landing vias is counted at neither level.
+     - medium
+     - The landing pitch of the top's vias on the slice's M6 straps is a
+       floorplan rule of both levels, and the slice's IR-drop run is fed only
+       at those points.
+     - Slice IR-drop run with sources at the landing points, and a check that
+       the top places its vias there in both orientations (after routing).

@@ -1,0 +1,73 @@
+Integration notes
+=================
+
+Chevrotain-CFE is delivered as the hard macro ``cfe_top``, which contains
+eight placed instances of the hard macro ``cfe_slice``. These notes list what
+the chip around it must provide. Ports and registers are in the interface
+specification.
+
+Placement and edges
+-------------------
+
+The ingress ports (``ing_*``) lie on the west edge, next to the link
+receivers, and the cluster output (``out_*``) on the east edge, next to the
+trigger link. The AHB-Lite port, ``hclk``, ``hresetn``, ``rst_n`` and the scan
+ports lie on the north edge. ``clk`` enters on the south edge below the center
+channel. The block routes signals up to M7 and carries its power grid on M8
+and M9.
+
+Clocks and port timing
+----------------------
+
+``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, and the two are
+asynchronous. In scan shift both run at 100 MHz.
+
+The port budgets are counted from the mean clock arrival at the block's port
+registers, not from the ``clk`` pin. The link receivers and the trigger link
+must therefore be clocked so that their own registers see the clock at that
+arrival. The budgets are:
+
+================  ==========  ===================================================
+ports             clock       external delay, input and output
+================  ==========  ===================================================
+``ing_*``         ``clk``     650 ps
+``out_*``         ``clk``     450 ps
+``ahb_*``         ``hclk``    800 ps
+scan, ``func``    ``clk``     500 ps
+every port,       both        2.0 ns
+``shift``
+================  ==========  ===================================================
+
+The block's clock latency to its port registers at each corner, and the window
+within which the neighbors' clocks must arrive, are taken from the routed top
+and given in the run records. Until the top's clock tree is built they are not
+known, and these budgets hold only if the chip balances the neighbors' clocks
+to the block's port registers.
+
+Resets and bring-up
+-------------------
+
+``rst_n`` is asynchronous and must be held low for at least 32 ``clk``
+cycles with ``clk`` running. ``hresetn`` must be released synchronously to
+``hclk`` and held low for at least 4 ``hclk`` cycles. The two may be applied
+in any order.
+
+After reset:
+
+1. Write the neighbor table once to every slice with slice select 8
+   (broadcast), 1,024 words from table address 1024.
+2. Write each slice's noise table, 256 words from table address 0. The edge
+   flags depend on the slice's position in the sector.
+3. Set ``CTRL.run``.
+
+To reload a table, clear ``CTRL.run``, wait for ``STATUS.idle``, write the
+table and set ``CTRL.run`` again. A table write while run is set or the core
+is busy ends with ERROR and changes nothing.
+
+Power
+-----
+
+Static IR drop is shared out between the levels: each slice may drop 1.0% of
+each rail and the top 2.0%, so that the sum stays within 3%. Each memory is
+counted at 3 mW. The chip must feed the top's M9 grid at bump points on the
+pitch given in the physical plan.
