@@ -67,7 +67,7 @@ is busy ends with ERROR and changes nothing.
 Power
 -----
 
-Static IR drop is shared out between the levels: each slice may drop 1.0% of
+Static IR drop is divided between the levels: each slice may drop 1.0% of
 each rail and the top 2.0%, so that the sum stays within 3%. Each memory is
 counted at 3 mW. The chip must feed the top's M9 grid at bump points on the
 pitch given in the physical plan.

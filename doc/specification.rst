@@ -223,7 +223,9 @@ label that had received every claim of the set.
 
 The slice then sends one record for each root, in increasing label order.
 The position is the weighted mean in eighths of a cell, rounded down:
-``col = (8 X) / W`` and ``row = (8 Y) / W`` (integer division, 0 to 248).
+``col = (8 X) / W`` and ``row = (8 Y) / W`` by integer division. In the exact
+range this is 0 to 248. A saturated word can give more, and the result is then
+clamped to 255.
 
 Slice record (``rec_data``, ``rec_last`` = 0):
 
@@ -233,8 +235,8 @@ bits     field            meaning
 17:0     ``energy``       ``E`` of the folded word
 28:18    ``weight``       ``W``
 29       ``saturated``    ``S``
-37:30    ``col``          ``(8 X) / W``, local column in eighths
-45:38    ``row``          ``(8 Y) / W``, local row in eighths
+37:30    ``col``          local column in eighths
+45:38    ``row``          local row in eighths
 52:46    ``label``        root label
 53       ``provisional``  the root was opened as a provisional cluster
 63:54    zero
@@ -352,7 +354,7 @@ carries the tag-mismatch flag. A dropped event produces no output.
 Boundary merge
 ~~~~~~~~~~~~~~
 
-The boundary merge stores up to 16 boundary labels of each slice, the first 16
+The boundary merge stores up to 32 boundary labels of each slice, the first 32
 in stream order. Later ones are discarded and set the boundary-overflow flag.
 A node is a pair (slice, root label). The result is defined on the stored
 labels as follows.
@@ -364,25 +366,36 @@ labels as follows.
 2. Seeded groups. A group is seeded if it holds a node whose record is not
    provisional.
 3. Attach. A stored boundary label ``a`` of class boundary whose node is
-   provisional (a single-cell cluster from step 4 of the slice procedure) looks
+   provisional and has no stored label of class growth or higher (in practice
+   a single-cell cluster from step 4 of the slice procedure) looks
    at the stored boundary labels of other slices that are its neighbors in the
    sector, have class growth or higher and belong to a seeded group. If there
    is one, the node of ``a`` joins the group of the one with the lowest sector
-   index. Attachment uses the groups of step 1 only.
+   index. If a node has several such labels, the lowest sector index over all
+   of their candidates decides. Attachment uses the groups of step 1 only.
 4. Output. Every seeded group becomes one cluster. Every group without a real
    seed is dropped, and so is every provisional node that joined or attached to
    nothing.
 
+Difference from a flat clustering. A seedless provisional cluster that
+starts at a growth-class edge cell claims the boundary cells around it in its
+slice. When the top drops that cluster, such a boundary cell is lost, even if
+it also touches a growth cell of a seeded cluster across the edge, which would
+own it in a flat clustering of the sector. The reference model counts these
+cells separately when it compares the two.
+
 Records are taken in slice order: all records of slice 0 for the event, then
 slice 1, and so on. A record whose node is in a group of more than one node
-needs a slot of the group table, which has 16 slots. Groups get slots in the
-order of their first record. When every slot is taken, records of further
+needs a slot of the group table, which has 16 slots. Every such group takes a
+slot, seeded or not, in the order of its first record. When every slot is taken, records of further
 groups pass on as clusters of their own, as if they had joined nothing, and
 set the group-overflow flag.
 
 The cluster of a group combines its records: the energy is the sum of their
-energies modulo 2^20, the weight the sum of their weights (at most
-8 x 2047, so it never saturates), the saturation flag the OR of theirs. The
+energies modulo 2^20, the weight the sum of their weights, and the saturation
+flag the OR of theirs. The weight field saturates at 16383, since a group can
+hold several records of one slice. The positions below are divided by the
+exact weight sum. The
 position is taken in sector coordinates, in eighths:
 ``col8 = 256 * (k % 4) + col`` and ``row8 = 256 * (k / 4) + row`` for a record
 of slice ``k``. The group's position is
@@ -396,7 +409,7 @@ Output cluster record (``out_data``, ``out_last`` = 0):
 bits     field            meaning
 =======  ===============  ================================================
 19:0     ``energy``       sum of energies, two's complement, modulo 2^20
-33:20    ``weight``       sum of weights
+33:20    ``weight``       sum of weights, saturating at 16383
 43:34    ``col``          sector column in eighths, 0 to 1023
 52:44    ``row``          sector row in eighths, 0 to 511
 53       ``saturated``    some part was saturated
