@@ -458,19 +458,22 @@ Resets
 merge, sorter, egress and the ``clk`` side of the bridge, including the run
 bit. It is asynchronous at the pin and is synchronized in the ``clk`` domain,
 then carried to the slices by pipeline registers in the band. It must be held
-low for at least 32 ``clk`` cycles. While it acts, ``ing_ready`` and
-``out_valid`` are low, ``STATUS.core_reset`` reads 1 after synchronization,
+low for at least 32 ``clk`` cycles. It takes effect within 8 ``clk`` cycles
+of its falling edge, and leaves in the same time after its rising edge. While
+it acts, ``ing_ready`` and ``out_valid`` are low, ``STATUS.core_reset`` reads 1 after synchronization,
 and AHB accesses that need the ``clk`` domain (a write of ``CTRL``, a table
 write) end with ERROR. ``ing_ready`` stays low until every slice has left
 reset. After ``rst_n`` the run bit is clear, so no event starts until software
 sets it. A link that was in the middle of an event resumes with the rest of
-it, which is framed as a short event.
+it, which is framed as a short event. The tables are memories and keep their
+contents through ``rst_n``.
 
 ``hresetn`` resets the ``hclk`` domain: the AHB side of the bridge and its
 registers ``TBL_ADDR`` and ``TBL_DATA_LO``. The system releases it
 synchronously to ``hclk`` and the bridge uses it directly, so the first
 transfer after its release is served. It must be held low for at least 4
-``hclk`` cycles. A table write or ``CTRL`` write whose request was in flight is
+``hclk`` cycles. ``STATUS`` reads 0 for up to 4 ``hclk`` cycles after the
+release, while its synchronizers fill. A table write or ``CTRL`` write whose request was in flight is
 abandoned on the AHB side. The ``clk`` side finishes the step that it had
 started and then waits for a new request. The core keeps running.
 
