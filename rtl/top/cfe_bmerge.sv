@@ -1,0 +1,1437 @@
+module cfe_bmerge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [7:0]   info_push,
+  input  logic [31:0]  info_tag,
+  input  logic [7:0]   info_short,
+  input  logic [7:0]   info_long,
+  output logic [7:0]   info_pop,
+
+  input  logic [159:0] bnd_data,
+  input  logic [7:0]   bnd_valid,
+  input  logic [7:0]   bnd_last,
+  output logic [7:0]   bnd_ready,
+
+  input  logic [431:0] rec_data,
+  input  logic [7:0]   rec_valid,
+  input  logic [7:0]   rec_last,
+  output logic [7:0]   rec_ready,
+
+  output logic         out_valid,
+  output logic         out_end,
+  output logic [63:0]  out_data,
+  input  logic         out_ready,
+
+  output logic         quiet
+);
+
+  typedef enum logic [3:0] {
+    TAGS,
+    DROP_BOUNDARY,
+    DROP_RECORDS,
+    SHIFT,
+    COLLECT,
+    PICK,
+    PROBE_SELECT,
+    PROBE,
+    CANDIDATE,
+    CHECK,
+    FINISH,
+    ATTACH,
+    ROTATE,
+    WAIT,
+    RECORDS,
+    FLUSH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    UNION_IDLE,
+    UNION_SELECT,
+    UNION_READ,
+    UNION_APPLY
+  } union_t;
+
+  typedef enum logic [2:0] {
+    DRAIN_IDLE,
+    DRAIN_SCAN,
+    DRAIN_DIVIDE,
+    DRAIN_EMIT,
+    DRAIN_END
+  } drain_t;
+
+  // stored boundary label
+  typedef struct packed {
+    logic       valid;
+    logic       grow;
+    logic       provisional;
+    logic [4:0] row;
+    logic [4:0] col;
+    logic [6:0] label;
+  } stored_t;
+
+  // record on its way through the lookup
+  typedef struct packed {
+    logic [2:0]  slice;
+    logic [17:0] energy;
+    logic [10:0] weight;
+    logic        saturated;
+    logic [7:0]  col;
+    logic [7:0]  row;
+    logic [6:0]  label;
+    logic        provisional;
+    logic        found;
+    logic [4:0]  index;
+    logic [7:0]  group;
+    logic        seeded;
+    logic        multi;
+    logic [20:0] col_moment;
+    logic [19:0] row_moment;
+  } record_t;
+
+  state_t state;
+  union_t union_state;
+  drain_t drain_state;
+
+  // event queues, one entry per framed and unfinished event of each link
+
+  logic [5:0] queue [8][4];
+  logic [1:0] queue_read [8];
+  logic [1:0] queue_write [8];
+  logic [2:0] queue_count [8];
+  logic [3:0] head_tag [8];
+  logic [7:0] head_short;
+  logic [7:0] head_long;
+  logic [7:0] queue_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        queue_read[k] <= 2'd0;
+        queue_write[k] <= 2'd0;
+        queue_count[k] <= 3'd0;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (info_push[k]) begin
+          queue[k][queue_write[k]] <= {info_long[k], info_short[k], info_tag[4*k +: 4]};
+          queue_write[k] <= queue_write[k] + 2'd1;
+        end
+        if (info_pop[k]) begin
+          queue_read[k] <= queue_read[k] + 2'd1;
+        end
+        queue_count[k] <= queue_count[k] + {2'd0, info_push[k]} - {2'd0, info_pop[k]};
+      end
+    end
+  end
+
+  // the ingress holds a credit for every entry
+  for (genvar k = 0; k < 8; k++) begin : queue_check
+    assert property (@(posedge clk) disable iff (!rst_n) info_push[k] |-> queue_count[k] != 3'd4 || info_pop[k]);
+    assert property (@(posedge clk) disable iff (!rst_n) info_pop[k] |-> queue_count[k] != 3'd0);
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_tag[k] = queue[k][queue_read[k]][3:0];
+      head_short[k] = queue[k][queue_read[k]][4];
+      head_long[k] = queue[k][queue_read[k]][5];
+      queue_ready[k] = queue_count[k] != 3'd0;
+    end
+  end
+
+  // tag a is older than tag b when (b - a) mod 16 is 1 to 7
+  logic [7:0] stale;
+  logic       tags_equal;
+
+  always_comb begin
+    stale = 8'd0;
+    tags_equal = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      if (head_tag[k] != head_tag[0]) begin
+        tags_equal = 1'b0;
+      end
+      for (int j = 0; j < 8; j++) begin
+        logic [3:0] distance;
+        distance = head_tag[j] - head_tag[k];
+        if (distance != 4'd0 && !distance[3]) begin
+          stale[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // selected input streams; a stream closes once its last word is taken, so
+  // that no word of the slice's next event slips into the skid buffer
+
+  logic [2:0]  boundary_select;
+  logic        boundary_open;
+  logic        boundary_in_ready;
+  logic [20:0] boundary_word;
+  logic        boundary_valid;
+  logic        boundary_take;
+  logic [2:0]  boundary_next_select;
+  logic        boundary_reopen;
+
+  logic [2:0]  record_select;
+  logic        record_open;
+  logic        record_in_ready;
+  logic [54:0] record_word;
+  logic        record_valid;
+  logic        record_take;
+  logic        record_reopen;
+  logic [2:0]  record_next_select;
+
+  logic [19:0] boundary_in_data;
+  logic        boundary_in_last;
+  logic [53:0] record_in_data;
+  logic        record_in_last;
+
+  always_comb begin
+    boundary_in_data = bnd_data[20*boundary_select +: 20];
+    boundary_in_last = bnd_last[boundary_select];
+    record_in_data = rec_data[54*record_select +: 54];
+    record_in_last = rec_last[record_select];
+    for (int k = 0; k < 8; k++) begin
+      bnd_ready[k] = boundary_open && boundary_in_ready && boundary_select == 3'(k);
+      rec_ready[k] = record_open && record_in_ready && record_select == 3'(k);
+    end
+  end
+
+  cfe_skid_buffer #(
+    .WIDTH (21)
+  ) u_boundary_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_data   ({boundary_in_last, boundary_in_data}),
+    .in_valid  (boundary_open && bnd_valid[boundary_select]),
+    .in_ready  (boundary_in_ready),
+    .out_data  (boundary_word),
+    .out_valid (boundary_valid),
+    .out_ready (boundary_take)
+  );
+
+  cfe_skid_buffer #(
+    .WIDTH (55)
+  ) u_record_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_data   ({record_in_last, record_in_data}),
+    .in_valid  (record_open && rec_valid[record_select]),
+    .in_ready  (record_in_ready),
+    .out_data  (record_word),
+    .out_valid (record_valid),
+    .out_ready (record_take)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_open <= 1'b0;
+      boundary_select <= 3'd0;
+      record_open <= 1'b0;
+      record_select <= 3'd0;
+    end else begin
+      if (boundary_reopen) begin
+        boundary_open <= 1'b1;
+        boundary_select <= boundary_next_select;
+      end else if (boundary_open && boundary_in_ready && bnd_valid[boundary_select] && boundary_in_last) begin
+        boundary_open <= 1'b0;
+      end
+      if (record_reopen) begin
+        record_open <= 1'b1;
+        record_select <= record_next_select;
+      end else if (record_open && record_in_ready && rec_valid[record_select] && record_in_last) begin
+        record_open <= 1'b0;
+      end
+    end
+  end
+
+  // stored labels: a chain of eight blocks of 32, block b holding slice
+  // (current - b), so the neighbor slices of block 0 sit at fixed blocks
+
+  stored_t    chain [8][32];
+  logic [2:0] current;
+  logic       chain_shift;
+  logic       chain_rotate;
+  logic       chain_commit;
+  logic [5:0] stored_count;
+  stored_t    commit_label;
+
+  for (genvar b = 1; b < 8; b++) begin : block
+    logic block_clk;
+
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chain_shift || chain_rotate),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    stored_t stored [32];
+
+    always_ff @(posedge block_clk) begin
+      stored <= chain[b-1];
+    end
+
+    assign chain[b] = stored;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : head
+    logic head_clk;
+    logic commit_here;
+
+    assign commit_here = chain_commit && stored_count[4:0] == i;
+
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chain_shift || chain_rotate || commit_here),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    stored_t stored;
+
+    // a shift for a new slice empties block 0
+    always_ff @(posedge head_clk) begin
+      if (chain_rotate) begin
+        stored <= chain[7][i];
+      end else begin
+        stored <= commit_label;
+        stored.valid <= commit_here;
+      end
+    end
+
+    assign chain[0][i] = stored;
+  end
+
+  // label compare on block 0: same node, record lookup and node members
+
+  logic [6:0]  compare_label;
+  logic [31:0] label_match;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      label_match[i] = chain[0][i].valid && chain[0][i].label == compare_label;
+    end
+  end
+
+  // neighbors across slice edges, against the probe cell of block 0
+
+  logic [4:0]  probe_row;
+  logic [4:0]  probe_col;
+  logic [4:0]  probe_row_q;
+  logic [4:0]  probe_col_q;
+  logic [31:0] west_up;
+  logic [31:0] west_mid;
+  logic [31:0] west_down;
+  logic [31:0] east_up;
+  logic [31:0] east_mid;
+  logic [31:0] east_down;
+  logic [31:0] vertical_low;
+  logic [31:0] vertical_high;
+  logic [31:0] northwest;
+  logic [31:0] southeast;
+
+  always_comb begin
+    logic       north;
+    logic       has_west;
+    logic       has_east;
+    logic       odd;
+    logic [4:0] row_before;
+    logic [4:0] row_after;
+    logic [4:0] col_low;
+    logic [4:0] col_high;
+    logic       low_ok;
+    logic       high_ok;
+    logic [4:0] facing_row;
+
+    north = current[2];
+    has_west = current[1:0] != 2'd0;
+    has_east = current[1:0] != 2'd3;
+    odd = probe_row[0];
+    row_before = probe_row - 5'd1;
+    row_after = probe_row + 5'd1;
+    // rows of slice row 1 face row 31 above, rows of slice row 0 face row 0 below
+    col_low = north ? probe_col - 5'd1 : probe_col;
+    col_high = north ? probe_col : probe_col + 5'd1;
+    low_ok = north ? probe_col != 5'd0 : 1'b1;
+    high_ok = north ? 1'b1 : probe_col != 5'd31;
+    facing_row = north ? 5'd31 : 5'd0;
+
+    for (int i = 0; i < 32; i++) begin
+      logic west_edge;
+      logic east_edge;
+      logic vertical_edge;
+
+      west_edge = has_west && probe_col == 5'd0 && chain[1][i].valid && chain[1][i].col == 5'd31;
+      west_up[i] = west_edge && !odd && probe_row != 5'd0 && chain[1][i].row == row_before;
+      west_mid[i] = west_edge && chain[1][i].row == probe_row;
+      west_down[i] = west_edge && !odd && chain[1][i].row == row_after;
+
+      east_edge = has_east && probe_col == 5'd31 && chain[7][i].valid && chain[7][i].col == 5'd0;
+      east_up[i] = east_edge && odd && chain[7][i].row == row_before;
+      east_mid[i] = east_edge && chain[7][i].row == probe_row;
+      east_down[i] = east_edge && odd && probe_row != 5'd31 && chain[7][i].row == row_after;
+
+      vertical_edge = probe_row == (north ? 5'd0 : 5'd31) && chain[4][i].valid && chain[4][i].row == facing_row;
+      vertical_low[i] = vertical_edge && low_ok && chain[4][i].col == col_low;
+      vertical_high[i] = vertical_edge && high_ok && chain[4][i].col == col_high;
+
+      northwest[i] = north && has_west && probe_row == 5'd0 && probe_col == 5'd0
+                     && chain[5][i].valid && chain[5][i].row == 5'd31 && chain[5][i].col == 5'd31;
+      southeast[i] = !north && has_east && probe_row == 5'd31 && probe_col == 5'd31
+                     && chain[3][i].valid && chain[3][i].row == 5'd0 && chain[3][i].col == 5'd0;
+    end
+  end
+
+  function automatic logic [4:0] first_set(input logic [31:0] vector);
+    logic [4:0] result;
+    result = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (vector[i]) begin
+        result = 5'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] first_slot(input logic [15:0] vector);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (vector[i]) begin
+        result = 4'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] first_slice(input logic [7:0] vector);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (vector[i]) begin
+        result = 3'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] grown(input logic [31:0] vector, input logic [2:0] b);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = vector[i] && chain[b][i].grow;
+    end
+    return result;
+  endfunction
+
+  // group ids at fixed places (slice, entry); a union renames every member of
+  // one group to the id of the other
+
+  logic [7:0]   group_id [256];
+  logic [255:0] step_seeded;
+  logic [255:0] multi_node;
+  logic [255:0] group_valid;
+  logic [255:0] group_hit;
+  logic         group_clear;
+  logic         relabel;
+  logic         relabel_seeded;
+  logic [7:0]   from_bus;
+  logic [7:0]   to_bus;
+  logic         seeded_bus;
+  logic         multi_bus;
+  logic [7:0]   commit_index;
+  logic [7:0]   commit_group;
+  logic         same_stall;
+  logic         same_pending;
+  logic [4:0]   same_entry;
+  logic [7:0]   commit_slice;
+  logic [31:0]  commit_entry;
+  logic         commit_seeded;
+  logic [7:0]   read_index;
+  logic [7:0]   read_group;
+  logic         read_seeded;
+  logic         lookup_seeded;
+  logic         lookup_multi;
+
+  for (genvar g = 0; g < 256; g++) begin : group
+    logic group_clk;
+    logic commit_here;
+    logic rename;
+
+    assign group_hit[g] = group_valid[g] && group_id[g] == from_bus;
+    assign commit_here = commit_slice[g / 32] && commit_entry[g % 32];
+    assign rename = relabel && group_hit[g];
+
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_here || rename),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    logic [7:0] id;
+
+    always_ff @(posedge group_clk) begin
+      id <= to_bus;
+    end
+
+    assign group_id[g] = id;
+
+    always_ff @(posedge clk) begin
+      if (commit_here) begin
+        step_seeded[g] <= commit_seeded;
+        multi_node[g] <= 1'b0;
+      end else begin
+        if (rename && relabel_seeded) begin
+          step_seeded[g] <= seeded_bus;
+        end
+        if (rename && multi_bus) begin
+          multi_node[g] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || group_clear) begin
+        group_valid[g] <= 1'b0;
+      end else if (commit_here) begin
+        group_valid[g] <= 1'b1;
+      end
+    end
+  end
+
+  // commit select, decoded by slice and entry
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      commit_slice[k] = chain_commit && current == 3'(k);
+    end
+    for (int i = 0; i < 32; i++) begin
+      commit_entry[i] = stored_count[4:0] == 5'(i);
+    end
+  end
+
+  assign read_group = group_id[read_index];
+  assign read_seeded = step_seeded[read_index];
+  assign lookup_seeded = |(group_hit & step_seeded);
+  assign lookup_multi = |(group_hit & multi_node);
+
+  // control registers
+
+  logic [7:0]  drop_mask;
+  logic [2:0]  drop_slice;
+  logic        mismatch_pending;
+  logic [3:0]  event_tag;
+  logic        event_short;
+  logic        event_long;
+  logic        event_mismatch;
+  logic [7:0]  event_flags;
+  logic        event_boundary_overflow;
+  logic        event_group_overflow;
+
+  // union of the word being stored with its partners
+  logic [95:0] partners;
+  logic [7:0]  own_group;
+  logic        own_seeded;
+  logic [7:0]  partner_group;
+  logic        partner_seeded;
+
+  // attachment of one provisional node
+  logic [31:0] done_mask;
+  logic [31:0] pending_mask;
+  logic [4:0]  node_entry;
+  logic [3:0]  rotations;
+  logic [5:0]  candidate_present;
+  logic [2:0]  candidate_block [6];
+  logic [4:0]  candidate_entry [6];
+  logic        best_valid;
+  logic [12:0] best_index;
+  logic [7:0]  best_group;
+  logic [7:0]  target_group;
+  logic        target_seeded;
+  logic [12:0] target_index;
+  logic [7:0]  node_group;
+
+  // record lookup pipeline and group slots
+  record_t     lookup [2:5];
+  logic [5:2]  lookup_valid;
+  logic        advance;
+  logic        out_free;
+  logic [15:0] slot_valid;
+  logic [7:0]  slot_group [16];
+  logic        slot_seeded [16];
+  logic [9:0]  slot_key [16];
+  // sum word: energy 19:0, weight 37:20, column moment 65:38, row moment 92:66, saturated 93
+  logic [93:0] slot_sum [16];
+  logic [93:0] slot_sum_next;
+  logic [4:0]  slot_count;
+  logic [3:0]  slot_index [4:5];
+  logic        slot_fresh;
+  logic        slot_add;
+  logic [10:0] found;
+
+  // drain of the group slots
+  logic [4:0]  drain_slot;
+  logic        drain_start;
+  logic [3:0]  drain_tag;
+  logic        drain_short;
+  logic        drain_long;
+  logic        drain_mismatch;
+  logic [7:0]  drain_flags;
+  logic        drain_boundary_overflow;
+  logic        drain_group_overflow;
+  logic        divide_start;
+  logic [9:0]  col_quotient;
+  logic [8:0]  row_quotient;
+  logic        col_busy;
+  logic        row_busy;
+  logic [93:0] sum_read;
+  logic [3:0]  sum_index;
+
+  // main sequence
+
+  logic        x_last;
+  logic [19:0] x_word;
+  logic        x_ready;
+  logic [4:0]  pick_entry;
+  logic [4:0]  probe_entry_next;
+  logic [31:0] eligible;
+  logic [31:0] node_members;
+  logic [2:0]  partner_code;
+  logic [4:0]  partner_entry;
+  logic [6:0]  partner_bit;
+  logic [2:0]  candidate_direction;
+  logic [95:0] found_partners;
+
+  assign x_last = boundary_word[20];
+  assign x_word = boundary_word[19:0];
+  assign x_ready = boundary_valid && union_state == UNION_IDLE;
+
+  always_comb begin
+    commit_label.valid = 1'b1;
+    commit_label.grow = x_word[11];
+    commit_label.provisional = x_word[19];
+    commit_label.row = x_word[9:5];
+    commit_label.col = x_word[4:0];
+    commit_label.label = x_word[18:12];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      eligible[i] = chain[0][i].valid && chain[0][i].provisional && !chain[0][i].grow && !done_mask[i];
+    end
+  end
+
+  assign pick_entry = first_set(eligible);
+  assign probe_entry_next = first_set(pending_mask);
+  assign node_members = label_match;
+
+  always_comb begin
+    case (state)
+      PICK: compare_label = chain[0][pick_entry].label;
+      RECORDS, FLUSH: compare_label = record_word[52:46];
+      default: compare_label = x_word[18:12];
+    endcase
+  end
+
+  always_comb begin
+    if (state == COLLECT) begin
+      probe_row = x_word[9:5];
+      probe_col = x_word[4:0];
+    end else begin
+      probe_row = probe_row_q;
+      probe_col = probe_col_q;
+    end
+  end
+
+  // join partners of a new growth label: growth labels west, north and north-west
+  always_comb begin
+    logic [31:0] west_any;
+    logic [31:0] north_any;
+    west_any = west_up | west_mid | west_down;
+    north_any = current[2] ? (vertical_low | vertical_high) : 32'd0;
+    found_partners[31:0] = x_word[11] ? grown(west_any, 3'd1) : 32'd0;
+    found_partners[63:32] = x_word[11] ? grown(north_any, 3'd4) : 32'd0;
+    found_partners[95:64] = x_word[11] ? grown(northwest, 3'd5) : 32'd0;
+  end
+
+  // the partner is chosen a cycle ahead of its read, from the registered vector
+  function automatic logic [6:0] first_partner(input logic [95:0] vector);
+    logic [6:0] result;
+    result = 7'd0;
+    for (int i = 95; i >= 0; i--) begin
+      if (vector[i]) begin
+        result = 7'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    partner_entry = partner_bit[4:0];
+    case (partner_bit[6:5])
+      2'd0: partner_code = 3'd1;
+      2'd1: partner_code = 3'd4;
+      default: partner_code = 3'd5;
+    endcase
+  end
+
+  always_comb begin
+    candidate_direction = 3'd0;
+    for (int d = 5; d >= 0; d--) begin
+      if (candidate_present[d]) begin
+        candidate_direction = 3'(d);
+      end
+    end
+  end
+
+  // reads of the group ids
+  always_comb begin
+    case (state)
+      COLLECT: begin
+        if (union_state == UNION_IDLE) begin
+          read_index = {current, same_entry};
+        end else begin
+          read_index = {current - partner_code, partner_entry};
+        end
+      end
+      CANDIDATE: read_index = {current - candidate_block[candidate_direction], candidate_entry[candidate_direction]};
+      FINISH: read_index = {current, node_entry};
+      default: read_index = {lookup[2].slice, lookup[2].index};
+    endcase
+  end
+
+  // sector index of the candidate in a direction (0 to 5 in index order)
+  function automatic logic [12:0] neighbor_index(input logic [2:0] slice, input logic [4:0] row,
+                                                 input logic [4:0] col, input logic [2:0] direction);
+    logic [6:0] sector_row;
+    logic [7:0] sector_col;
+    logic       odd;
+    sector_row = {1'b0, slice[2], row};
+    sector_col = {1'b0, slice[1:0], col};
+    odd = row[0];
+    case (direction)
+      3'd0: begin
+        sector_row = sector_row - 7'd1;
+        sector_col = odd ? sector_col : sector_col - 8'd1;
+      end
+      3'd1: begin
+        sector_row = sector_row - 7'd1;
+        sector_col = odd ? sector_col + 8'd1 : sector_col;
+      end
+      3'd2: sector_col = sector_col - 8'd1;
+      3'd3: sector_col = sector_col + 8'd1;
+      3'd4: begin
+        sector_row = sector_row + 7'd1;
+        sector_col = odd ? sector_col : sector_col - 8'd1;
+      end
+      default: begin
+        sector_row = sector_row + 7'd1;
+        sector_col = odd ? sector_col + 8'd1 : sector_col;
+      end
+    endcase
+    return {sector_row[5:0], sector_col[6:0]};
+  endfunction
+
+  // candidates of the probe for attachment: growth labels of other slices,
+  // one cell at most in each direction
+  logic [5:0] probe_present;
+  logic [2:0] probe_block [6];
+  logic [4:0] probe_entry [6];
+
+  always_comb begin
+    logic [31:0] vector [6];
+    logic [2:0]  source [6];
+    logic [31:0] low_grown;
+    logic [31:0] high_grown;
+    low_grown = grown(vertical_low, 3'd4);
+    high_grown = grown(vertical_high, 3'd4);
+    vector[0] = grown(west_up, 3'd1);
+    source[0] = 3'd1;
+    if (current[2] && low_grown != 32'd0) begin
+      vector[0] = low_grown;
+      source[0] = 3'd4;
+    end else if (grown(northwest, 3'd5) != 32'd0) begin
+      vector[0] = grown(northwest, 3'd5);
+      source[0] = 3'd5;
+    end
+    vector[1] = grown(east_up, 3'd7);
+    source[1] = 3'd7;
+    if (current[2] && high_grown != 32'd0) begin
+      vector[1] = high_grown;
+      source[1] = 3'd4;
+    end
+    vector[2] = grown(west_mid, 3'd1);
+    source[2] = 3'd1;
+    vector[3] = grown(east_mid, 3'd7);
+    source[3] = 3'd7;
+    vector[4] = grown(west_down, 3'd1);
+    source[4] = 3'd1;
+    if (!current[2] && low_grown != 32'd0) begin
+      vector[4] = low_grown;
+      source[4] = 3'd4;
+    end
+    vector[5] = grown(east_down, 3'd7);
+    source[5] = 3'd7;
+    if (!current[2] && high_grown != 32'd0) begin
+      vector[5] = high_grown;
+      source[5] = 3'd4;
+    end else if (grown(southeast, 3'd3) != 32'd0) begin
+      vector[5] = grown(southeast, 3'd3);
+      source[5] = 3'd3;
+    end
+    for (int d = 0; d < 6; d++) begin
+      probe_present[d] = vector[d] != 32'd0;
+      probe_block[d] = source[d];
+      probe_entry[d] = first_set(vector[d]);
+    end
+  end
+
+  // relabel buses
+  always_comb begin
+    relabel = 1'b0;
+    relabel_seeded = 1'b0;
+    from_bus = own_group;
+    to_bus = partner_group;
+    seeded_bus = own_seeded || partner_seeded;
+    multi_bus = 1'b1;
+    commit_index = {current, stored_count[4:0]};
+    // a further label of a stored node takes the node's group at once
+    commit_group = same_pending ? read_group : commit_index;
+    commit_seeded = same_pending ? read_seeded : !x_word[19];
+    if (chain_commit) begin
+      to_bus = commit_group;
+    end else if (state == COLLECT && union_state == UNION_APPLY) begin
+      relabel = partner_group != own_group;
+      relabel_seeded = 1'b1;
+      // the group without a seed takes the other's id, so the seeded
+      // flags of the other group stay right
+      if (own_seeded && !partner_seeded) begin
+        from_bus = partner_group;
+        to_bus = own_group;
+      end
+    end else if (state == ATTACH) begin
+      relabel = node_group != best_group;
+      from_bus = node_group;
+      to_bus = best_group;
+      multi_bus = 1'b1;
+    end else if (state == RECORDS || state == FLUSH) begin
+      from_bus = lookup[3].group;
+    end
+  end
+
+  assign group_clear = state == TAGS && queue_ready == 8'hFF && stale == 8'd0;
+
+  // collection: one label a cycle, two more for each partner
+  // a label of a node already stored waits one cycle for the node's entry
+  assign same_stall = x_ready && !x_last && !stored_count[5] && label_match != 32'd0 && !same_pending;
+  assign chain_commit = state == COLLECT && x_ready && !x_last && !stored_count[5] && !same_stall;
+  assign chain_shift = state == SHIFT;
+  assign chain_rotate = state == ROTATE || (state == RECORDS && record_valid && record_word[54] && advance && current != 3'd7);
+
+  always_comb begin
+    boundary_take = 1'b0;
+    record_take = 1'b0;
+    case (state)
+      DROP_BOUNDARY: boundary_take = 1'b1;
+      DROP_RECORDS: record_take = 1'b1;
+      COLLECT: boundary_take = x_ready && !same_stall;
+      RECORDS: record_take = advance;
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    info_pop = 8'd0;
+    if (state == DROP_RECORDS && record_valid && record_word[54]) begin
+      info_pop[drop_slice] = 1'b1;
+    end
+    if (state == RECORDS && record_valid && record_word[54] && advance) begin
+      info_pop[current] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    boundary_reopen = 1'b0;
+    boundary_next_select = 3'd0;
+    record_reopen = 1'b0;
+    record_next_select = 3'd0;
+    case (state)
+      TAGS: begin
+        boundary_next_select = first_slice(stale);
+        boundary_reopen = queue_ready == 8'hFF && stale != 8'd0;
+      end
+      DROP_BOUNDARY: begin
+        record_next_select = drop_slice;
+        record_reopen = boundary_valid && boundary_word[20];
+      end
+      DROP_RECORDS: begin
+        boundary_next_select = first_slice(drop_mask & ~(8'd1 << drop_slice));
+        boundary_reopen = record_valid && record_word[54] && (drop_mask & ~(8'd1 << drop_slice)) != 8'd0;
+      end
+      SHIFT: begin
+        boundary_next_select = current + 3'd1;
+        boundary_reopen = 1'b1;
+      end
+      WAIT: begin
+        record_next_select = current;
+        record_reopen = drain_state == DRAIN_IDLE;
+      end
+      RECORDS: begin
+        record_next_select = current + 3'd1;
+        record_reopen = record_valid && record_word[54] && advance && current != 3'd7;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= TAGS;
+      union_state <= UNION_IDLE;
+      current <= 3'd7;
+      stored_count <= 6'd0;
+      drop_mask <= 8'd0;
+      drop_slice <= 3'd0;
+      mismatch_pending <= 1'b0;
+      event_tag <= 4'd0;
+      event_short <= 1'b0;
+      event_long <= 1'b0;
+      event_mismatch <= 1'b0;
+      event_flags <= 8'd0;
+      event_boundary_overflow <= 1'b0;
+      done_mask <= 32'd0;
+      pending_mask <= 32'd0;
+      rotations <= 4'd0;
+      best_valid <= 1'b0;
+      partners <= 96'd0;
+      same_pending <= 1'b0;
+    end else begin
+      if (chain_shift || chain_rotate) begin
+        current <= current + 3'd1;
+      end
+
+      case (state)
+        TAGS: begin
+          if (queue_ready == 8'hFF) begin
+            if (stale != 8'd0) begin
+              drop_mask <= stale;
+              drop_slice <= first_slice(stale);
+              mismatch_pending <= 1'b1;
+              state <= DROP_BOUNDARY;
+            end else begin
+              event_tag <= head_tag[0];
+              event_short <= head_short != 8'd0;
+              event_long <= head_long != 8'd0;
+              // tags that differ with none older cannot be ordered: the event
+              // is still processed and flagged
+              event_mismatch <= mismatch_pending || !tags_equal;
+              mismatch_pending <= 1'b0;
+              event_flags <= 8'd0;
+              event_boundary_overflow <= 1'b0;
+              state <= SHIFT;
+            end
+          end
+        end
+
+        DROP_BOUNDARY: begin
+          if (boundary_valid && boundary_word[20]) begin
+            state <= DROP_RECORDS;
+          end
+        end
+
+        DROP_RECORDS: begin
+          if (record_valid && record_word[54]) begin
+            drop_mask <= drop_mask & ~(8'd1 << drop_slice);
+            if ((drop_mask & ~(8'd1 << drop_slice)) != 8'd0) begin
+              drop_slice <= boundary_next_select;
+              state <= DROP_BOUNDARY;
+            end else begin
+              state <= TAGS;
+            end
+          end
+        end
+
+        SHIFT: begin
+          stored_count <= 6'd0;
+          state <= COLLECT;
+        end
+
+        COLLECT: begin
+          case (union_state)
+            UNION_IDLE: begin
+              if (x_ready) begin
+                if (x_last) begin
+                  if (x_word[12:8] != 5'd0) begin
+                    event_flags[current] <= 1'b1;
+                  end
+                  if (current == 3'd7) begin
+                    done_mask <= 32'd0;
+                    rotations <= 4'd0;
+                    state <= PICK;
+                  end else begin
+                    state <= SHIFT;
+                  end
+                end else if (stored_count[5]) begin
+                  event_boundary_overflow <= 1'b1;
+                end else if (same_stall) begin
+                  same_pending <= 1'b1;
+                  same_entry <= first_set(label_match);
+                end else begin
+                  same_pending <= 1'b0;
+                  stored_count <= stored_count + 6'd1;
+                  own_group <= commit_group;
+                  own_seeded <= commit_seeded;
+                  partners <= found_partners;
+                  if (found_partners != 96'd0) begin
+                    union_state <= UNION_SELECT;
+                  end
+                end
+              end
+            end
+            UNION_SELECT: begin
+              partner_bit <= first_partner(partners);
+              union_state <= UNION_READ;
+            end
+            UNION_READ: begin
+              partner_group <= read_group;
+              partner_seeded <= read_seeded;
+              partners[partner_bit] <= 1'b0;
+              union_state <= UNION_APPLY;
+            end
+            default: begin
+              own_group <= to_bus;
+              own_seeded <= own_seeded || partner_seeded;
+              partner_bit <= first_partner(partners);
+              union_state <= partners != 96'd0 ? UNION_READ : UNION_IDLE;
+            end
+          endcase
+        end
+
+        PICK: begin
+          if (eligible == 32'd0) begin
+            state <= ROTATE;
+          end else begin
+            done_mask <= done_mask | node_members;
+            // a node with any growth label joins instead of attaching
+            if (grown(node_members, 3'd0) == 32'd0) begin
+              probe_row_q <= chain[0][pick_entry].row;
+              probe_col_q <= chain[0][pick_entry].col;
+              pending_mask <= node_members & ~(32'd1 << pick_entry);
+              node_entry <= pick_entry;
+              best_valid <= 1'b0;
+              state <= PROBE;
+            end
+          end
+        end
+
+        PROBE_SELECT: begin
+          probe_row_q <= chain[0][probe_entry_next].row;
+          probe_col_q <= chain[0][probe_entry_next].col;
+          pending_mask[probe_entry_next] <= 1'b0;
+          state <= PROBE;
+        end
+
+        PROBE: begin
+          candidate_present <= probe_present;
+          candidate_block <= probe_block;
+          candidate_entry <= probe_entry;
+          state <= CANDIDATE;
+        end
+
+        CANDIDATE: begin
+          if (candidate_present == 6'd0) begin
+            if (pending_mask != 32'd0) begin
+              state <= PROBE_SELECT;
+            end else begin
+              state <= best_valid ? FINISH : PICK;
+            end
+          end else begin
+            target_group <= read_group;
+            target_seeded <= read_seeded;
+            target_index <= neighbor_index(current, probe_row, probe_col, candidate_direction);
+            candidate_present[candidate_direction] <= 1'b0;
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (target_seeded) begin
+            if (!best_valid || target_index < best_index) begin
+              best_valid <= 1'b1;
+              best_index <= target_index;
+              best_group <= target_group;
+            end
+            // later directions of this cell lie at higher sector indexes
+            state <= pending_mask != 32'd0 ? PROBE_SELECT : FINISH;
+          end else begin
+            state <= CANDIDATE;
+          end
+        end
+
+        FINISH: begin
+          node_group <= read_group;
+          state <= best_valid ? ATTACH : PICK;
+        end
+
+        ATTACH: begin
+          state <= PICK;
+        end
+
+        ROTATE: begin
+          done_mask <= 32'd0;
+          rotations <= rotations + 4'd1;
+          // nine rotations in all bring slice 0 to block 0, each slice seen once
+          if (rotations == 4'd7) begin
+            state <= ROTATE;
+          end else if (rotations == 4'd8) begin
+            state <= WAIT;
+          end else begin
+            state <= PICK;
+          end
+        end
+
+        WAIT: begin
+          if (drain_state == DRAIN_IDLE) begin
+            state <= RECORDS;
+          end
+        end
+
+        RECORDS: begin
+          if (record_valid && record_word[54] && advance) begin
+            if (record_word[20:16] != 5'd0) begin
+              event_flags[current] <= 1'b1;
+            end
+            if (current == 3'd7) begin
+              state <= FLUSH;
+            end
+          end
+        end
+
+        default: begin
+          if (!lookup_valid[2] && !lookup_valid[3] && !lookup_valid[4] && !lookup_valid[5]) begin
+            state <= TAGS;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign drain_start = state == FLUSH && !lookup_valid[2] && !lookup_valid[3]
+                       && !lookup_valid[4] && !lookup_valid[5];
+
+  // record lookup: label in block 0, group id, group flags, group slot
+
+  assign out_free = !out_valid || out_ready;
+  assign advance = out_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid[2] <= 1'b0;
+      lookup_valid[3] <= 1'b0;
+      lookup_valid[4] <= 1'b0;
+      lookup_valid[5] <= 1'b0;
+    end else if (advance) begin
+      lookup_valid[2] <= state == RECORDS && record_valid && !record_word[54];
+      lookup_valid[3] <= lookup_valid[2];
+      lookup_valid[4] <= lookup_valid[3];
+      lookup_valid[5] <= lookup_valid[4];
+    end
+  end
+
+  logic lookup_clk;
+
+  cfe_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup[2].slice <= current;
+    lookup[2].energy <= record_word[17:0];
+    lookup[2].weight <= record_word[28:18];
+    lookup[2].saturated <= record_word[29];
+    lookup[2].col <= record_word[37:30];
+    lookup[2].row <= record_word[45:38];
+    lookup[2].label <= record_word[52:46];
+    lookup[2].provisional <= record_word[53];
+    lookup[2].found <= label_match != 32'd0;
+    lookup[2].index <= first_set(label_match);
+    lookup[2].group <= 8'd0;
+    lookup[2].seeded <= 1'b0;
+    lookup[2].multi <= 1'b0;
+    lookup[2].col_moment <= 21'd0;
+    lookup[2].row_moment <= 20'd0;
+
+    lookup[3] <= lookup[2];
+    lookup[3].group <= read_group;
+    lookup[3].col_moment <= lookup[2].weight * {lookup[2].slice[1:0], lookup[2].col};
+    lookup[3].row_moment <= lookup[2].weight * {lookup[2].slice[2], lookup[2].row};
+
+    lookup[4] <= lookup[3];
+    lookup[4].seeded <= lookup_seeded;
+    lookup[4].multi <= lookup_multi;
+
+    lookup[5] <= lookup[4];
+  end
+
+  // slots: a record of a group of more than one node takes its group's slot
+  logic [15:0] slot_match;
+  logic        needs_slot;
+  logic        slot_hit;
+  logic        slot_new;
+  logic        to_output;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      slot_match[s] = slot_valid[s] && slot_group[s] == lookup[4].group;
+    end
+  end
+
+  assign needs_slot = lookup_valid[4] && lookup[4].found && lookup[4].multi;
+  assign slot_hit = slot_match != 16'd0;
+  assign slot_new = needs_slot && !slot_hit && !slot_count[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 16'd0;
+      slot_count <= 5'd0;
+      event_group_overflow <= 1'b0;
+      slot_add <= 1'b0;
+      slot_fresh <= 1'b0;
+    end else if (state == WAIT && drain_state == DRAIN_IDLE) begin
+      slot_valid <= 16'd0;
+      slot_count <= 5'd0;
+      event_group_overflow <= 1'b0;
+    end else if (advance) begin
+      slot_add <= needs_slot && (slot_hit || !slot_count[4]);
+      slot_fresh <= slot_new;
+      if (slot_new) begin
+        slot_valid[slot_count[3:0]] <= 1'b1;
+        slot_count <= slot_count + 5'd1;
+      end
+      // further groups pass as if they had joined nothing
+      if (needs_slot && !slot_hit && slot_count[4]) begin
+        event_group_overflow <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      slot_index[5] <= slot_hit ? first_slot(slot_match) : slot_count[3:0];
+    end
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : slot
+    logic key_clk;
+    logic sum_clk;
+
+    cfe_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (advance && slot_new && slot_count[3:0] == s),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    logic [7:0] group_q;
+    logic       seeded_q;
+    logic [9:0] key_q;
+    logic [93:0] sum_q;
+
+    always_ff @(posedge key_clk) begin
+      group_q <= lookup[4].group;
+      seeded_q <= lookup[4].seeded;
+      key_q <= {lookup[4].slice, lookup[4].label};
+    end
+
+    assign slot_group[s] = group_q;
+    assign slot_seeded[s] = seeded_q;
+    assign slot_key[s] = key_q;
+    assign slot_sum[s] = sum_q;
+
+    cfe_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (advance && lookup_valid[5] && slot_add && slot_index[5] == s),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      sum_q <= slot_sum_next;
+    end
+  end
+
+  assign sum_index = drain_state == DRAIN_IDLE ? slot_index[5] : drain_slot[3:0];
+  assign sum_read = slot_sum[sum_index];
+
+  always_comb begin
+    logic [93:0] base;
+    base = slot_fresh ? 94'd0 : sum_read;
+    slot_sum_next[19:0] = base[19:0] + {{2{lookup[5].energy[17]}}, lookup[5].energy};
+    slot_sum_next[37:20] = base[37:20] + {7'd0, lookup[5].weight};
+    slot_sum_next[65:38] = base[65:38] + {7'd0, lookup[5].col_moment};
+    slot_sum_next[92:66] = base[92:66] + {7'd0, lookup[5].row_moment};
+    slot_sum_next[93] = base[93] || lookup[5].saturated;
+  end
+
+  assign to_output = lookup_valid[5] && !slot_add && !lookup[5].provisional;
+
+  // drain: one divided cluster for each seeded slot, then the event end
+
+  cfe_mean_divider #(
+    .DIVISOR_WIDTH  (18),
+    .QUOTIENT_WIDTH (10)
+  ) u_col_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (divide_start),
+    .numerator (sum_read[65:38]),
+    .divisor   (sum_read[37:20]),
+    .quotient  (col_quotient),
+    .busy      (col_busy)
+  );
+
+  cfe_mean_divider #(
+    .DIVISOR_WIDTH  (18),
+    .QUOTIENT_WIDTH (9)
+  ) u_row_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (divide_start),
+    .numerator (sum_read[92:66]),
+    .divisor   (sum_read[37:20]),
+    .quotient  (row_quotient),
+    .busy      (row_busy)
+  );
+
+  assign divide_start = drain_state == DRAIN_SCAN && drain_slot != slot_count && slot_seeded[drain_slot[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_state <= DRAIN_IDLE;
+      drain_slot <= 5'd0;
+    end else begin
+      case (drain_state)
+        DRAIN_IDLE: begin
+          drain_slot <= 5'd0;
+          if (drain_start) begin
+            drain_state <= DRAIN_SCAN;
+          end
+        end
+        DRAIN_SCAN: begin
+          if (drain_slot == slot_count) begin
+            drain_state <= DRAIN_END;
+          end else if (slot_seeded[drain_slot[3:0]]) begin
+            drain_state <= DRAIN_DIVIDE;
+          end else begin
+            drain_slot <= drain_slot + 5'd1;
+          end
+        end
+        DRAIN_DIVIDE: begin
+          if (!col_busy && !row_busy) begin
+            drain_state <= DRAIN_EMIT;
+          end
+        end
+        DRAIN_EMIT: begin
+          if (out_free) begin
+            drain_slot <= drain_slot + 5'd1;
+            drain_state <= DRAIN_SCAN;
+          end
+        end
+        default: begin
+          if (out_free) begin
+            drain_state <= DRAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      drain_tag <= event_tag;
+      drain_short <= event_short;
+      drain_long <= event_long;
+      drain_mismatch <= event_mismatch;
+      drain_flags <= event_flags;
+      drain_boundary_overflow <= event_boundary_overflow;
+      drain_group_overflow <= event_group_overflow;
+    end
+  end
+
+  // output register
+
+  logic [13:0] drain_weight;
+  logic [63:0] drain_cluster;
+  logic [63:0] own_cluster;
+  logic        emit_own;
+  logic        emit_drain;
+  logic        emit_end;
+
+  assign drain_weight = sum_read[37:34] != 4'd0 ? 14'h3FFF : sum_read[33:20];
+  assign drain_cluster = {slot_key[drain_slot[3:0]][6:0], slot_key[drain_slot[3:0]][9:7], sum_read[93],
+                          row_quotient, col_quotient, drain_weight, sum_read[19:0]};
+  assign own_cluster = {lookup[5].label, lookup[5].slice, lookup[5].saturated,
+                        lookup[5].slice[2], lookup[5].row, lookup[5].slice[1:0], lookup[5].col,
+                        3'd0, lookup[5].weight, {2{lookup[5].energy[17]}}, lookup[5].energy};
+
+  assign emit_own = advance && to_output;
+  assign emit_drain = drain_state == DRAIN_EMIT && out_free;
+  assign emit_end = drain_state == DRAIN_END && out_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_end <= 1'b0;
+      found <= 11'd0;
+    end else begin
+      if (out_ready) begin
+        out_valid <= 1'b0;
+      end
+      if (emit_own || emit_drain || emit_end) begin
+        out_valid <= 1'b1;
+        out_end <= emit_end;
+      end
+      if (emit_end) begin
+        found <= 11'd0;
+      end else if (emit_own || emit_drain) begin
+        found <= found + 11'd1;
+      end
+    end
+  end
+
+  logic out_clk;
+
+  cfe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (emit_own || emit_drain || emit_end),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (emit_end) begin
+      out_data <= {36'd0, drain_group_overflow, drain_boundary_overflow, drain_mismatch,
+                   drain_long, drain_short, drain_flags, found, drain_tag};
+    end else if (emit_drain) begin
+      out_data <= drain_cluster;
+    end else begin
+      out_data <= own_cluster;
+    end
+  end
+
+  assign quiet = state == TAGS && drain_state == DRAIN_IDLE && !out_valid
+                 && queue_count[0] == 3'd0 && queue_count[1] == 3'd0
+                 && queue_count[2] == 3'd0 && queue_count[3] == 3'd0
+                 && queue_count[4] == 3'd0 && queue_count[5] == 3'd0
+                 && queue_count[6] == 3'd0 && queue_count[7] == 3'd0;
+
+endmodule

@@ -1,0 +1,162 @@
+module cfe_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  input  logic [3:0]   column_rst_n,
+  input  logic         scan_en,
+
+  input  logic [511:0] ing_data,
+  input  logic [7:0]   ing_valid,
+  input  logic [7:0]   ing_last,
+  input  logic [31:0]  ing_event,
+  output logic [7:0]   ing_ready,
+
+  input  logic         slices_ready,
+  input  logic         run,
+
+  output logic [511:0] cin_data,
+  output logic [7:0]   cin_valid,
+  output logic [7:0]   cin_last,
+  input  logic [7:0]   cin_ready,
+
+  output logic [7:0]   info_push,
+  output logic [31:0]  info_tag,
+  output logic [7:0]   info_short,
+  output logic [7:0]   info_long,
+  input  logic [7:0]   info_pop,
+
+  output logic         quiet
+);
+
+  logic       run_q;
+  logic [7:0] first;
+  logic [7:0] first_q;
+  logic [2:0] lag [8];
+  logic [2:0] lag_next [8];
+  logic       leader_start;
+  logic [7:0] start_ok_first;
+  logic [7:0] start_ok_other;
+  logic [7:0] link_quiet;
+
+  logic [64:0] band_data [8];
+  logic [7:0]  band_valid;
+  logic [7:0]  band_ready;
+
+  // closing rule: lag counts the events a link has started fewer than the leader
+  always_comb begin
+    leader_start = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (first_q[k] && lag[k] == 3'd0) begin
+        leader_start = 1'b1;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      lag_next[k] = lag[k];
+      if (leader_start && !first_q[k] && lag[k] != 3'd7) begin
+        lag_next[k] = lag[k] + 3'd1;
+      end else if (!leader_start && first_q[k] && lag[k] != 3'd0) begin
+        lag_next[k] = lag[k] - 3'd1;
+      end
+      start_ok_other[k] = run_q || lag_next[k] != 3'd0;
+      start_ok_first[k] = run_q || lag_next[k] > 3'd1;
+    end
+  end
+
+  // starts are registered first: the port inputs arrive late in the cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      first_q <= 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        lag[k] <= 3'd0;
+      end
+    end else begin
+      run_q <= run;
+      first_q <= first;
+      for (int k = 0; k < 8; k++) begin
+        lag[k] <= lag_next[k];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : link
+    cfe_link_framer u_framer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .port_rst_n     (port_rst_n),
+      .scan_en        (scan_en),
+      .ing_data       (ing_data[64*k +: 64]),
+      .ing_valid      (ing_valid[k]),
+      .ing_last       (ing_last[k]),
+      .ing_event      (ing_event[4*k +: 4]),
+      .ing_ready      (ing_ready[k]),
+      .slices_ready   (slices_ready),
+      .start_ok_first (start_ok_first[k]),
+      .start_ok_other (start_ok_other[k]),
+      .first          (first[k]),
+      .band_data      (band_data[k]),
+      .band_valid     (band_valid[k]),
+      .band_ready     (band_ready[k]),
+      .info_push      (info_push[k]),
+      .info_tag       (info_tag[4*k +: 4]),
+      .info_short     (info_short[k]),
+      .info_long      (info_long[k]),
+      .info_pop       (info_pop[k]),
+      .quiet          (link_quiet[k])
+    );
+
+    // band stages: one at the link's own column; the two links of the far
+    // east column also pass a stage at column 1, since one hop from the west
+    // edge would miss the period
+    if (k % 4 == 3) begin : far
+      logic [64:0] middle_data;
+      logic        middle_valid;
+      logic        middle_ready;
+
+      cfe_skid_buffer #(
+        .WIDTH (65)
+      ) u_middle (
+        .clk       (clk),
+        .rst_n     (column_rst_n[1]),
+        .scan_en   (scan_en),
+        .in_data   (band_data[k]),
+        .in_valid  (band_valid[k]),
+        .in_ready  (band_ready[k]),
+        .out_data  (middle_data),
+        .out_valid (middle_valid),
+        .out_ready (middle_ready)
+      );
+
+      cfe_skid_buffer #(
+        .WIDTH (65)
+      ) u_column (
+        .clk       (clk),
+        .rst_n     (column_rst_n[3]),
+        .scan_en   (scan_en),
+        .in_data   (middle_data),
+        .in_valid  (middle_valid),
+        .in_ready  (middle_ready),
+        .out_data  ({cin_last[k], cin_data[64*k +: 64]}),
+        .out_valid (cin_valid[k]),
+        .out_ready (cin_ready[k])
+      );
+    end else begin : near
+      cfe_skid_buffer #(
+        .WIDTH (65)
+      ) u_column (
+        .clk       (clk),
+        .rst_n     (column_rst_n[k % 4]),
+        .scan_en   (scan_en),
+        .in_data   (band_data[k]),
+        .in_valid  (band_valid[k]),
+        .in_ready  (band_ready[k]),
+        .out_data  ({cin_last[k], cin_data[64*k +: 64]}),
+        .out_valid (cin_valid[k]),
+        .out_ready (cin_ready[k])
+      );
+    end
+  end
+
+  assign quiet = &link_quiet;
+
+endmodule
