@@ -1,0 +1,34 @@
+// behavioural model with the pin names of the macro's LEF and Liberty
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // a read of the word written at the same edge is undefined; this check
+  // assumes that both ports run on one clock
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
