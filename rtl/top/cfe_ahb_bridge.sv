@@ -32,7 +32,6 @@ module cfe_ahb_bridge #(
     BUS_LOAD,
     BUS_REQUEST,
     BUS_WAIT,
-    BUS_DONE,
     BUS_ERROR_FIRST,
     BUS_ERROR_SECOND
   } bus_t;
@@ -76,6 +75,8 @@ module cfe_ahb_bridge #(
   logic        access_ok;
   logic        waited;
   logic        bus_free;
+  logic        answered;
+  logic        answer_ok;
 
   // control crossings into hclk; the result bit is held while ack is high
   cfe_sync #(
@@ -87,13 +88,17 @@ module cfe_ahb_bridge #(
     .sync_out ({ack_sync, run_sync, idle_sync, reset_sync})
   );
 
-  assign bus_free = bus_state == BUS_IDLE || bus_state == BUS_DONE || bus_state == BUS_ERROR_SECOND;
+  // a waited write ends in the cycle in which the answer arrives; an ERROR answer makes
+  // that cycle the first of the two ERROR cycles
+  assign answered = bus_state == BUS_WAIT && (ack_sync || reset_sync);
+  assign answer_ok = answered && !reset_sync && result_ok;
+  assign bus_free = bus_state == BUS_IDLE || bus_state == BUS_ERROR_SECOND || answer_ok;
   assign access = bus_free && ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
   assign access_ok = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00 && ahb_haddr < 12'h018;
   assign waited = ahb_hwrite && (ahb_haddr[4:2] == REG_CTRL || ahb_haddr[4:2] == REG_TBL_HI);
 
   assign ahb_hreadyout = bus_free;
-  assign ahb_hresp = bus_state == BUS_ERROR_FIRST || bus_state == BUS_ERROR_SECOND;
+  assign ahb_hresp = bus_state == BUS_ERROR_FIRST || bus_state == BUS_ERROR_SECOND || (answered && !answer_ok);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -111,25 +116,30 @@ module cfe_ahb_bridge #(
       end
 
       case (bus_state)
-        BUS_LOAD: begin
-          bus_state <= reset_sync ? BUS_ERROR_FIRST : BUS_REQUEST;
-        end
-        BUS_REQUEST: begin
+        // the request rises with the held data; while the previous handshake is still
+        // returning to zero the transfer waits for it
+        BUS_LOAD, BUS_REQUEST: begin
           if (reset_sync) begin
             bus_state <= BUS_ERROR_FIRST;
           end else if (!ack_sync) begin
             request <= 1'b1;
             bus_state <= BUS_WAIT;
+          end else begin
+            bus_state <= BUS_REQUEST;
           end
         end
         BUS_WAIT: begin
           // a core reset ends the transfer with ERROR, whatever the core did
-          if (reset_sync) begin
+          if (answered) begin
             request <= 1'b0;
-            bus_state <= BUS_ERROR_FIRST;
-          end else if (ack_sync) begin
-            request <= 1'b0;
-            bus_state <= result_ok ? BUS_DONE : BUS_ERROR_FIRST;
+            bus_state <= answer_ok ? BUS_IDLE : BUS_ERROR_SECOND;
+          end
+          if (answer_ok && access) begin
+            if (!access_ok) begin
+              bus_state <= BUS_ERROR_FIRST;
+            end else if (waited) begin
+              bus_state <= BUS_LOAD;
+            end
           end
         end
         BUS_ERROR_FIRST: begin
@@ -169,7 +179,7 @@ module cfe_ahb_bridge #(
       if (access && access_ok && waited) begin
         waited_table <= ahb_haddr[4:2] == REG_TBL_HI;
       end
-      if (bus_state == BUS_WAIT && !reset_sync && ack_sync && result_ok && waited_table) begin
+      if (answer_ok && waited_table) begin
         table_address[10:0] <= table_address[10:0] + 11'd1;
       end
     end
@@ -213,12 +223,16 @@ module cfe_ahb_bridge #(
 
   // clk side
 
-  core_t      core_state;
-  logic       request_sync;
-  logic       core_ok;
-  logic       abandoned;
-  logic       table_take;
-  logic [7:0] table_select;
+  core_t       core_state;
+  logic        request_sync;
+  logic        core_ok;
+  logic        abandoned;
+  logic        table_take;
+  logic [7:0]  table_select;
+  logic [7:0]  table_left;
+  logic [7:0]  table_offer;
+  logic [10:0] table_address_q;
+  logic [63:0] table_data_q;
 
   cfe_sync #(
     .WIDTH (1)
@@ -233,6 +247,13 @@ module cfe_ahb_bridge #(
   assign table_select = hold_address[14] ? 8'hFF : 8'd1 << hold_address[13:11];
   assign table_take = core_state == CORE_IDLE && request_sync && hold_table && !run && core_idle;
 
+  // the word is offered straight from the held request in the cycle that takes it, and from
+  // a copy after that, since a bus reset may start a new transfer before every slice has it
+  assign table_offer = table_take ? table_select : table_left;
+  assign tbl_valid = table_offer;
+  assign tbl_addr = table_take ? hold_address[10:0] : table_address_q;
+  assign tbl_data = table_take ? hold_data : table_data_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
@@ -240,7 +261,7 @@ module cfe_ahb_bridge #(
       core_ok <= 1'b0;
       abandoned <= 1'b0;
       run <= 1'b0;
-      tbl_valid <= 8'd0;
+      table_left <= 8'd0;
     end else begin
       case (core_state)
         CORE_IDLE: begin
@@ -252,8 +273,14 @@ module cfe_ahb_bridge #(
               core_ack <= 1'b1;
               core_state <= CORE_ACK;
             end else if (table_take) begin
-              tbl_valid <= table_select;
-              core_state <= CORE_WRITE;
+              table_left <= table_select & ~tbl_ready;
+              if ((table_select & ~tbl_ready) == 8'd0) begin
+                core_ok <= 1'b1;
+                core_ack <= 1'b1;
+                core_state <= CORE_ACK;
+              end else begin
+                core_state <= CORE_WRITE;
+              end
             end else begin
               core_ok <= 1'b0;
               core_ack <= 1'b1;
@@ -262,12 +289,12 @@ module cfe_ahb_bridge #(
           end
         end
         CORE_WRITE: begin
-          tbl_valid <= tbl_valid & ~tbl_ready;
+          table_left <= table_left & ~tbl_ready;
           // a request withdrawn by a bus reset is finished but not answered
           if (!request_sync) begin
             abandoned <= 1'b1;
           end
-          if ((tbl_valid & ~tbl_ready) == 8'd0) begin
+          if ((table_left & ~tbl_ready) == 8'd0) begin
             if (abandoned || !request_sync) begin
               core_state <= CORE_IDLE;
             end else begin
@@ -287,7 +314,6 @@ module cfe_ahb_bridge #(
     end
   end
 
-  // table word in the clk domain, taken from the held request
   logic table_clk;
 
   cfe_clock_gate u_table_gate (
@@ -298,8 +324,8 @@ module cfe_ahb_bridge #(
   );
 
   always_ff @(posedge table_clk) begin
-    tbl_addr <= hold_address[10:0];
-    tbl_data <= hold_data;
+    table_address_q <= hold_address[10:0];
+    table_data_q <= hold_data;
   end
 
 endmodule

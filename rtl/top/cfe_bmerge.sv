@@ -204,7 +204,6 @@ module cfe_bmerge (
   ) u_boundary_input (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_data   ({boundary_in_last, boundary_in_data}),
     .in_valid  (boundary_open && bnd_valid[boundary_select]),
     .in_ready  (boundary_in_ready),
@@ -218,7 +217,6 @@ module cfe_bmerge (
   ) u_record_input (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_data   ({record_in_last, record_in_data}),
     .in_valid  (record_open && rec_valid[record_select]),
     .in_ready  (record_in_ready),
@@ -260,51 +258,64 @@ module cfe_bmerge (
   logic [5:0] stored_count;
   stored_t    commit_label;
 
-  for (genvar b = 1; b < 8; b++) begin : block
-    logic block_clk;
+  // blocks alternate in polarity, so that every flop of a block is fed straight from the
+  // inverted output of the flop before it; odd blocks hold the complement of their labels
+  stored_t    head_raw [32];
+  stored_t    block_raw [1:7][32];
+  logic       block_clk;
+  logic       head_clk;
+  logic [31:0] commit_here;
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (chain_shift || chain_rotate),
-      .test_enable (scan_en),
-      .gated_clk   (block_clk)
-    );
+  cfe_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (chain_shift || chain_rotate),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
 
-    stored_t stored [32];
+  cfe_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (chain_shift || chain_rotate || chain_commit),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge block_clk) begin
-      stored <= chain[b-1];
+  always_ff @(posedge block_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      block_raw[1][i] <= ~head_raw[i];
     end
-
-    assign chain[b] = stored;
-  end
-
-  for (genvar i = 0; i < 32; i++) begin : head
-    logic head_clk;
-    logic commit_here;
-
-    assign commit_here = chain_commit && stored_count[4:0] == i;
-
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (chain_shift || chain_rotate || commit_here),
-      .test_enable (scan_en),
-      .gated_clk   (head_clk)
-    );
-
-    stored_t stored;
-
-    // a shift for a new slice empties block 0
-    always_ff @(posedge head_clk) begin
-      if (chain_rotate) begin
-        stored <= chain[7][i];
-      end else begin
-        stored <= commit_label;
-        stored.valid <= commit_here;
+    for (int b = 2; b < 8; b++) begin
+      for (int i = 0; i < 32; i++) begin
+        block_raw[b][i] <= ~block_raw[b-1][i];
       end
     end
+  end
 
-    assign chain[0][i] = stored;
+  // a shift for a new slice empties block 0
+  always_ff @(posedge head_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (chain_rotate) begin
+        head_raw[i] <= ~block_raw[7][i];
+      end else if (chain_shift) begin
+        head_raw[i].valid <= 1'b0;
+      end else if (commit_here[i]) begin
+        head_raw[i] <= commit_label;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      chain[0][i] = head_raw[i];
+    end
+    for (int b = 1; b < 8; b++) begin
+      for (int i = 0; i < 32; i++) begin
+        chain[b][i] = b % 2 == 1 ? ~block_raw[b][i] : block_raw[b][i];
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      commit_here[i] = chain_commit && stored_count[4:0] == 5'(i);
+    end
   end
 
   // label compare on block 0: same node, record lookup and node members
@@ -457,49 +468,63 @@ module cfe_bmerge (
   logic         lookup_seeded;
   logic         lookup_multi;
 
-  for (genvar g = 0; g < 256; g++) begin : group
-    logic group_clk;
-    logic commit_here;
-    logic rename;
+  // one gate for the id table; ids are held inverted, since a flop gives only its inverted output
+  logic       group_clk;
+  logic [7:0] group_id_n [256];
+  logic [255:0] group_load;
 
-    assign group_hit[g] = group_valid[g] && group_id[g] == from_bus;
-    assign commit_here = commit_slice[g / 32] && commit_entry[g % 32];
-    assign rename = relabel && group_hit[g];
+  cfe_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (chain_commit || relabel),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (commit_here || rename),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
-
-    logic [7:0] id;
-
-    always_ff @(posedge group_clk) begin
-      id <= to_bus;
+  always_comb begin
+    for (int g = 0; g < 256; g++) begin
+      group_id[g] = ~group_id_n[g];
     end
+  end
 
-    assign group_id[g] = id;
+  always_comb begin
+    for (int g = 0; g < 256; g++) begin
+      group_hit[g] = group_valid[g] && group_id[g] == from_bus;
+      group_load[g] = (commit_slice[g / 32] && commit_entry[g % 32]) || (relabel && group_hit[g]);
+    end
+  end
 
-    always_ff @(posedge clk) begin
-      if (commit_here) begin
+  always_ff @(posedge group_clk) begin
+    for (int g = 0; g < 256; g++) begin
+      if (group_load[g]) begin
+        group_id_n[g] <= ~to_bus;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 256; g++) begin
+      if (commit_slice[g / 32] && commit_entry[g % 32]) begin
         step_seeded[g] <= commit_seeded;
         multi_node[g] <= 1'b0;
-      end else begin
-        if (rename && relabel_seeded) begin
+      end else if (relabel && group_hit[g]) begin
+        if (relabel_seeded) begin
           step_seeded[g] <= seeded_bus;
         end
-        if (rename && multi_bus) begin
+        if (multi_bus) begin
           multi_node[g] <= 1'b1;
         end
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || group_clear) begin
-        group_valid[g] <= 1'b0;
-      end else if (commit_here) begin
-        group_valid[g] <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n || group_clear) begin
+      group_valid <= 256'd0;
+    end else begin
+      for (int g = 0; g < 256; g++) begin
+        if (commit_slice[g / 32] && commit_entry[g % 32]) begin
+          group_valid[g] <= 1'b1;
+        end
       end
     end
   end
@@ -586,8 +611,6 @@ module cfe_bmerge (
   logic        divide_start;
   logic [9:0]  col_quotient;
   logic [8:0]  row_quotient;
-  logic        col_busy;
-  logic        row_busy;
   logic [93:0] sum_read;
   logic [3:0]  sum_index;
 
@@ -1230,43 +1253,36 @@ module cfe_bmerge (
     end
   end
 
-  for (genvar s = 0; s < 16; s++) begin : slot
-    logic key_clk;
-    logic sum_clk;
+  logic slot_key_clk;
+  logic slot_sum_clk;
+  logic slot_key_load;
+  logic slot_sum_load;
 
-    cfe_clock_gate u_key_gate (
-      .clk         (clk),
-      .enable      (advance && slot_new && slot_count[3:0] == s),
-      .test_enable (scan_en),
-      .gated_clk   (key_clk)
-    );
+  assign slot_key_load = advance && slot_new;
+  assign slot_sum_load = advance && lookup_valid[5] && slot_add;
 
-    logic [7:0] group_q;
-    logic       seeded_q;
-    logic [9:0] key_q;
-    logic [93:0] sum_q;
+  cfe_clock_gate u_slot_key_gate (
+    .clk         (clk),
+    .enable      (slot_key_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_key_clk)
+  );
 
-    always_ff @(posedge key_clk) begin
-      group_q <= lookup[4].group;
-      seeded_q <= lookup[4].seeded;
-      key_q <= {lookup[4].slice, lookup[4].label};
-    end
+  cfe_clock_gate u_slot_sum_gate (
+    .clk         (clk),
+    .enable      (slot_sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_sum_clk)
+  );
 
-    assign slot_group[s] = group_q;
-    assign slot_seeded[s] = seeded_q;
-    assign slot_key[s] = key_q;
-    assign slot_sum[s] = sum_q;
+  always_ff @(posedge slot_key_clk) begin
+    slot_group[slot_count[3:0]] <= lookup[4].group;
+    slot_seeded[slot_count[3:0]] <= lookup[4].seeded;
+    slot_key[slot_count[3:0]] <= {lookup[4].slice, lookup[4].label};
+  end
 
-    cfe_clock_gate u_sum_gate (
-      .clk         (clk),
-      .enable      (advance && lookup_valid[5] && slot_add && slot_index[5] == s),
-      .test_enable (scan_en),
-      .gated_clk   (sum_clk)
-    );
-
-    always_ff @(posedge sum_clk) begin
-      sum_q <= slot_sum_next;
-    end
+  always_ff @(posedge slot_sum_clk) begin
+    slot_sum[slot_index[5]] <= slot_sum_next;
   end
 
   assign sum_index = drain_state == DRAIN_IDLE ? slot_index[5] : drain_slot[3:0];
@@ -1286,33 +1302,38 @@ module cfe_bmerge (
 
   // drain: one divided cluster for each seeded slot, then the event end
 
+  // one divider, the column first and then the row
+  logic        drain_row;
+  logic        divide_busy;
+  logic        row_start;
+  logic [9:0]  quotient;
+
+  assign row_start = drain_state == DRAIN_DIVIDE && !divide_busy && !drain_row;
+
   cfe_mean_divider #(
     .DIVISOR_WIDTH  (18),
     .QUOTIENT_WIDTH (10)
-  ) u_col_divider (
+  ) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (divide_start),
-    .numerator (sum_read[65:38]),
+    .start     (divide_start || row_start),
+    .numerator (row_start ? {1'b0, sum_read[92:66]} : sum_read[65:38]),
     .divisor   (sum_read[37:20]),
-    .quotient  (col_quotient),
-    .busy      (col_busy)
-  );
-
-  cfe_mean_divider #(
-    .DIVISOR_WIDTH  (18),
-    .QUOTIENT_WIDTH (9)
-  ) u_row_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .numerator (sum_read[92:66]),
-    .divisor   (sum_read[37:20]),
-    .quotient  (row_quotient),
-    .busy      (row_busy)
+    .quotient  (quotient),
+    .busy      (divide_busy)
   );
 
   assign divide_start = drain_state == DRAIN_SCAN && drain_slot != slot_count && slot_seeded[drain_slot[3:0]];
+  assign row_quotient = quotient[8:0];
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      drain_row <= 1'b0;
+    end else if (row_start) begin
+      drain_row <= 1'b1;
+      col_quotient <= quotient;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1336,7 +1357,7 @@ module cfe_bmerge (
           end
         end
         DRAIN_DIVIDE: begin
-          if (!col_busy && !row_busy) begin
+          if (!divide_busy && drain_row) begin
             drain_state <= DRAIN_EMIT;
           end
         end

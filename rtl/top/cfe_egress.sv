@@ -1,7 +1,6 @@
 module cfe_egress (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_end,
@@ -30,7 +29,6 @@ module cfe_egress (
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_data   ({in_end, word}),
     .in_valid  (in_valid),
     .in_ready  (in_ready),

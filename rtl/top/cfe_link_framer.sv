@@ -2,7 +2,6 @@ module cfe_link_framer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
-  input  logic        scan_en,
 
   input  logic [63:0] ing_data,
   input  logic        ing_valid,
@@ -62,7 +61,6 @@ module cfe_link_framer (
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_data   ({ing_event, ing_last, ing_data}),
     .in_valid  (ing_valid && ready_q),
     .in_ready  (port_in_ready),

@@ -1,10 +1,8 @@
 module cfe_skid_buffer #(
-  parameter int WIDTH = 64,
-  parameter int GATE_WIDTH = 8
+  parameter int WIDTH = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
   output logic             in_ready,
@@ -42,39 +40,14 @@ module cfe_skid_buffer #(
     end
   end
 
-  if (WIDTH >= GATE_WIDTH) begin : gated
-    logic main_clk;
-    logic spare_clk;
-
-    cfe_clock_gate u_main_gate (
-      .clk         (clk),
-      .enable      (main_load),
-      .test_enable (scan_en),
-      .gated_clk   (main_clk)
-    );
-
-    cfe_clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (spare_load),
-      .test_enable (scan_en),
-      .gated_clk   (spare_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
+  // the data registers load by enable, since a gated clock for each stage would give the
+  // simulator one more trigger for every stage of the band
+  always_ff @(posedge clk) begin
+    if (main_load) begin
       main_data <= spare_valid ? spare_data : in_data;
     end
-
-    always_ff @(posedge spare_clk) begin
+    if (spare_load) begin
       spare_data <= in_data;
-    end
-  end else begin : plain
-    always_ff @(posedge clk) begin
-      if (main_load) begin
-        main_data <= spare_valid ? spare_data : in_data;
-      end
-      if (spare_load) begin
-        spare_data <= in_data;
-      end
     end
   end
 

@@ -60,22 +60,18 @@ module cfe_sorter (
   assign write = insert && (!count[4] || !position[4]);
   assign write_slot = count[4] ? last_slot : count[3:0];
 
-  for (genvar i = 0; i < 16; i++) begin : slot
-    logic        entry_clk;
-    logic [63:0] stored;
+  // one gate for the table, the slot picked by its enable
+  logic table_clk;
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write && write_slot == 4'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  cfe_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= in_data;
-    end
-
-    assign entry[i] = stored;
+  always_ff @(posedge table_clk) begin
+    entry[write_slot] <= in_data;
   end
 
   always_ff @(posedge clk) begin
