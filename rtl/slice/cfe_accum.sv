@@ -52,7 +52,6 @@ module cfe_accum (
   logic [1:0]  stage0_kind;
   logic [6:0]  stage0_label;
   logic [63:0] stage0_operand;
-  logic        stage0_clk;
 
   // stage 1, position weight and memory read
   logic        stage1_valid;
@@ -60,14 +59,12 @@ module cfe_accum (
   logic [6:0]  stage1_label;
   logic [63:0] stage1_operand;
   logic [9:0]  stage1_weight;
-  logic        stage1_clk;
 
   // stage 2, operand word
   logic        stage2_valid;
   logic [1:0]  stage2_kind;
   logic [6:0]  stage2_label;
   logic [63:0] stage2_operand;
-  logic        stage2_clk;
 
   // stage 3, combine and write
   logic        stage3_valid;
@@ -75,12 +72,10 @@ module cfe_accum (
   logic [6:0]  stage3_label;
   logic [63:0] stage3_operand;
   logic [63:0] stage3_stored;
-  logic        stage3_clk;
   logic [63:0] stage3_base;
   logic [63:0] stage3_result;
   logic        stage3_write;
   logic        fetched;
-  logic        fetched_clk;
 
   // the two writes that the memory read of stage 3 did not see
   logic        recent_valid;
@@ -89,11 +84,9 @@ module cfe_accum (
   logic        earlier_valid;
   logic [6:0]  earlier_label;
   logic [63:0] earlier_word;
-  logic        recent_clk;
-  logic        earlier_clk;
 
-  logic        read_clk;
 
+  logic        pipe_clk;
   logic [15:0] magnitude;
   logic [63:0] cell_word;
 
@@ -119,14 +112,17 @@ module cfe_accum (
     end
   end
 
-  cfe_clock_gate u_stage0_gate (
+  // one gate for the pipeline, whose registers load whenever it opens, because each one is read only
+  // while the valid bit that came with it is set
+  cfe_clock_gate u_gate (
     .clk         (clk),
-    .enable      (cell_valid || word_valid),
+    .enable      (cell_valid || word_valid || stage0_valid || stage1_valid || stage2_valid || stage3_valid
+                  || recent_valid),
     .test_enable (scan_en),
-    .gated_clk   (stage0_clk)
+    .gated_clk   (pipe_clk)
   );
 
-  always_ff @(posedge stage0_clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (cell_valid) begin
       stage0_kind <= cell_init ? KIND_INIT : KIND_CELL;
       stage0_label <= cell_label;
@@ -140,14 +136,7 @@ module cfe_accum (
 
   assign magnitude = stage0_operand[25] ? 16'(-stage0_operand[25:10]) : stage0_operand[25:10];
 
-  cfe_clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (stage0_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
+  always_ff @(posedge pipe_clk) begin
     stage1_kind <= stage0_kind;
     stage1_label <= stage0_label;
     stage1_operand <= stage0_operand;
@@ -167,40 +156,19 @@ module cfe_accum (
                  {2{stage1_operand[25]}}, stage1_operand[25:10]};
   end
 
-  cfe_clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      (stage1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage2_clk)
-  );
-
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge pipe_clk) begin
     stage2_kind <= stage1_kind;
     stage2_label <= stage1_label;
     stage2_operand <= (stage1_kind == KIND_INIT || stage1_kind == KIND_CELL) ? cell_word : stage1_operand;
   end
 
-  cfe_clock_gate u_stage3_gate (
-    .clk         (clk),
-    .enable      (stage2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk) begin
+  always_ff @(posedge pipe_clk) begin
     stage3_kind <= stage2_kind;
     stage3_label <= stage2_label;
     stage3_operand <= stage2_operand;
   end
 
-  cfe_clock_gate u_fetched_gate (
-    .clk         (clk),
-    .enable      (fetched),
-    .test_enable (scan_en),
-    .gated_clk   (fetched_clk)
-  );
-
-  always_ff @(posedge fetched_clk) begin
+  always_ff @(posedge pipe_clk) begin
     stage3_stored <= memory_read_data;
   end
 
@@ -221,39 +189,18 @@ module cfe_accum (
   assign memory_write_address = stage3_label;
   assign memory_write_data = stage3_result;
 
-  cfe_clock_gate u_recent_gate (
-    .clk         (clk),
-    .enable      (stage3_write),
-    .test_enable (scan_en),
-    .gated_clk   (recent_clk)
-  );
-
-  always_ff @(posedge recent_clk) begin
+  always_ff @(posedge pipe_clk) begin
     recent_label <= stage3_label;
     recent_word <= stage3_result;
   end
 
-  cfe_clock_gate u_earlier_gate (
-    .clk         (clk),
-    .enable      (recent_valid),
-    .test_enable (scan_en),
-    .gated_clk   (earlier_clk)
-  );
-
-  always_ff @(posedge earlier_clk) begin
+  always_ff @(posedge pipe_clk) begin
     earlier_label <= recent_label;
     earlier_word <= recent_word;
   end
 
-  cfe_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (stage3_valid && stage3_kind == KIND_READ),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
   // a read returns its label and the lowest bit of its request word
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge pipe_clk) begin
     read_data <= stage3_base;
     read_label <= stage3_label;
     read_tag <= stage3_operand[0];

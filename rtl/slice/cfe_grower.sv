@@ -71,8 +71,7 @@ module cfe_grower (
   // frontier queue, whose entries all belong to the growing cluster and share one label
   logic [9:0]  frontier_word [64];
   logic [6:0]  growth_label;
-  logic [5:0]  frontier_head;
-  logic [5:0]  frontier_tail;
+  logic [5:0]  frontier_oldest;
   logic [6:0]  frontier_count;
   logic        frontier_store;
   logic        frontier_pop;
@@ -92,6 +91,8 @@ module cfe_grower (
   logic [5:0]       slot_claim [SLOTS];
   logic [5:0]       slot_growth [SLOTS];
   logic [15:0]      slot_value [SLOTS][6];
+  logic [SLOTS-1:0] slot_load;
+  logic             entry_clk;
   logic [1:0]       alloc_slot;
   logic [1:0]       issue_slot;
   logic [1:0]       retire_slot;
@@ -121,7 +122,6 @@ module cfe_grower (
   logic [9:0]  ahead_valid_cell;
   logic [9:0]  ahead_entry [6];
   logic [5:0]  ahead_mask;
-  logic        ahead_clk;
   logic        ahead_hit_now;
   logic        ahead_hit_stored;
 
@@ -257,22 +257,22 @@ module cfe_grower (
 
   // frontier queue
 
-  for (genvar e = 0; e < 64; e++) begin : g_frontier
-    logic       entry_clk;
-    logic [9:0] entry;
+  // a store moves every entry one place on, which spares the entries a load enable, so the oldest
+  // entry sits at the count less one
+  logic frontier_clk;
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (frontier_store && frontier_tail == e),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  cfe_clock_gate u_frontier_gate (
+    .clk         (clk),
+    .enable      (frontier_store),
+    .test_enable (scan_en),
+    .gated_clk   (frontier_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry <= push_word;
+  always_ff @(posedge frontier_clk) begin
+    frontier_word[0] <= push_word;
+    for (int e = 1; e < 64; e++) begin
+      frontier_word[e] <= frontier_word[e-1];
     end
-
-    assign frontier_word[e] = entry;
   end
 
   assign grower_idle = frontier_count == 0 && slot_busy == '0;
@@ -280,16 +280,10 @@ module cfe_grower (
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      frontier_head <= '0;
-      frontier_tail <= '0;
+      frontier_oldest <= '1;
       frontier_count <= '0;
     end else begin
-      if (frontier_store) begin
-        frontier_tail <= frontier_tail + 6'd1;
-      end
-      if (frontier_pop) begin
-        frontier_head <= frontier_head + 6'd1;
-      end
+      frontier_oldest <= frontier_oldest + {5'b0, frontier_store} - {5'b0, frontier_pop};
       frontier_count <= frontier_count + {6'b0, frontier_store} - {6'b0, frontier_pop};
     end
   end
@@ -306,7 +300,7 @@ module cfe_grower (
 
   always_comb begin
     if (frontier_pop) begin
-      pop_word = frontier_word[frontier_head];
+      pop_word = frontier_word[frontier_oldest];
     end else if (bypass_pop) begin
       pop_word = push_word;
     end else begin
@@ -402,19 +396,14 @@ module cfe_grower (
     end
   end
 
-  cfe_clock_gate u_ahead_gate (
-    .clk         (clk),
-    .enable      (ahead_pending),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_clk)
-  );
-
-  always_ff @(posedge ahead_clk) begin
-    ahead_valid_cell <= ahead_pending_cell;
-    for (int k = 0; k < 6; k++) begin
-      ahead_entry[k] <= neighbor_word[10*k +: 10];
+  always_ff @(posedge entry_clk) begin
+    if (ahead_pending) begin
+      ahead_valid_cell <= ahead_pending_cell;
+      for (int k = 0; k < 6; k++) begin
+        ahead_entry[k] <= neighbor_word[10*k +: 10];
+      end
+      ahead_mask <= entry_mask(neighbor_word[62:60]);
     end
-    ahead_mask <= entry_mask(neighbor_word[62:60]);
   end
 
   // slots
@@ -459,65 +448,30 @@ module cfe_grower (
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic       cell_clk;
-    logic       cell_load;
-    logic [9:0] stored [6];
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_load[s] = (load_pending && load_slot == 2'(s)) || ((open_pop || pop_cell_load) && alloc_slot == 2'(s));
+    end
+  end
 
-    assign cell_load = (load_pending && load_slot == s) || ((open_pop || pop_cell_load) && alloc_slot == s);
-
-    cfe_clock_gate u_cell_gate (
-      .clk         (clk),
-      .enable      (cell_load),
-      .test_enable (scan_en),
-      .gated_clk   (cell_clk)
-    );
-
-    always_ff @(posedge cell_clk) begin
-      for (int k = 0; k < 6; k++) begin
-        stored[k] <= load_cell[k];
+  always_ff @(posedge entry_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_load[s]) begin
+        slot_cell[s] <= load_cell;
       end
     end
-
-    for (genvar k = 0; k < 6; k++) begin : g_cell
-      assign slot_cell[s][k] = stored[k];
+    for (int b = 0; b < 4; b++) begin
+      if (read2_valid[b]) begin
+        slot_value[read2_slot[b]][read2_entry[b]] <= decide_value[b];
+      end
     end
+  end
 
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (pop_fire && alloc_slot == 2'(s)) begin
         slot_label[s] <= pop_label;
       end
-    end
-
-    for (genvar k = 0; k < 6; k++) begin : g_entry
-      logic        value_clk;
-      logic        decide_here;
-      logic [15:0] value_in;
-      logic [15:0] value;
-
-      always_comb begin
-        decide_here = 1'b0;
-        value_in = '0;
-        for (int b = 0; b < 4; b++) begin
-          if (read2_valid[b] && read2_slot[b] == 2'(s) && read2_entry[b] == 3'(k)) begin
-            decide_here = 1'b1;
-            value_in = decide_value[b];
-          end
-        end
-      end
-
-      cfe_clock_gate u_value_gate (
-        .clk         (clk),
-        .enable      (decide_here),
-        .test_enable (scan_en),
-        .gated_clk   (value_clk)
-      );
-
-      always_ff @(posedge value_clk) begin
-        value <= value_in;
-      end
-
-      assign slot_value[s][k] = value;
     end
 
     // decided, with no claim of a growth cell left to push
@@ -552,7 +506,7 @@ module cfe_grower (
       end
       slot_claim[s] <= claim_next;
       slot_growth[s] <= growth_next;
-      if ((load_pending && load_slot == 2'(s)) || ((open_pop || pop_cell_load) && alloc_slot == 2'(s))) begin
+      if (slot_load[s]) begin
         slot_valid[s] <= load_mask;
         slot_pending[s] <= load_mask;
         slot_decided[s] <= '0;
@@ -959,58 +913,45 @@ module cfe_grower (
     end
   end
 
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_cand
-    logic        cand_clk;
-    logic        entry_clk;
-    logic        loading;
-    logic [9:0]  position;
-    logic [18:0] word;
-    logic [9:0]  entry [6];
-    logic [5:0]  mask;
+  // slot cells and values, the word read ahead, and the candidate cells and their neighbor words
+  // share one gate
+  logic [CANDIDATES-1:0] cand_load;
 
-    assign loading = asked_valid && asked_which == i && asked_generation == cand_generation[i];
-
-    cfe_clock_gate u_cand_gate (
-      .clk         (clk),
-      .enable      (cand_push && cand_tail == i),
-      .test_enable (scan_en),
-      .gated_clk   (cand_clk)
-    );
-
-    always_ff @(posedge cand_clk) begin
-      position <= data_cell;
-      word <= data_word[18:0];
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cand_load[i] = asked_valid && asked_which == 2'(i) && asked_generation == cand_generation[i];
     end
+  end
 
-    assign cand_cell[i] = position;
-    assign cand_word[i] = word;
+  cfe_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (slot_load != '0 || read2_valid != '0 || ahead_pending || cand_push || asked_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
 
-    cfe_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (loading),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      for (int k = 0; k < 6; k++) begin
-        entry[k] <= neighbor_word[10*k +: 10];
+  always_ff @(posedge entry_clk) begin
+    if (cand_push) begin
+      cand_cell[cand_tail] <= data_cell;
+      cand_word[cand_tail] <= data_word[18:0];
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (cand_load[i]) begin
+        for (int k = 0; k < 6; k++) begin
+          cand_entry[i][k] <= neighbor_word[10*k +: 10];
+        end
+        cand_mask[i] <= entry_mask(neighbor_word[62:60]);
       end
-      mask <= entry_mask(neighbor_word[62:60]);
     end
+  end
 
-    for (genvar k = 0; k < 6; k++) begin : g_entry
-      assign cand_entry[i][k] = entry[k];
-    end
-
-    assign cand_mask[i] = mask;
-
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_cand
     logic [7:0] self_entry;
 
     always_comb begin
       self_entry = '0;
       for (int k = 0; k < 6; k++) begin
-        self_entry[k] = entry[k] == position;
+        self_entry[k] = cand_entry[i][k] == cand_cell[i];
       end
     end
 
@@ -1035,7 +976,7 @@ module cfe_grower (
           end
         end
       end
-      if (loading) begin
+      if (cand_load[i]) begin
         unread_next = entry_mask(neighbor_word[62:60]);
       end
       if (cand_push && cand_tail == 2'(i)) begin
@@ -1052,7 +993,7 @@ module cfe_grower (
         if (ask_valid && ask_which == 2'(i)) begin
           cand_asked[i] <= 1'b1;
         end
-        if (loading) begin
+        if (cand_load[i]) begin
           cand_loaded[i] <= 1'b1;
         end
         cand_unread[i] <= unread_next;

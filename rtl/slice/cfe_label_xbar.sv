@@ -97,22 +97,19 @@ module cfe_label_xbar (
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_word
-    logic        word_clk;
-    logic [31:0] word;
+  // every bank word loads whenever any bank was read, because each word is used only two cycles
+  // after a read of its own bank
+  logic word_clk;
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_done[b]),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
+  cfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (read_done != '0),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
 
-    always_ff @(posedge word_clk) begin
-      word <= bank_read_data[b];
-    end
-
-    assign bank_word[b] = word;
+  always_ff @(posedge word_clk) begin
+    bank_word <= bank_read_data;
   end
 
   // at most one user writes a bank in a cycle

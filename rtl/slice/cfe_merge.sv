@@ -76,31 +76,25 @@ module cfe_merge (
   assign busy = request_valid || pending_valid || relink_valid;
 
   // parent table, where an opened label points at itself
-  for (genvar l = 0; l < 128; l++) begin : g_parent
-    logic       entry_clk;
-    logic       opened;
-    logic       moved;
-    logic [6:0] root;
+  logic parent_clk;
 
-    assign opened = open_valid && open_label == l;
-    assign moved = relink_valid && parent[l] == relink_high;
+  cfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (open_valid || relink_valid),
+    .test_enable (scan_en),
+    .gated_clk   (parent_clk)
+  );
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (opened || moved),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      root <= opened ? 7'(l) : relink_low;
+  always_ff @(posedge parent_clk) begin
+    if (relink_valid) begin
+      for (int l = 0; l < 128; l++) begin
+        if (parent[l] == relink_high) begin
+          parent[l] <= relink_low;
+        end
+      end
     end
-
-    assign parent[l] = root;
-  end
-
-  always_ff @(posedge clk) begin
     if (open_valid) begin
+      parent[open_label] <= open_label;
       provisional[open_label] <= open_provisional;
     end
   end

@@ -53,8 +53,7 @@ module cfe_output (
   logic [9:0]  root_cell;
   logic [1:0]  root_class;
   logic [6:0]  root_label;
-  logic        label_clk;
-  logic        root_clk;
+  logic        boundary_clk;
 
   logic [20:0] queue [8];
   logic [2:0]  queue_head;
@@ -78,14 +77,17 @@ module cfe_output (
     end
   end
 
-  cfe_clock_gate u_label_gate (
+  // one gate for the boundary path
+  // the label and root registers load whenever it opens, because each is read only in the cycle after
+  // its valid input
+  cfe_clock_gate u_boundary_gate (
     .clk         (clk),
-    .enable      (result_valid),
+    .enable      (result_valid || label_valid || queue_push || queue_pop),
     .test_enable (scan_en),
-    .gated_clk   (label_clk)
+    .gated_clk   (boundary_clk)
   );
 
-  always_ff @(posedge label_clk) begin
+  always_ff @(posedge boundary_clk) begin
     label_cell <= result_cell;
     label_class <= result_class;
     label_label <= result_label;
@@ -93,14 +95,7 @@ module cfe_output (
 
   assign lookup_first = label_label;
 
-  cfe_clock_gate u_root_gate (
-    .clk         (clk),
-    .enable      (label_valid),
-    .test_enable (scan_en),
-    .gated_clk   (root_clk)
-  );
-
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge boundary_clk) begin
     root_cell <= label_cell;
     root_class <= label_class;
     root_label <= root_first;
@@ -113,22 +108,10 @@ module cfe_output (
   assign queue_in = status_push ? {1'b1, 7'b0, flags, boundary_count} : {1'b0, provisional_first, root_label, root_class, root_cell};
   assign queue_pop = queue_count != '0 && (!bnd_valid || bnd_ready);
 
-  for (genvar n = 0; n < 8; n++) begin : g_queue
-    logic        entry_clk;
-    logic [20:0] entry;
-
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (queue_push && queue_tail == n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= queue_in;
+  always_ff @(posedge boundary_clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= queue_in;
     end
-
-    assign queue[n] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -166,8 +149,6 @@ module cfe_output (
   end
 
   // every port is driven by a register
-  logic bnd_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bnd_valid <= 1'b0;
@@ -178,16 +159,11 @@ module cfe_output (
     end
   end
 
-  cfe_clock_gate u_bnd_gate (
-    .clk         (clk),
-    .enable      (queue_pop),
-    .test_enable (scan_en),
-    .gated_clk   (bnd_clk)
-  );
-
-  always_ff @(posedge bnd_clk) begin
-    bnd_data <= {12'b0, queue[queue_head][19:0]};
-    bnd_last <= queue[queue_head][20];
+  always_ff @(posedge boundary_clk) begin
+    if (queue_pop) begin
+      bnd_data <= {12'b0, queue[queue_head][19:0]};
+      bnd_last <= queue[queue_head][20];
+    end
   end
 
   // room left for walker results beyond those already in this pipeline

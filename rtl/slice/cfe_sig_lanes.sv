@@ -48,8 +48,6 @@ module cfe_sig_lanes #(
   logic [63:0] pair_noise;
   logic        pair_last;
   logic        word_last;
-  logic        word_clk;
-  logic        pair_clk;
 
   // cells left over from the previous word
   logic [2:0]  carry_count;
@@ -81,8 +79,7 @@ module cfe_sig_lanes #(
   logic [15:0]            class_energy [LANES];
   logic                   class_edge [LANES];
   logic [9:0]             class_cell [LANES];
-  logic                   product_clk;
-  logic                   class_clk;
+  logic                   lanes_clk;
 
   logic [LANES-1:0]       edge_push;
   logic [LANES-1:0][9:0]  edge_push_cell;
@@ -125,22 +122,20 @@ module cfe_sig_lanes #(
     end
   end
 
-  for (genvar n = 0; n < 2; n++) begin : g_inbox
-    logic        inbox_clk;
-    logic [64:0] stored;
+  // one gate for the inbox, the word registers and the lanes
+  // the word, product and class registers load whenever the gate opens, because each one is read
+  // only in the cycle after its valid input
+  cfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (inbox_push || noise_read || word_valid || lane_valid != '0 || product_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
 
-    cfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (inbox_push && inbox_tail == n),
-      .test_enable (scan_en),
-      .gated_clk   (inbox_clk)
-    );
-
-    always_ff @(posedge inbox_clk) begin
-      stored <= {cin_last, cin_data};
+  always_ff @(posedge lanes_clk) begin
+    if (inbox_push) begin
+      inbox[inbox_tail] <= {cin_last, cin_data};
     end
-
-    assign inbox[n] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -169,29 +164,14 @@ module cfe_sig_lanes #(
     end
   end
 
-  cfe_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (noise_read),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge lanes_clk) begin
     word_energy <= inbox_data;
     word_last <= words_taken == 9'd255;
-  end
-
-  cfe_clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (word_valid),
-    .test_enable (scan_en),
-    .gated_clk   (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    pair_energy <= word_energy;
-    pair_noise <= noise_word;
-    pair_last <= word_last;
+    if (word_valid) begin
+      pair_energy <= word_energy;
+      pair_noise <= noise_word;
+      pair_last <= word_last;
+    end
   end
 
   // cutting words into groups of LANES cells
@@ -296,15 +276,8 @@ module cfe_sig_lanes #(
     end
   end
 
-  cfe_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (lane_valid != '0),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
   // |E| * recip in three parts of recip; a negative energy is inverted and the part added back
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge lanes_clk) begin
     for (int j = 0; j < LANES; j++) begin
       logic        negative;
       logic [15:0] inverted;
@@ -319,14 +292,7 @@ module cfe_sig_lanes #(
     end
   end
 
-  cfe_clock_gate u_class_gate (
-    .clk         (clk),
-    .enable      (product_valid != '0),
-    .test_enable (scan_en),
-    .gated_clk   (class_clk)
-  );
-
-  always_ff @(posedge class_clk) begin
+  always_ff @(posedge lanes_clk) begin
     for (int j = 0; j < LANES; j++) begin
       logic [30:0] product;
       product = {10'b0, product_part[j][0]} + {5'b0, product_part[j][1], 5'b0} + {product_part[j][2], 10'b0};
