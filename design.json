@@ -1,0 +1,80 @@
+{
+  "top": "cfe_top",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "cfe_top_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=full",
+      "+test=empty,edges",
+      "+test=framing",
+      "+test=accum",
+      "+test=growth,bmerge_limits",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=reset_both",
+      "+test=directed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cfe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "cfe_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/cfe_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "event_cycles_over_budget",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

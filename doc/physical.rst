@@ -1,0 +1,233 @@
+Physical plan
+=============
+
+Chevrotain-CFE is laid out in two levels on ASAP7. The hardened partition
+``cfe_slice`` holds one slice with its ten memories and is placed eight times
+in the top level ``cfe_top``, which holds the band logic between the two rows
+of slices. Both levels close setup at 1.0 GHz at SS (0.63 V, 100 C) with the
+Liberty of the SS corner, RVT first with LVT allowed, and hold at FF. SLVT is
+allowed on at most a quarter of the cells. Placement keeps it barred, and it
+is left for timing repair after the clock tree.
+
+The flow and its make targets are described with the tools (see the tools
+folder). Every size and margin below is set in the flow settings of its level
+(``flow/settings``) and held by the floorplan check.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice height follows from the memory stack and the south strip, and the
+width from a utilization of 52% of the synthesized netlist and the memories.
+All ports lie on the south edge.
+
+==================================  ============  ==========================================
+item                                value         derivation
+==================================  ============  ==========================================
+south strip                         25.0 um       port registers, lanes, merge, output
+keep-out around memories            2.0 um        rows cut back, placement blockages
+lower memory row, bottom edge       28.08 um      25 + 2, up to the 2.16 um grid
+upper memory row, bottom edge       71.28 um      28.08 + 42.0 + 1.08 gap, up to the grid
+height                              113.4 um      71.28 + 42.0, up to the row height (0.27 um)
+memory area                         5,196.6 um2   5 x 702.24 + 4 x 351.12 + 280.90
+width                               W             (A + 5,196.6) / 0.52 / 113.4, up to 0.432 um
+==================================  ============  ==========================================
+
+A is the cell area of the synthesized netlist, before scan flops are swapped
+in. The 2.16 um grid is the common multiple of the row height and the M4 and
+M5 track pitches, so that the memories' M4 pins sit on tracks. With the
+netlist of 36,260 cells (A = 5,370.5 um2) the slice is 179.28 x 113.4 um, at
+a start utilization of 52.0%. The plan's estimate of 26,000 cells gave about
+140 um.
+
+Memories
+~~~~~~~~
+
+The memories stand in two groups. The west group is mirrored (MY) and the east
+group is not rotated (R0), so that every memory's pins, which lie on M4 along
+its west edge in R0, face the middle of the slice.
+
+=====================  ===================  ======  =====================================
+memory                 master               orient  place
+=====================  ===================  ======  =====================================
+noise                  fakeram_256x64       MY      west edge, lower row
+neighbor 0, 1          fakeram_256x64       MY      8 um east of the noise memory, stacked
+label bank 0, 1        fakeram7_256x32      MY      8 um east of the neighbor memories, stacked
+label bank 2, 3        fakeram7_256x32      R0      8 um west of the neighbor memories, stacked
+neighbor 2, 3          fakeram_256x64       R0      8 um west of the accumulator, stacked
+accumulator            fakeregfile_128x64   R0      east edge, lower row
+=====================  ===================  ======  =====================================
+
+The 8 um channels between the neighbor memories and the label banks hold the
+neighbor read registers. The grower and the label crossbar lie between the
+two groups of banks. Memories are found by master and instance path: the
+fakeram_256x64 whose path names the noise table is the noise memory, and the
+others of each master are taken in the order of their paths.
+
+Ports
+~~~~~
+
+The ports are on M5 at the south edge, 0.384 um apart (eight M5 tracks). The
+clock pin lies at the middle of the edge, the inputs (``cin_``, ``tbl_``,
+``rst_n``, scan and the ready inputs) west of it and the outputs (``rec_``,
+``bnd_``, the ready outputs and scan) east of it. In the south row of the top
+the slice is mirrored about its horizontal axis, so its pins keep their x
+positions.
+
+Power grid
+~~~~~~~~~~
+
+The rails are on M1 and M2. M5 straps (0.12 um) and M6 straps (0.288 um) run
+at a pitch of 5.4 um over the whole slice, memories included, and the M5
+straps meet the memories' M4 supply pins. The M6 straps are the slice's supply
+pins. The slice may drop 1.0% of each rail.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M6, clocks on M4 to M6. M1 carries only cell pins and
+rails.
+
+Port budgets
+~~~~~~~~~~~~
+
+The slice's inputs come from band registers and its outputs go to band
+registers, at every one of the eight placements. The band's slice-facing
+registers are clocked at the slice's own register latency, so the clock tree
+difference that remains between the two sides is the spread of that latency
+over the placements and corners. It is budgeted at 50 ps.
+
+=================================  ===========  =======================================
+figure                             value        note
+=================================  ===========  =======================================
+period                             1,000 ps     ``clk`` at SS
+tree difference between the sides  50 ps        spread of the slice's register latency
+share of each side                 475 ps       (1,000 - 50) / 2
+input delay, ``func``              525 ps       1,000 - 475: the band's share and the difference
+output delay, ``func``             525 ps       the same
+minimum input and output delay     0 ps
+input and output delay, ``shift``  2,000 ps     10 ns period, as at the top
+driver and load                    BUFx4, 4 fF  as at the top
+=================================  ===========  =======================================
+
+The delays count from the mean clock arrival at the slice's registers. A
+path from an input port straight to an output port cannot meet these
+budgets, so every output must come from a register.
+
+Top
+---
+
+Floorplan
+~~~~~~~~~
+
+The slices stand in two rows of four around an east-west band. The north row
+is placed R0 with its port edge on the south, and the south row is mirrored
+(MX) so that its port edge faces the band.
+
+========================  =============  ======================================================
+item                      value          derivation
+========================  =============  ======================================================
+channel between slices    10.0 um        at most 12; 6 um of rows between the keep-outs
+edge margin               6.48 um        rows and pins outside the slices; 2.16 um grid
+band                      59.4 um        horizontal tracks, see below; 2.16 um grid
+die width                 4 W + 43.0 um  4 slices, 3 channels, 2 margins, up to 0.432 um
+die height                2 H + 72.4 um  2 slice rows, the band, 2 margins
+========================  =============  ======================================================
+
+With the slice above the die is 760.32 x 299.16 um. The plan's figure of about
+600 x 295 um assumed the 140 um slice.
+
+The band is sized by its long horizontal wires. The worst cut lies west of
+the middle, where the ingress bus still carries the links of the two eastern
+columns and the record and boundary streams of the four western slices return
+to the merge.
+
+=======================================  ========  ===========================================
+wires across the worst cut               count     note
+=======================================  ========  ===========================================
+ingress bus to columns 2 and 3           280       4 links of 64 data, valid, last, 4-bit tag
+record and boundary streams, 4 slices    408       64 + 32 data, valid, last and ready, each
+table write bus                          78        64 data, 11 address, valid, ready, select
+total                                    766
+=======================================  ========  ===========================================
+
+M4 (0.048 um pitch) and M6 (0.064 um pitch) give 36.5 horizontal tracks per
+um. Half of them are left to the band's own logic, the M6 supply straps and
+the crossings to the slices, so the long wires need 766 / 18.2 = 42 um. The
+band's registers and the two 2 um keep-outs bring it to about 60 um.
+
+The band holds, from west to east, the ingress registers at the ``ing_``
+pins, the ingress bus, the bridge with the boundary merge and the sorter in
+the middle, and the output registers at the ``out_`` pins.
+
+Ports
+~~~~~
+
+=================================================  =====  =====================================
+ports                                              edge   place
+=================================================  =====  =====================================
+``ing_*``                                          west   within the band, M4 and M6
+``out_*``                                          east   within the band, M4 and M6
+``clk``                                            south  below the center channel, M5
+``ahb_*``, ``hclk``, ``hresetn``, ``rst_n``, scan  north  60 um around the middle, M7
+=================================================  =====  =====================================
+
+Power grid
+~~~~~~~~~~
+
+Where the top has rows it has rails on M1 and M2 and M5 and M6 straps as in
+the slice. M8 straps (1.6 um, 10.8 um pitch) run over the band and the margins,
+and M9 straps (1.6 um, 10.8 um pitch) run over the whole die. The M9 straps
+are the top's supply pins, fed at the bumps. Where an M9 strap crosses an M6
+supply strap of its net in a slice, a via stack lands on it, so the landing
+points are 10.8 um apart along every M6 strap of a slice. Mirroring about the
+horizontal axis keeps the x positions, so the landing points are the same in
+both rows, and the slice's own drop is judged with sources at that pitch. The
+top may drop 2.0% of each rail.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M7 carries the top's vertical wires over the
+slices too. M8 and M9 carry only the power grid.
+
+Clocks
+------
+
+``clk`` enters on the south edge below the center channel and feeds a trunk
+along the middle of the band, driven from the band's center. Every slice's
+clock pin lies at the middle of its port edge, so the pins of a row stand at
+one pitch on the band's edges and see the same latency from the trunk. The
+slice's own tree adds its insertion delay behind the pin. That insertion delay
+at SS and FF is a budget of the slice, taken from the routed slice's timing
+views, and the band's registers that talk to a slice are balanced to it.
+``hclk`` enters on the north edge and clocks only the AHB side of the bridge.
+
+Scan
+----
+
+After the floorplan every flop (DFFHQN of any drive and threshold) is
+replaced by the SDFH of the same drive and threshold. Both have only the
+inverted output, so the chains invert at every stage. No scan flop has an
+asynchronous reset, and the RTL uses synchronous resets throughout.
+``scan_en`` drives every SE pin and the test enable of every clock gate, and
+placement builds its buffer tree.
+
+After the first global placement the chains are stitched by location. A slice
+has four chains. Its flops are split into four stripes from west to east, and
+each chain runs north through the west half of its stripe and back south
+through the east half, so both of its ends lie near the south edge. At the top,
+chains 0 to 7 run through the slices as the RTL wires them, chain 8 through the
+top's ``clk`` registers and chain 9 through its ``hclk`` registers. No chain
+ends on the first stage of a synchronizer.
+
+Checks
+------
+
+The floorplan check holds the placed DEF and the settings of each level to
+this plan: the start utilization, the keep-outs, the edge of every port, the
+place and orientation of every memory or slice, the scan chains traced from
+``scan_in`` to ``scan_out``, and the routing and grid layers. Its test runs it
+on a small faulty floorplan and expects it to fail.

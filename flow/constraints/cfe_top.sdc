@@ -1,0 +1,86 @@
+# times in ps, capacitances in fF
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+set shift [expr {$mode eq "shift"}]
+
+# clocks
+create_clock -name clk -period [expr {$shift ? 10000 : 1000}] [get_ports clk]
+create_clock -name hclk -period [expr {$shift ? 10000 : 2000}] [get_ports hclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan enable
+# held low in functional mode and high in shift, so each mode times one path through the scan muxes and clock
+# gates; the layout leaves it free (mode flow), so that repairs see both and scan_en gets its buffer tree
+if {$mode ne "flow"} { set_case_analysis [expr {$shift ? 1 : 0}] [get_ports scan_en] }
+
+# drivers and loads
+if {![info exists ::cfe_model_views] || !$::cfe_model_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# ingress links, west edge
+set budget [expr {$shift ? 2000 : 650}]
+set_input_delay {*}$core -max $budget [get_ports {ing_data* ing_valid* ing_last* ing_event*}]
+set_input_delay {*}$core -min 0 [get_ports {ing_data* ing_valid* ing_last* ing_event*}]
+set_output_delay {*}$core -max $budget [get_ports ing_ready*]
+set_output_delay {*}$core -min 0 [get_ports ing_ready*]
+
+# cluster output, east edge
+set budget [expr {$shift ? 2000 : 450}]
+set_input_delay {*}$core -max $budget [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+set_output_delay {*}$core -max $budget [get_ports {out_data* out_valid out_last}]
+set_output_delay {*}$core -min 0 [get_ports {out_data* out_valid out_last}]
+
+# AHB-Lite and its reset, north edge
+set budget [expr {$shift ? 2000 : 800}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$fabric -max $budget $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max $budget $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# scan ports; chain 9 runs through the hclk registers
+set budget [expr {$shift ? 2000 : 500}]
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max $budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $budget $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max $budget [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric -max $budget [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
+
+# core reset
+# rst_n is asynchronous at the pin and is synchronized inside, so it is only held to one clock period of wire and no hold
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings between clk and hclk
+# the bridge hands requests and acknowledges through synchronizers with the data held stable, so a crossing
+# from clk into hclk is bounded to one core period and has no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# the same holds from hclk into clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

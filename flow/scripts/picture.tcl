@@ -1,0 +1,17 @@
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach memory {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+  read_lef $platform/lef/$memory.lef
+}
+if {$design eq "cfe_top"} {
+  read_lef build/cfe_slice/views/cfe_slice.lef
+}
+read_def $build/place.def
+# the supply straps would hide the cells
+save_image -resolution [expr {$design eq "cfe_top" ? 0.25 : 0.08}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/place.png

@@ -1,0 +1,47 @@
+include = "signoff/cfe_slice.limits.toml"
+design = "designs/cfe_slice.json"
+
+[files]
+synth = "build/cfe_slice/synth.v"
+def = "build/cfe_slice/place.def"
+gds = "build/cfe_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/cfe_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/cfe_slice.sdc"]
+
+# band registers on both sides; the derivation is in the physical plan, section "Port budgets"
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
