@@ -9,8 +9,15 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         pictures ci-flow equivalence-slice early FORCE
 
+# every landing: model and script tests, the function checks of both levels, the slice
+# through placement with its checks and equivalence, and the constraints of both levels
 test:
 	python3 -m pytest -q model tests
+	signoff run signoff/cfe_slice.toml --only lock,design,bench --out build/signoff-ci/cfe_slice -j $(THREADS)
+	signoff run signoff/cfe_top.toml --only lock,design,bench,mutants --out build/signoff-ci/cfe_top -j $(THREADS)
+	$(MAKE) ci-flow
+	$(MAKE) equivalence-slice
+	$(MAKE) early
 
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/pdn.odb
@@ -88,6 +95,6 @@ equivalence-slice: $(SLICE)/place.odb
 	$(call equivalence,cfe_slice,$(SLICE)/equivalence,$(SLICE)/place.v,$(SLICE_FILES),$(SLICE)/stages)
 
 # constraints and taps of both levels, on the placed DEF or, for a level not placed, the netlist
-early:
+early: $(SLICE)/place.odb $(TOP)/synth.v
 	signoff run signoff/cfe_slice.toml -j 2 --early $(if $(wildcard $(SLICE)/place.def),$(SLICE)/place.def,$(SLICE)/synth.v)
 	signoff run signoff/cfe_top.toml -j 2 --early $(if $(wildcard $(TOP)/place.def),$(TOP)/place.def,$(TOP)/synth.v)
