@@ -96,5 +96,6 @@ equivalence-slice: $(SLICE)/place.odb
 
 # constraints and taps of both levels, on the placed DEF or, for a level not placed, the netlist
 early: $(SLICE)/place.odb $(TOP)/synth.v
-	signoff run signoff/cfe_slice.toml -j 2 --early $(if $(wildcard $(SLICE)/place.def),$(SLICE)/place.def,$(SLICE)/synth.v)
-	signoff run signoff/cfe_top.toml -j 2 --early $(if $(wildcard $(TOP)/place.def),$(TOP)/place.def,$(TOP)/synth.v)
+	signoff run signoff/cfe_slice.toml -j 2 --early $(SLICE)/place.def
+	if [ -f $(TOP)/place.def ]; then database=$(TOP)/place.def; else database=$(TOP)/synth.v; fi; \
+	  signoff run signoff/cfe_top.toml -j 2 --early $$database
