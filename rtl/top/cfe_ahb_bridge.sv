@@ -32,6 +32,7 @@ module cfe_ahb_bridge #(
     BUS_LOAD,
     BUS_REQUEST,
     BUS_WAIT,
+    BUS_DONE,
     BUS_ERROR_FIRST,
     BUS_ERROR_SECOND
   } bus_t;
@@ -52,6 +53,9 @@ module cfe_ahb_bridge #(
   // hclk side
 
   bus_t        bus_state;
+  bus_t        bus_next;
+  logic        ready_q;
+  logic        error_q;
   logic        request;
   logic        phase_valid;
   logic        phase_write;
@@ -77,6 +81,7 @@ module cfe_ahb_bridge #(
   logic        bus_free;
   logic        answered;
   logic        answer_ok;
+  logic        bus_free_next;
 
   // control crossings into hclk; the result bit is held while ack is high
   cfe_sync #(
@@ -88,26 +93,71 @@ module cfe_ahb_bridge #(
     .sync_out ({ack_sync, run_sync, idle_sync, reset_sync})
   );
 
-  // a waited write ends in the cycle in which the answer arrives; an ERROR answer makes
-  // that cycle the first of the two ERROR cycles
+  // the answer of the clk side is taken into a state register first, and the transfer
+  // ends one cycle later; HREADYOUT and HRESP are flops of their own, because the result
+  // bit is a clk register and may only be sampled under the synchronized acknowledge
   assign answered = bus_state == BUS_WAIT && (ack_sync || reset_sync);
   assign answer_ok = answered && !reset_sync && result_ok;
-  assign bus_free = bus_state == BUS_IDLE || bus_state == BUS_ERROR_SECOND || answer_ok;
+  assign bus_free = ready_q;
   assign access = bus_free && ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
   assign access_ok = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00 && ahb_haddr < 12'h018;
   assign waited = ahb_hwrite && (ahb_haddr[4:2] == REG_CTRL || ahb_haddr[4:2] == REG_TBL_HI);
 
-  assign ahb_hreadyout = bus_free;
-  assign ahb_hresp = bus_state == BUS_ERROR_FIRST || bus_state == BUS_ERROR_SECOND || (answered && !answer_ok);
+  assign ahb_hreadyout = ready_q;
+  assign ahb_hresp = error_q;
+
+  always_comb begin
+    bus_next = bus_state;
+    case (bus_state)
+      // the request rises with the held data; while the previous handshake is still
+      // returning to zero the transfer waits for it
+      BUS_LOAD, BUS_REQUEST: begin
+        if (reset_sync) begin
+          bus_next = BUS_ERROR_FIRST;
+        end else if (!ack_sync) begin
+          bus_next = BUS_WAIT;
+        end else begin
+          bus_next = BUS_REQUEST;
+        end
+      end
+      // a core reset ends the transfer with ERROR, whatever the core did
+      BUS_WAIT: begin
+        if (answered) begin
+          bus_next = answer_ok ? BUS_DONE : BUS_ERROR_FIRST;
+        end
+      end
+      BUS_ERROR_FIRST: begin
+        bus_next = BUS_ERROR_SECOND;
+      end
+      default: begin
+        bus_next = BUS_IDLE;
+        if (access) begin
+          if (!access_ok) begin
+            bus_next = BUS_ERROR_FIRST;
+          end else if (waited) begin
+            bus_next = BUS_LOAD;
+          end
+        end
+      end
+    endcase
+  end
+
+  assign bus_free_next = bus_next == BUS_IDLE || bus_next == BUS_DONE || bus_next == BUS_ERROR_SECOND;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       bus_state <= BUS_IDLE;
+      ready_q <= 1'b1;
+      error_q <= 1'b0;
       request <= 1'b0;
       phase_valid <= 1'b0;
       phase_write <= 1'b0;
       phase_register <= 3'd0;
     end else begin
+      bus_state <= bus_next;
+      ready_q <= bus_free_next;
+      error_q <= bus_next == BUS_ERROR_FIRST || bus_next == BUS_ERROR_SECOND;
+
       phase_valid <= 1'b0;
       if (access && access_ok && !waited) begin
         phase_valid <= 1'b1;
@@ -115,47 +165,12 @@ module cfe_ahb_bridge #(
         phase_register <= ahb_haddr[4:2];
       end
 
-      case (bus_state)
-        // the request rises with the held data; while the previous handshake is still
-        // returning to zero the transfer waits for it
-        BUS_LOAD, BUS_REQUEST: begin
-          if (reset_sync) begin
-            bus_state <= BUS_ERROR_FIRST;
-          end else if (!ack_sync) begin
-            request <= 1'b1;
-            bus_state <= BUS_WAIT;
-          end else begin
-            bus_state <= BUS_REQUEST;
-          end
-        end
-        BUS_WAIT: begin
-          // a core reset ends the transfer with ERROR, whatever the core did
-          if (answered) begin
-            request <= 1'b0;
-            bus_state <= answer_ok ? BUS_IDLE : BUS_ERROR_SECOND;
-          end
-          if (answer_ok && access) begin
-            if (!access_ok) begin
-              bus_state <= BUS_ERROR_FIRST;
-            end else if (waited) begin
-              bus_state <= BUS_LOAD;
-            end
-          end
-        end
-        BUS_ERROR_FIRST: begin
-          bus_state <= BUS_ERROR_SECOND;
-        end
-        default: begin
-          bus_state <= BUS_IDLE;
-          if (access) begin
-            if (!access_ok) begin
-              bus_state <= BUS_ERROR_FIRST;
-            end else if (waited) begin
-              bus_state <= BUS_LOAD;
-            end
-          end
-        end
-      endcase
+      if ((bus_state == BUS_LOAD || bus_state == BUS_REQUEST) && !reset_sync && !ack_sync) begin
+        request <= 1'b1;
+      end
+      if (answered) begin
+        request <= 1'b0;
+      end
     end
   end
 
@@ -230,7 +245,6 @@ module cfe_ahb_bridge #(
   logic        table_take;
   logic [7:0]  table_select;
   logic [7:0]  table_left;
-  logic [7:0]  table_offer;
   logic [10:0] table_address_q;
   logic [63:0] table_data_q;
 
@@ -247,12 +261,11 @@ module cfe_ahb_bridge #(
   assign table_select = hold_address[14] ? 8'hFF : 8'd1 << hold_address[13:11];
   assign table_take = core_state == CORE_IDLE && request_sync && hold_table && !run && core_idle;
 
-  // the word is offered straight from the held request in the cycle that takes it, and from
-  // a copy after that, since a bus reset may start a new transfer before every slice has it
-  assign table_offer = table_take ? table_select : table_left;
-  assign tbl_valid = table_offer;
-  assign tbl_addr = table_take ? hold_address[10:0] : table_address_q;
-  assign tbl_data = table_take ? hold_data : table_data_q;
+  // the slices take the word from a copy, since a bus reset may start a new transfer
+  // before every slice has it
+  assign tbl_valid = table_left;
+  assign tbl_addr = table_address_q;
+  assign tbl_data = table_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,14 +286,8 @@ module cfe_ahb_bridge #(
               core_ack <= 1'b1;
               core_state <= CORE_ACK;
             end else if (table_take) begin
-              table_left <= table_select & ~tbl_ready;
-              if ((table_select & ~tbl_ready) == 8'd0) begin
-                core_ok <= 1'b1;
-                core_ack <= 1'b1;
-                core_state <= CORE_ACK;
-              end else begin
-                core_state <= CORE_WRITE;
-              end
+              table_left <= table_select;
+              core_state <= CORE_WRITE;
             end else begin
               core_ok <= 1'b0;
               core_ack <= 1'b1;

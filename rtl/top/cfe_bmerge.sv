@@ -84,8 +84,6 @@ module cfe_bmerge (
     logic        found;
     logic [4:0]  index;
     logic [7:0]  group;
-    logic        seeded;
-    logic        multi;
     logic [20:0] col_moment;
     logic [19:0] row_moment;
   } record_t;
@@ -255,6 +253,8 @@ module cfe_bmerge (
   logic       chain_shift;
   logic       chain_rotate;
   logic       chain_commit;
+  logic       collecting;
+  logic       x_ready;
   logic [5:0] stored_count;
   stored_t    commit_label;
 
@@ -273,9 +273,15 @@ module cfe_bmerge (
     .gated_clk   (block_clk)
   );
 
+  // the head and group gates open for every word offered in collection, a superset of the
+  // commits, since the same-node compare comes too late for a clock gate enable
+  logic commit_offer;
+
+  assign commit_offer = collecting && x_ready;
+
   cfe_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (chain_shift || chain_rotate || chain_commit),
+    .enable      (chain_shift || chain_rotate || commit_offer),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -398,24 +404,26 @@ module cfe_bmerge (
     end
   end
 
+  // lowest set bit: isolate it with v & -v, then encode the one-hot word by OR trees,
+  // which is far shallower than a chain of priority muxes
   function automatic logic [4:0] first_set(input logic [31:0] vector);
-    logic [4:0] result;
+    logic [31:0] lowest;
+    logic [4:0]  result;
+    lowest = vector & (~vector + 32'd1);
     result = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (vector[i]) begin
-        result = 5'(i);
-      end
+    for (int i = 0; i < 32; i++) begin
+      result = result | ({5{lowest[i]}} & 5'(i));
     end
     return result;
   endfunction
 
   function automatic logic [3:0] first_slot(input logic [15:0] vector);
-    logic [3:0] result;
+    logic [15:0] lowest;
+    logic [3:0]  result;
+    lowest = vector & (~vector + 16'd1);
     result = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (vector[i]) begin
-        result = 4'(i);
-      end
+    for (int i = 0; i < 16; i++) begin
+      result = result | ({4{lowest[i]}} & 4'(i));
     end
     return result;
   endfunction
@@ -465,8 +473,10 @@ module cfe_bmerge (
   logic [7:0]   read_index;
   logic [7:0]   read_group;
   logic         read_seeded;
-  logic         lookup_seeded;
-  logic         lookup_multi;
+  logic [15:0]  lookup_seeded;
+  logic [15:0]  lookup_multi;
+  logic [15:0]  seeded_part;
+  logic [15:0]  multi_part;
 
   // one gate for the id table; ids are held inverted, since a flop gives only its inverted output
   logic       group_clk;
@@ -475,7 +485,7 @@ module cfe_bmerge (
 
   cfe_clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (chain_commit || relabel),
+    .enable      (commit_offer || relabel),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -541,8 +551,14 @@ module cfe_bmerge (
 
   assign read_group = group_id[read_index];
   assign read_seeded = step_seeded[read_index];
-  assign lookup_seeded = |(group_hit & step_seeded);
-  assign lookup_multi = |(group_hit & multi_node);
+  // the group flags of a record are reduced over the table in two steps, sixteen
+  // partial terms in the lookup stage and their OR in the slot stage
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      lookup_seeded[p] = |(group_hit[16*p +: 16] & step_seeded[16*p +: 16]);
+      lookup_multi[p] = |(group_hit[16*p +: 16] & multi_node[16*p +: 16]);
+    end
+  end
 
   // control registers
 
@@ -618,7 +634,6 @@ module cfe_bmerge (
 
   logic        x_last;
   logic [19:0] x_word;
-  logic        x_ready;
   logic [4:0]  pick_entry;
   logic [4:0]  probe_entry_next;
   logic [31:0] eligible;
@@ -660,8 +675,22 @@ module cfe_bmerge (
     endcase
   end
 
+  // the probe select is a flop of its own, equal to state == COLLECT, to keep the state
+  // decode out of the neighbor compares
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collecting <= 1'b0;
+    end else if (state == SHIFT) begin
+      collecting <= 1'b1;
+    end else if (state == COLLECT && union_state == UNION_IDLE && x_ready && x_last) begin
+      collecting <= 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) collecting == (state == COLLECT));
+
   always_comb begin
-    if (state == COLLECT) begin
+    if (collecting) begin
       probe_row = x_word[9:5];
       probe_col = x_word[4:0];
     end else begin
@@ -683,12 +712,12 @@ module cfe_bmerge (
 
   // the partner is chosen a cycle ahead of its read, from the registered vector
   function automatic logic [6:0] first_partner(input logic [95:0] vector);
-    logic [6:0] result;
+    logic [95:0] lowest;
+    logic [6:0]  result;
+    lowest = vector & (~vector + 96'd1);
     result = 7'd0;
-    for (int i = 95; i >= 0; i--) begin
-      if (vector[i]) begin
-        result = 7'(i);
-      end
+    for (int i = 0; i < 96; i++) begin
+      result = result | ({7{lowest[i]}} & 7'(i));
     end
     return result;
   endfunction
@@ -765,52 +794,64 @@ module cfe_bmerge (
   logic [2:0] probe_block [6];
   logic [4:0] probe_entry [6];
 
+  // every direction's entry is encoded before the choice between its sources, so that the
+  // encoders run beside the presence terms instead of after them
   always_comb begin
-    logic [31:0] vector [6];
-    logic [2:0]  source [6];
+    logic [31:0] west_up_grown;
+    logic [31:0] west_mid_grown;
+    logic [31:0] west_down_grown;
+    logic [31:0] east_up_grown;
+    logic [31:0] east_mid_grown;
+    logic [31:0] east_down_grown;
     logic [31:0] low_grown;
     logic [31:0] high_grown;
+    logic [31:0] northwest_grown;
+    logic [31:0] southeast_grown;
+    logic        low_first;
+    logic        high_first;
+    logic        low_last;
+    logic        high_last;
+
+    west_up_grown = grown(west_up, 3'd1);
+    west_mid_grown = grown(west_mid, 3'd1);
+    west_down_grown = grown(west_down, 3'd1);
+    east_up_grown = grown(east_up, 3'd7);
+    east_mid_grown = grown(east_mid, 3'd7);
+    east_down_grown = grown(east_down, 3'd7);
     low_grown = grown(vertical_low, 3'd4);
     high_grown = grown(vertical_high, 3'd4);
-    vector[0] = grown(west_up, 3'd1);
-    source[0] = 3'd1;
-    if (current[2] && low_grown != 32'd0) begin
-      vector[0] = low_grown;
-      source[0] = 3'd4;
-    end else if (grown(northwest, 3'd5) != 32'd0) begin
-      vector[0] = grown(northwest, 3'd5);
-      source[0] = 3'd5;
-    end
-    vector[1] = grown(east_up, 3'd7);
-    source[1] = 3'd7;
-    if (current[2] && high_grown != 32'd0) begin
-      vector[1] = high_grown;
-      source[1] = 3'd4;
-    end
-    vector[2] = grown(west_mid, 3'd1);
-    source[2] = 3'd1;
-    vector[3] = grown(east_mid, 3'd7);
-    source[3] = 3'd7;
-    vector[4] = grown(west_down, 3'd1);
-    source[4] = 3'd1;
-    if (!current[2] && low_grown != 32'd0) begin
-      vector[4] = low_grown;
-      source[4] = 3'd4;
-    end
-    vector[5] = grown(east_down, 3'd7);
-    source[5] = 3'd7;
-    if (!current[2] && high_grown != 32'd0) begin
-      vector[5] = high_grown;
-      source[5] = 3'd4;
-    end else if (grown(southeast, 3'd3) != 32'd0) begin
-      vector[5] = grown(southeast, 3'd3);
-      source[5] = 3'd3;
-    end
-    for (int d = 0; d < 6; d++) begin
-      probe_present[d] = vector[d] != 32'd0;
-      probe_block[d] = source[d];
-      probe_entry[d] = first_set(vector[d]);
-    end
+    northwest_grown = grown(northwest, 3'd5);
+    southeast_grown = grown(southeast, 3'd3);
+    low_first = current[2] && low_grown != 32'd0;
+    high_first = current[2] && high_grown != 32'd0;
+    low_last = !current[2] && low_grown != 32'd0;
+    high_last = !current[2] && high_grown != 32'd0;
+
+    probe_present[0] = low_first || northwest_grown != 32'd0 || west_up_grown != 32'd0;
+    probe_block[0] = low_first ? 3'd4 : northwest_grown != 32'd0 ? 3'd5 : 3'd1;
+    probe_entry[0] = low_first ? first_set(low_grown)
+                   : northwest_grown != 32'd0 ? first_set(northwest_grown) : first_set(west_up_grown);
+
+    probe_present[1] = high_first || east_up_grown != 32'd0;
+    probe_block[1] = high_first ? 3'd4 : 3'd7;
+    probe_entry[1] = high_first ? first_set(high_grown) : first_set(east_up_grown);
+
+    probe_present[2] = west_mid_grown != 32'd0;
+    probe_block[2] = 3'd1;
+    probe_entry[2] = first_set(west_mid_grown);
+
+    probe_present[3] = east_mid_grown != 32'd0;
+    probe_block[3] = 3'd7;
+    probe_entry[3] = first_set(east_mid_grown);
+
+    probe_present[4] = low_last || west_down_grown != 32'd0;
+    probe_block[4] = low_last ? 3'd4 : 3'd1;
+    probe_entry[4] = low_last ? first_set(low_grown) : first_set(west_down_grown);
+
+    probe_present[5] = high_last || southeast_grown != 32'd0 || east_down_grown != 32'd0;
+    probe_block[5] = high_last ? 3'd4 : southeast_grown != 32'd0 ? 3'd3 : 3'd7;
+    probe_entry[5] = high_last ? first_set(high_grown)
+                   : southeast_grown != 32'd0 ? first_set(southeast_grown) : first_set(east_down_grown);
   end
 
   // relabel buses
@@ -1188,8 +1229,6 @@ module cfe_bmerge (
     lookup[2].found <= label_match != 32'd0;
     lookup[2].index <= first_set(label_match);
     lookup[2].group <= 8'd0;
-    lookup[2].seeded <= 1'b0;
-    lookup[2].multi <= 1'b0;
     lookup[2].col_moment <= 21'd0;
     lookup[2].row_moment <= 20'd0;
 
@@ -1199,8 +1238,8 @@ module cfe_bmerge (
     lookup[3].row_moment <= lookup[2].weight * {lookup[2].slice[2], lookup[2].row};
 
     lookup[4] <= lookup[3];
-    lookup[4].seeded <= lookup_seeded;
-    lookup[4].multi <= lookup_multi;
+    seeded_part <= lookup_seeded;
+    multi_part <= lookup_multi;
 
     lookup[5] <= lookup[4];
   end
@@ -1218,7 +1257,7 @@ module cfe_bmerge (
     end
   end
 
-  assign needs_slot = lookup_valid[4] && lookup[4].found && lookup[4].multi;
+  assign needs_slot = lookup_valid[4] && lookup[4].found && multi_part != 16'd0;
   assign slot_hit = slot_match != 16'd0;
   assign slot_new = needs_slot && !slot_hit && !slot_count[4];
 
@@ -1277,7 +1316,7 @@ module cfe_bmerge (
 
   always_ff @(posedge slot_key_clk) begin
     slot_group[slot_count[3:0]] <= lookup[4].group;
-    slot_seeded[slot_count[3:0]] <= lookup[4].seeded;
+    slot_seeded[slot_count[3:0]] <= seeded_part != 16'd0;
     slot_key[slot_count[3:0]] <= {lookup[4].slice, lookup[4].label};
   end
 

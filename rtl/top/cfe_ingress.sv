@@ -33,8 +33,7 @@ module cfe_ingress (
   logic [2:0] lag [8];
   logic [2:0] lag_next [8];
   logic       leader_start;
-  logic [7:0] start_ok_first;
-  logic [7:0] start_ok_other;
+  logic [2:0] start_ok [8];
   logic [7:0] link_quiet;
 
   logic [64:0] band_data [8];
@@ -56,8 +55,10 @@ module cfe_ingress (
       end else if (!leader_start && first_q[k] && lag[k] != 3'd0) begin
         lag_next[k] = lag[k] - 3'd1;
       end
-      start_ok_other[k] = run_q || lag_next[k] != 3'd0;
-      start_ok_first[k] = run_q || lag_next[k] > 3'd1;
+      // allowed with none, one or two starts of the link's own not yet counted
+      start_ok[k][0] = run_q || lag_next[k] != 3'd0;
+      start_ok[k][1] = run_q || lag_next[k] > 3'd1;
+      start_ok[k][2] = run_q || lag_next[k] > 3'd2;
     end
   end
 
@@ -89,8 +90,7 @@ module cfe_ingress (
       .ing_event      (ing_event[4*k +: 4]),
       .ing_ready      (ing_ready[k]),
       .slices_ready   (slices_ready),
-      .start_ok_first (start_ok_first[k]),
-      .start_ok_other (start_ok_other[k]),
+      .start_ok       (start_ok[k]),
       .first          (first[k]),
       .band_data      (band_data[k]),
       .band_valid     (band_valid[k]),

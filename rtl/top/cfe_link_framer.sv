@@ -10,8 +10,7 @@ module cfe_link_framer (
   output logic        ing_ready,
 
   input  logic        slices_ready,
-  input  logic        start_ok_first,
-  input  logic        start_ok_other,
+  input  logic [2:0]  start_ok,
   output logic        first,
 
   output logic [64:0] band_data,
@@ -35,15 +34,27 @@ module cfe_link_framer (
 
   logic        ready_q;
   logic        ready_port_q;
+  logic        shown_q;
+  logic [63:0] port_data_q;
+  logic        port_last_q;
+  logic [3:0]  port_event_q;
+  logic        port_valid_q;
   logic        at_boundary;
-  logic        port_in_ready;
   logic [68:0] port_word;
   logic        port_valid;
   logic        port_pop;
   logic        take;
   logic        at_boundary_next;
+  logic        start_possible;
+  logic [1:0]  own_starts;
   logic        allow_next;
-  logic        spare_next;
+  logic        room_next;
+
+  logic [68:0] queue_data [3];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
 
   mode_t       mode;
   logic [7:0]  count;
@@ -55,30 +66,55 @@ module cfe_link_framer (
   logic        close;
   logic        close_long;
 
-  // port registers
-  cfe_skid_buffer #(
-    .WIDTH (69)
-  ) u_port (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_data   ({ing_event, ing_last, ing_data}),
-    .in_valid  (ing_valid && ready_q),
-    .in_ready  (port_in_ready),
-    .out_data  (port_word),
-    .out_valid (port_valid),
-    .out_ready (port_pop)
-  );
+  // port registers load every cycle with no logic in front; a word counts as taken one
+  // cycle later, from the ready that it saw
+  always_ff @(posedge clk) begin
+    port_data_q <= ing_data;
+    port_last_q <= ing_last;
+    port_event_q <= ing_event;
+    port_valid_q <= ing_valid;
+  end
 
-  // the port has a flop of its own: its budget leaves no room for logic or load
   assign ing_ready = ready_port_q;
-  assign take = ing_valid && ready_q;
+  assign take = port_valid_q && shown_q;
   assign first = take && at_boundary;
-  assign at_boundary_next = take ? ing_last : at_boundary;
-  assign spare_next = port_valid && !port_pop && (!port_in_ready || take);
+  assign at_boundary_next = take ? port_last_q : at_boundary;
 
-  // a link at an event boundary takes a word only when it may start an event;
-  // the own start of this cycle is already counted in start_ok_first
-  assign allow_next = slices_ready && (!at_boundary_next || (first ? start_ok_first : start_ok_other));
+  // three-entry queue behind the port registers
+  assign port_valid = queue_count != 2'd0;
+  assign port_word = queue_data[queue_head];
+  assign queue_count_next = queue_count + {1'b0, take} - {1'b0, port_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (take) begin
+        queue_tail <= queue_tail == 2'd2 ? 2'd0 : queue_tail + 2'd1;
+      end
+      if (port_pop) begin
+        queue_head <= queue_head == 2'd2 ? 2'd0 : queue_head + 2'd1;
+      end
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (take && queue_tail == 2'(i)) begin
+        queue_data[i] <= {port_event_q, port_last_q, port_data_q};
+      end
+    end
+  end
+
+  // ready is decided two cycles ahead of the word's entry into the queue: the word on the
+  // port in this cycle may still arrive, may be the last of its event, and may start one
+  assign start_possible = ready_q || at_boundary_next;
+  assign own_starts = {1'b0, first} + {1'b0, ready_q && at_boundary_next};
+  assign allow_next = slices_ready && (!start_possible || start_ok[own_starts]);
+  assign room_next = {1'b0, queue_count_next} + {2'd0, ready_q} <= 3'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,9 +128,11 @@ module cfe_link_framer (
     if (!rst_n || !port_rst_n) begin
       ready_q <= 1'b0;
       ready_port_q <= 1'b0;
+      shown_q <= 1'b0;
     end else begin
-      ready_q <= allow_next && !spare_next;
-      ready_port_q <= allow_next && !spare_next;
+      ready_q <= allow_next && room_next;
+      ready_port_q <= allow_next && room_next;
+      shown_q <= ready_q;
     end
   end
 
@@ -187,6 +225,6 @@ module cfe_link_framer (
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) band_valid && !band_ready |=> band_valid);
 
-  assign quiet = at_boundary && !port_valid && mode == FILL && count == 8'd0 && !info_push;
+  assign quiet = at_boundary && !take && !port_valid && mode == FILL && count == 8'd0 && !info_push;
 
 endmodule
