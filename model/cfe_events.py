@@ -8,12 +8,13 @@ SECTOR_CELLS = m.SECTOR_ROWS * m.SECTOR_COLS
 
 
 def noise_recips(rng, mean_noise=100.0, spread=0.18):
-    """Reciprocal noise per sector cell (Q3.12), noise around mean_noise."""
-    recips = []
-    for _ in range(SECTOR_CELLS):
+    """Reciprocal noise per sector cell (Q3.12), noise around mean_noise.
+    Every slice gets the same pattern, so the tables load mostly by broadcast."""
+    pattern = []
+    for _ in range(m.CELLS):
         noise = max(40.0, rng.gauss(mean_noise, spread * mean_noise))
-        recips.append(min(0x7FFF, round(4096 / noise)))
-    return recips
+        pattern.append(min(0x7FFF, round(4096 / noise)))
+    return sector_values([pattern] * m.SLICES)
 
 
 def slice_values(sector_values, k):
@@ -32,14 +33,23 @@ def sector_values(slice_lists):
 
 
 def table_writes(recips, neighbors=None):
-    """Noise words per slice and the neighbor table broadcast to all slices."""
+    """The neighbor table broadcast, then noise words, each broadcast with the
+    value that most slices share and then written to the slices that differ."""
+    per_slice = [m.pack_noise_words(slice_values(recips, k), m.edge_flags(k))
+                 for k in range(m.SLICES)]
+    common = []
+    for address in range(m.WORDS):
+        words = [per_slice[k][address] for k in range(m.SLICES)]
+        common.append(max(words, key=words.count))
     writes = []
-    for k in range(m.SLICES):
-        words = m.pack_noise_words(slice_values(recips, k), m.edge_flags(k))
-        writes.extend((k, address, word) for address, word in enumerate(words))
     if neighbors is not None:
         for cell, entries in enumerate(neighbors):
             writes.append((8, 0x400 | cell, m.pack_neighbor_word(entries)))
+    writes.extend((8, address, word) for address, word in enumerate(common))
+    for address in range(m.WORDS):
+        for k in range(m.SLICES):
+            if per_slice[k][address] != common[address]:
+                writes.append((k, address, per_slice[k][address]))
     return writes
 
 

@@ -643,7 +643,7 @@ module cfe_top_tb;
 
   // tables
 
-  logic [83:0] table_mem [MAX_TABLE_LINES];
+  logic [79:0] table_mem [MAX_TABLE_LINES];
   logic [63:0] shadow_neighbor [LINKS][1024];
   bit          shadow_neighbor_known [LINKS][1024];
   logic [63:0] shadow_noise [LINKS][256];
@@ -687,9 +687,8 @@ module cfe_top_tb;
     end
   endfunction
 
-  // 80-bit lines hold the slice select in bits 79:76, 84-bit lines in 83:80
-  function automatic logic [3:0] line_select(input logic [83:0] line);
-    return line[83:80] | line[79:76];
+  function automatic logic [3:0] line_select(input logic [79:0] line);
+    return line[79:76];
   endfunction
 
   // Words that the tables already hold are skipped, and the address and low half are
