@@ -6,9 +6,10 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/n
 # synthesis: $(call synthesize,top,build folder,sdc,sources,black boxes,extra Liberty)
 synthesize = gatesyn tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(THREADS) files "$(4)" blackbox "$(5)" extra_libs "$(6)"
 SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
+LAYOUT_INPUTS = tools/layout_hooks.tcl
 
 # layout stage: $(call layout,design,build folder,script[,corners])
-layout = DESIGN=$(1) BUILD=$(2) THREADS=$(THREADS) $(if $(4),CORNERS="$(4)") laypnr -exit $(3)
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl DESIGN=$(1) BUILD=$(2) THREADS=$(THREADS) $(if $(4),CORNERS="$(4)") laypnr -exit $(3)
 
 # equivalence of the placed slice with its RTL; scan_en is held at 0 and the scan outputs are left out
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
