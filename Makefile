@@ -2,12 +2,15 @@ include tools/tools.mk
 
 SLICE := build/cfe_slice
 TOP := build/cfe_top
+SIGNOFF_THREADS ?= 4
 SLICE_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_FILES ?= $(sort $(wildcard rtl/common/*.sv)) rtl/slice/cfe_slice.sv $(sort $(wildcard rtl/top/*.sv))
-STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc
+STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc $(LAYOUT_INPUTS)
 
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
-        pictures ci-flow equivalence-slice early FORCE
+        cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
+        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing pictures pictures-routed \
+        ci-flow equivalence-slice early FORCE
 
 # every landing: model and script tests, the function checks of both levels, the slice
 # through placement with its checks and equivalence, and the constraints of both levels
@@ -26,7 +29,21 @@ views-slice: $(SLICE)/views/cfe_slice.lef
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
+cts-slice: $(SLICE)/cts.odb
+groute-slice: $(SLICE)/groute.odb
+route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/final.gds
+eco-slice: $(SLICE)/eco.odb
+cts-top: $(TOP)/cts.odb
+groute-top: $(TOP)/groute.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+eco-top: $(TOP)/eco.odb
+views-top: $(TOP)/views/cfe_top.lef
 pictures: $(SLICE)/place.png $(TOP)/place.png
+pictures-routed: doc/images/cfe_slice_routed.png doc/images/cfe_top_routed.png
 
 # a stage runs again when the content of its inputs changes: each .hash holds a sum over them,
 # and is rewritten only when that sum changes
@@ -70,20 +87,117 @@ $(2)/place.odb: $(2)/place.hash
 	$$(call layout,$(1),$(2),flow/scripts/place.tcl) > $(2)/place.log 2>&1
 
 $(2)/place.png: $(2)/place.odb
-	DESIGN=$(1) BUILD=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $(2)/picture.log 2>&1
-endef
-$(eval $(call stages,cfe_slice,$(SLICE)))
-$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef))
+	DESIGN=$(1) BUILD=$(2) STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $(2)/picture.log 2>&1
 
-# views of the placed slice for the top, one corner a session
-$(SLICE)/views.hash: $(SLICE)/place.odb FORCE
-	$(call stamp,$@,$(SLICE)/place.odb flow/scripts/views.tcl $(call STAGE_SCRIPTS,cfe_slice))
-$(SLICE)/views/cfe_slice.lef: $(SLICE)/views.hash
-	mkdir -p $(SLICE)/views
-	$(call layout,cfe_slice,$(SLICE),flow/scripts/views.tcl,slow SS) > $(SLICE)/views_SS.log 2>&1
-	$(call layout,cfe_slice,$(SLICE),flow/scripts/views.tcl,typical TT) > $(SLICE)/views_TT.log 2>&1
-	$(call layout,cfe_slice,$(SLICE),flow/scripts/views.tcl,fast FF) > $(SLICE)/views_FF.log 2>&1
-$(SLICE)/views/cfe_slice_SS.lib $(SLICE)/views/cfe_slice_TT.lib $(SLICE)/views/cfe_slice_FF.lib: $(SLICE)/views/cfe_slice.lef
+# clock tree with repair behind it, global route, detailed route, fill and the final database
+$(2)/cts.hash: $(2)/place.odb FORCE
+	$$(call stamp,$$@,$(2)/place.odb flow/scripts/cts.tcl $(call STAGE_SCRIPTS,$(1)))
+$(2)/cts.odb: $(2)/cts.hash
+	$$(call layout,$(1),$(2),flow/scripts/cts.tcl) > $(2)/cts.log 2>&1
+
+$(2)/groute.hash: $(2)/cts.odb FORCE
+	$$(call stamp,$$@,$(2)/cts.odb flow/scripts/groute.tcl $(call STAGE_SCRIPTS,$(1)))
+$(2)/groute.odb: $(2)/groute.hash
+	$$(call layout,$(1),$(2),flow/scripts/groute.tcl) > $(2)/groute.log 2>&1
+	grep overflow $(2)/reports/groute_summary.txt
+
+$(2)/route.hash: $(2)/groute.odb FORCE
+	$$(call stamp,$$@,$(2)/groute.odb flow/scripts/droute.tcl $(call STAGE_SCRIPTS,$(1)))
+$(2)/route.odb: $(2)/route.hash
+	$$(call layout,$(1),$(2),flow/scripts/droute.tcl) > $(2)/droute.log 2>&1
+
+# ECO on the routed database for the last misses, then fill and the final database
+$(2)/eco.hash: $(2)/route.odb FORCE
+	$$(call stamp,$$@,$(2)/route.odb flow/scripts/eco.tcl $(call STAGE_SCRIPTS,$(1)))
+$(2)/eco.odb: $(2)/eco.hash
+	$$(call layout,$(1),$(2),flow/scripts/eco.tcl) > $(2)/eco.log 2>&1
+
+$(2)/final.hash: $(2)/eco.odb FORCE
+	$$(call stamp,$$@,$(2)/eco.odb flow/scripts/final.tcl $(call STAGE_SCRIPTS,$(1)))
+$(2)/final.odb: $(2)/final.hash
+	$$(call layout,$(1),$(2),flow/scripts/final.tcl) > $(2)/final.log 2>&1
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
+
+# GDS: cells and macros merged into the routed DEF by KLayout, then pin shapes copied onto their metal
+$(2)/final.gds: $(2)/final.def $(4) flow/scripts/pins.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(abspath $(3)) --reference-dir $(2) > $(2)/gds.log 2>&1
+	cd $(2) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
+	  -rd in_files="$(PLATFORM_GDS) $(abspath $(4))" -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
+	  -rd out_file=merged.gds -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1
+	klayout -zz -rd input=$(2)/merged.gds -rd output=$$@ -rd top=$(1) -r flow/scripts/pins.py >> $(2)/gds.log 2>&1
+
+$(2)/final.png: $(2)/final.def
+	DESIGN=$(1) BUILD=$(2) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $(2)/picture_final.log 2>&1
+endef
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(memory).lef)
+PLATFORM_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(eval $(call stages,cfe_slice,$(SLICE)))
+$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/final.gds))
+
+# timing views and abstract of a routed level for the one above, one corner a session
+define views
+$(2)/views.hash: $(2)/final.odb FORCE
+	$$(call stamp,$$@,$(2)/final.odb flow/scripts/views.tcl $(call STAGE_SCRIPTS,$(1)))
+$(2)/views/$(1).lef: $(2)/views.hash
+	mkdir -p $(2)/views
+	$$(call layout,$(1),$(2),flow/scripts/views.tcl,slow SS) > $(2)/views_SS.log 2>&1
+	$$(call layout,$(1),$(2),flow/scripts/views.tcl,typical TT) > $(2)/views_TT.log 2>&1
+	$$(call layout,$(1),$(2),flow/scripts/views.tcl,fast FF) > $(2)/views_FF.log 2>&1
+$(2)/views/$(1)_SS.lib $(2)/views/$(1)_TT.lib $(2)/views/$(1)_FF.lib $(2)/views/$(1).sdc: $(2)/views/$(1).lef
+endef
+$(eval $(call views,cfe_slice,$(SLICE)))
+$(eval $(call views,cfe_top,$(TOP)))
+
+# hand-off: layout, abstract, timing views, netlist, parasitics and constraints of each level
+define handoff
+$(2)/handoff/$(1).gds: $(2)/final.gds $(2)/views/$(1).lef
+	rm -rf $(2)/handoff && mkdir -p $(2)/handoff
+	cp $(2)/final.gds $(2)/handoff/$(1).gds
+	cp $(2)/views/$(1).lef $(2)/views/$(1)_SS.lib $(2)/views/$(1)_TT.lib $(2)/views/$(1)_FF.lib $(2)/views/$(1).sdc $(2)/handoff/
+	cp $(2)/final.v $(2)/handoff/$(1).v
+	cp $(2)/final.spef $(2)/handoff/$(1).spef
+	cd $(2)/handoff && sha256sum * > SHA256SUMS
+endef
+$(eval $(call handoff,cfe_slice,$(SLICE)))
+$(eval $(call handoff,cfe_top,$(TOP)))
+handoff: $(SLICE)/handoff/cfe_slice.gds $(TOP)/handoff/cfe_top.gds
+
+doc/images/%_routed.png: build/%/final.png
+	mkdir -p doc/images
+	cp $< $@
+
+# whole sign-off of each level, one after the other; the slice first, since the top reads its run
+signoff-slice: $(SLICE)/final.gds $(SLICE)/views/cfe_slice.lef
+	mkdir -p build/signoff
+	signoff run signoff/cfe_slice.toml --out build/signoff/cfe_slice -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice.log 2>&1; \
+	  status=$$?; tail -3 build/signoff/cfe_slice.log; exit $$status
+signoff-top: $(TOP)/final.gds $(SLICE)/final.gds
+	mkdir -p build/signoff
+	signoff run signoff/cfe_top.toml --out build/signoff/cfe_top -j $(SIGNOFF_THREADS) > build/signoff/cfe_top.log 2>&1; \
+	  status=$$?; tail -3 build/signoff/cfe_top.log; exit $$status
+
+# the project's own checks, then the whole sign-off of each level; the top runs even where the slice fails
+signoff:
+	$(MAKE) ci-flow
+	$(MAKE) equivalence-slice
+	$(MAKE) scan-check
+	$(MAKE) flat-timing
+	status=0; $(MAKE) signoff-slice || status=1; $(MAKE) signoff-top || status=1; exit $$status
+
+# scan chains and the scan enable tree of the routed levels
+scan-check: $(SLICE)/final.odb $(TOP)/final.odb
+	python3 flow/check_scan.py cfe_slice $(SLICE) > $(SLICE)/reports/scan_check.txt; status=$$?; cat $(SLICE)/reports/scan_check.txt; exit $$status
+	python3 flow/check_scan.py cfe_top $(TOP) > $(TOP)/reports/scan_check.txt; status=$$?; cat $(TOP)/reports/scan_check.txt; exit $$status
+
+# flat timing across both levels, one corner a session
+flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
+	$(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,slow SS) > $(TOP)/flat_SS.log 2>&1
+	$(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,fast FF) > $(TOP)/flat_FF.log 2>&1
+	cat $(TOP)/reports/flat_SS_summary.txt $(TOP)/reports/flat_FF_summary.txt
 
 # the slice through global placement, held to its constraints, macros and supplies
 ci-flow: $(SLICE)/place.odb

@@ -205,6 +205,40 @@ at SS and FF is a budget of the slice, taken from the routed slice's timing
 views, and the band's registers that talk to a slice are balanced to it.
 ``hclk`` enters on the north edge and clocks only the AHB side of the bridge.
 
+Slice tree
+~~~~~~~~~~
+
+The slice's tree is built after placement with the clock wires estimated on
+M5. Its leaves aim at a slew of 45 ps at SS, so that ASAP7's limit of 60 ps at
+the clock pins holds at every corner with room for routing. The tree builder
+takes the memories' clock pins into the register tree, on leaves of their
+own that are balanced with the registers' leaves, so every memory is clocked
+within a few picoseconds of the registers' mean arrival. The stage reports
+each memory's arrival beside that mean.
+
+The insertion delay of the routed slice, the mean clock arrival at its
+registers behind the ``clk`` pin, is a budget of the slice. The views of the
+slice carry it, and the top balances its registers to it.
+
+======  ======================  ===================================
+corner  insertion delay         clock tree path in the view
+======  ======================  ===================================
+SS      199 ps                  186 to 213 ps
+TT      150 ps
+FF      122 ps                  115 to 132 ps
+======  ======================  ===================================
+
+Top tree
+~~~~~~~~
+
+A buffer at the center of the band drives the ``clk`` tree, so the trunk
+runs out along the band from its middle. The tree builder balances the slices'
+clock pins against the band's registers with the insertion delay that the
+slices' views give, so the band's registers, those that face a slice
+included, are clocked at the slices' register latency (design review finding
+DR-8). ``hclk`` gets a tree of its own. The flat timing of both levels at SS
+and FF checks the balance.
+
 Scan
 ----
 
@@ -223,6 +257,42 @@ chains 0 to 7 run through the slices as the RTL wires them, chain 8 through the
 top's ``clk`` registers and chain 9 through its ``hclk`` registers. No chain
 ends on the first stage of a synchronizer.
 
+Routing
+-------
+
+The global router derates every signal layer by 20% in the slice and by 25% at
+the top. Detailed routing starts only when every gcell edge that overflows its
+derated capacity still has free tracks. The memories' pins stand on M4 at their pin edge, those of the
+register file every third track, and vias from them crowd the one M5 track
+over that edge. While routing, an M5 obstruction 0.1 um wide along the pin
+edge of every memory keeps those pins to M4, and it is removed before the
+final database is written.
+
+After detailed routing the timing is repaired on extracted wires, and an ECO
+stage repairs the last misses of setup at SS or hold at FF (hold with 5 ps in
+hand) before the rows are filled. Every corner is timed with the one SPEF of
+the extraction, since ASAP7 has one set of rules.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of each level into its own ``handoff``
+folder under the build tree.
+
+=====================  ===================================================
+file                   content
+=====================  ===================================================
+``LEVEL.gds``          layout with cells, memories and, at the top, slices
+``LEVEL.lef``          abstract, real shapes within 1.5 um of the edge
+``LEVEL_SS.lib``       timing view at SS, and likewise TT and FF
+``LEVEL.v``            routed netlist
+``LEVEL.spef``         parasitics of the routed level
+``LEVEL.sdc``          constraints of the functional mode as timed
+=====================  ===================================================
+
+Each timing view is written in a session with its own corner alone, from the
+constraints without driving cells, which the level above adds itself.
+
 Checks
 ------
 
@@ -231,3 +301,8 @@ this plan: the start utilization, the keep-outs, the edge of every port, the
 place and orientation of every memory or slice, the scan chains traced from
 ``scan_in`` to ``scan_out``, and the routing and grid layers. Its test runs it
 on a small faulty floorplan and expects it to fail.
+
+The scan check traces the chains of each routed level from ``scan_in`` to
+``scan_out``, through the slices at the top, fails a chain that ends on the
+first stage of a synchronizer, and follows ``scan_en`` through its buffer
+tree to every SE pin and clock gate.

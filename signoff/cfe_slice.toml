@@ -3,7 +3,7 @@ design = "designs/cfe_slice.json"
 
 [files]
 synth = "build/cfe_slice/synth.v"
-def = "build/cfe_slice/place.def"
+def = "build/cfe_slice/final.def"
 gds = "build/cfe_slice/final.gds"
 
 [[macro]]

@@ -1,9 +1,11 @@
 include = "signoff/cfe_top.limits.toml"
 design = "design.json"
+# eight slices and the band: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/cfe_top/synth.v"
-def = "build/cfe_top/place.def"
+def = "build/cfe_top/final.def"
 gds = "build/cfe_top/final.gds"
 
 [[macro]]
@@ -59,3 +61,8 @@ reason = "held in hclk while the request is high; the clk side takes them only o
 scheme = "qualified"
 from = ["u_bridge.core_ok"]
 reason = "held in clk while the acknowledge is high; the hclk side reads it only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the bridge tells a transfer by HTRANS[1] alone: BUSY is taken as IDLE and SEQ as NONSEQ, which an AHB-Lite slave may do"

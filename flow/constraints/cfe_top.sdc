@@ -24,6 +24,12 @@ set_timing_derate -late 1.05 -net_delay
 # held low in functional mode and high in shift, so each mode times one path through the scan muxes and clock
 # gates; the layout leaves it free (mode flow), so that repairs see both and scan_en gets its buffer tree
 if {$mode ne "flow"} { set_case_analysis [expr {$shift ? 1 : 0}] [get_ports scan_en] }
+# in the layout scan_en is left free but moves only in shift, whose period is ten core periods; without this its
+# tree to the 17,000 scan flops is timed at 1 GHz against a 500 ps budget, and repair spends itself there
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
 
 # drivers and loads
 if {![info exists ::cfe_model_views] || !$::cfe_model_views} {

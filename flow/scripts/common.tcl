@@ -6,12 +6,12 @@ source flow/settings/$design.tcl
 file mkdir $build/reports
 
 # views
-set memories {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set memory_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-foreach memory $memories {
+foreach memory $memory_masters {
   read_lef $platform/lef/$memory.lef
 }
 if {$design eq "cfe_top"} {
@@ -29,13 +29,54 @@ foreach {corner code} $corners {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
   }
-  foreach memory $memories {
+  foreach memory $memory_masters {
     read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
   }
   if {$design eq "cfe_top"} {
     read_liberty -corner $corner build/cfe_slice/views/cfe_slice_$code.lib
   }
 }
+
+# hooks: plain OpenROAD steps, which a run can replace by the tool's own (LAYOUT_HOOKS)
+proc tool_settings {design} {}
+
+proc clock_tree_limits {slew skew} { return {} }
+
+proc extraction_options {} { return {} }
+
+proc abstract_options {} { list -bloat_occupied_layers }
+
+# overflowed gcell edges, and of these the ones short of real tracks, from the congestion report
+proc route_overflow {log report} {
+  if {![file exists $report]} { return {0 0} }
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] { if {[string match "violation type*" $line]} { incr count } }
+  close $file
+  return [list $count $count]
+}
+
+proc repair_routed {setup_margin hold_margin rules bottom top} {
+  extract_parasitics -ext_model_file $rules
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+}
+
+# violations of the last detailed route, from its report
+proc route_violations {report} {
+  if {![file exists $report]} { return unknown }
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] { if {[string match "violation type*" $line]} { incr count } }
+  close $file
+  return $count
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
@@ -44,7 +85,67 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* ICGx2
 proc load_design {stage {mode flow}} {
   global build design
   set ::SIGNOFF_MODE $mode
+  # behind the tree the port budgets count from the registers' mean clock arrival
+  set ::clock_tree_built [expr {$stage ni {scan global place}}]
   read_db $build/$stage.odb
   read_sdc flow/constraints/$design.sdc
   source $::platform/setRC.tcl
+  # the platform leaves M8 and M9 without resistance; values from the extraction rules
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+  set_wire_rc -clock -layer M5
+  tool_settings $design
+}
+
+# stage summary: setup at the slow corner, hold at the fast one, size
+proc write_summary {stage} {
+  global build
+  set block [ord::get_db_block]
+  set file [open $build/reports/${stage}_summary.txt w]
+  puts $file "setup_wns_ps [format %.1f [worst_slack -max]]"
+  puts $file "setup_tns_ps [format %.1f [total_negative_slack -max]]"
+  if {[llength [sta::scenes]] > 1 || [info exists ::corners] && "fast" in $::corners} {
+    catch {
+      puts $file "hold_wns_ps [format %.1f [worst_slack -min -corner fast]]"
+      puts $file "hold_tns_ps [format %.1f [total_negative_slack -min -corner fast]]"
+    }
+  }
+  set counts [dict create all 0 R 0 L 0 SL 0]
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    dict incr counts all
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} { dict incr counts $flavour }
+  }
+  dict for {key value} $counts { puts $file "cells_$key $value" }
+  puts $file "cell_area_um2 [format %.1f $area]"
+  close $file
+}
+
+# the register file's M4 pins stand every third track, and vias up from them crowd the one M5 track over
+# its pin edge; an M5 obstruction along the pin edge of every memory leaves those pins to M4 while routing
+proc guard_memory_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set reach [expr {round(0.1 * $dbu)}]
+  set guard [expr {round(0.04 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::memory_masters} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      odb::dbObstruction_create $block $layer [expr {[$box xMax] - $reach}] [$box yMin] [expr {[$box xMax] + $guard}] [$box yMax]
+    } else {
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $guard}] [$box yMin] [expr {[$box xMin] + $reach}] [$box yMax]
+    }
+  }
+}
+
+proc release_memory_pins {} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL"} { odb::dbObstruction_destroy $obstruction }
+  }
 }

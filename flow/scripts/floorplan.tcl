@@ -142,7 +142,13 @@ if {$design eq "cfe_top"} {
   set_io_pin_constraint -pin_names $north_ports \
     -region top:[expr {$middle - $north_pin_span / 2}]-[expr {$middle + $north_pin_span / 2}]
   place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}] 0.24] -pin_size {0.024 0.48}
-  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+  # the band's M6 supply straps run out to the die's edges, so the link and output pins keep off each pair of them
+  set excluded {}
+  for {set low [expr {$m6_strap_first - 0.2}]} {$low < $height} {set low [expr {$low + $strap_pitch}]} {
+    set high [expr {$low + $m6_strap_span + 0.4}]
+    lappend excluded -exclude left:$low-$high -exclude right:$low-$high
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
 }
 
 # keep-out: rows are cut back around the macros, and blockages hold the placer off the same margin

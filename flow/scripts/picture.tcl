@@ -1,5 +1,6 @@
 set design $::env(DESIGN)
 set build $::env(BUILD)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -11,7 +12,13 @@ foreach memory {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
 if {$design eq "cfe_top"} {
   read_lef build/cfe_slice/views/cfe_slice.lef
 }
-read_def $build/place.def
-# the supply straps would hide the cells
-save_image -resolution [expr {$design eq "cfe_top" ? 0.25 : 0.08}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/place.png
+read_def $build/$stage.def
+
+# the supply straps would hide the cells; routed levels are drawn coarser, to keep the picture small
+if {$stage eq "place"} {
+  set resolution [expr {$design eq "cfe_top" ? 0.25 : 0.08}]
+} else {
+  set resolution [expr {$design eq "cfe_top" ? 1.2 : 0.4}]
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/$stage.png

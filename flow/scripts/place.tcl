@@ -125,6 +125,9 @@ foreach {chain walk} $plan {
 close $report
 write_db $build/global.odb
 
+# every port that switches gets a buffer of its own; repair left a few inputs straight on logic
+buffer_ports -inputs -outputs
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -24,3 +24,19 @@ set scan_chains 4
 # placement
 set place_density 0.70
 set tap_distance 20
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell BUFx16f_ASAP7_75t_L
+# ASAP7's limit at the clock pins is 60 ps
+set clock_slew_aim 45
+set clock_skew_limit 20
+
+# repair
+set setup_margin 10
+set hold_margin 10
+set allow_slvt_after_tree 0
+
+# global route
+set routing_adjustment 0.20
+set eco_hold_margin 5

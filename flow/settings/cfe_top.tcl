@@ -16,6 +16,9 @@ set clock_min_layer M4
 set grid_layers {M8 M9}
 set supply_pin_layer M9
 set strap_pitch 5.4
+# lower edge of the first M6 strap pair and the pair's height, as the grid script draws them
+set m6_strap_first 0.369
+set m6_strap_span 0.672
 # M9 straps cross the slices' M6 straps, and the via stacks at the crossings are the landing points
 set grid_pitch 10.8
 set grid_offset 1.9
@@ -26,3 +29,19 @@ set scan_chains 10
 # placement
 set place_density 0.60
 set tap_distance 20
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_cell BUFx16f_ASAP7_75t_L
+# ASAP7's limit at the clock pins is 60 ps
+set clock_slew_aim 45
+set clock_skew_limit 25
+
+# repair; SLVT comes in behind the tree only, where setup still misses
+set setup_margin 10
+set hold_margin 10
+set allow_slvt_after_tree 1
+set eco_hold_margin 5
+
+# global route
+set routing_adjustment 0.25
