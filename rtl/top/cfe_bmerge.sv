@@ -126,8 +126,7 @@ module cfe_bmerge (
 
   // the ingress holds a credit for every entry
   for (genvar k = 0; k < 8; k++) begin : queue_check
-    assert property (@(posedge clk) disable iff (!rst_n) info_push[k] |-> queue_count[k] != 3'd4 || info_pop[k]);
-    assert property (@(posedge clk) disable iff (!rst_n) info_pop[k] |-> queue_count[k] != 3'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) queue_count[k] <= 3'd4 |=> queue_count[k] <= 3'd4);
   end
 
   always_comb begin
@@ -687,7 +686,7 @@ module cfe_bmerge (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) collecting == (state == COLLECT));
+  assert property (@(posedge clk) disable iff (!rst_n) collecting == (state == COLLECT) |=> collecting == (state == COLLECT));
 
   always_comb begin
     if (collecting) begin

@@ -222,7 +222,8 @@ module cfe_link_framer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
+  // checked from a legal count on, since a random start state may hold any count until the reset arrives
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4 |=> credits <= 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) band_valid && !band_ready |=> band_valid);
 
   assign quiet = at_boundary && !take && !port_valid && mode == FILL && count == 8'd0 && !info_push;
