@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run of the layout that decided something, in order. Setup is the worst
+slack at SS in the functional mode, hold the worst slack at FF with
+``scan_en`` free (shift paths included), both on the stage's own parasitics:
+estimates up to global route, the extraction read back for each corner after
+detailed routing. Overflow counts gcell edges over their derated capacity
+(none of them short of tracks unless noted), DRC the router's markers. Area
+is the cell area without fill and taps.
+
+Slice
+-----
+
+===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
+run  change                         stage         WNS (ps)   TNS      hold     overflow  DRC   area um2  cells
+===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
+S0   placement as handed over       place         +45.2      0        --       --        --    --        38,107
+S1   clock tree, routes, adj. 25%   groute        +24.3      0        +10.0    1         --    6,424     40,786
+S2   first detailed route           droute        --         --       --       1         359   6,456     41,196
+S3   M5 guard at memory pin edges   route         +21.2      0        +11.6    1         0     6,456     41,196
+S4   memories on nearest leaf       final         +25.9      0        +12.8    2         0     6,624     43,192
+S6   memories on builder's leaves   final         +32.4      0        +12.6    0         0     6,396     40,265
+S7   port buffers                   final         +32.0      0        +10.3    0         0     6,386     40,013
+===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
+
+Top
+---
+
+===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
+run  change                         stage         WNS (ps)   TNS (ps)   hold     overflow  DRC    area um2  cells
+===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
+T0   placement as handed over       place         -124.8     -5,840     --       --        --     --        68,490
+T1   routed slice's views, new RTL  place         -64.6      -365       --       --        --     --        75,062
+T1                                  tree          -397.5     -1.2e6     --       --        --     --        --
+T2   scan_en relaxed, layout mode   place         -14.6      -40        --       --        --     --        70,559
+T2                                  tree          -188.4     -1,258     +9.9     --        --     12,078    75,862
+T2                                  groute        -171.1     -1,092     +9.9     30        --     12,612    81,724
+T3   slice memory clocks balanced   tree          -46.5      -283       +10.0    --        --     11,784    72,821
+T3                                  groute        -14.2      -44        +10.0    81        --     12,226    76,043
+T3                                  droute        --         --         --       --        2,855  --        --
+T4   edge-detail abstract, pins     tree          -65.1      -465       +10.0    --        --     11,888    73,670
+T4   off M6 straps                  groute        -19.2      -34        +10.0    57        --     12,211    76,624
+T4                                  final         +0.9       0          +12.3    57        24     12,296    77,713
+===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
+
+Whole sign-off runs
+-------------------
+
+=====  ================  ===========================  ==============================================
+run    layout            verdict                      failed checks
+=====  ================  ===========================  ==============================================
+S5     slice S4          SIGNOFF FAIL                 clocks, electrical, bench, coverage, mutants,
+                                                      gatesim, record
+S8     slice S7          SIGNOFF FAIL                 bench, coverage, mutants, gatesim (top's RTL
+                                                      and testbench)
+T5     top T4            @T5@                         @T5F@
+=====  ================  ===========================  ==============================================
+
+SLVT stays barred through placement and is freed for repair behind the tree
+at the top alone: 14,668 of 77,713 cells (19%) in T4. The slice uses none.
