@@ -209,7 +209,14 @@ equivalence-slice: $(SLICE)/place.odb
 	$(call equivalence,cfe_slice,$(SLICE)/equivalence,$(SLICE)/place.v,$(SLICE_FILES),$(SLICE)/stages)
 
 # constraints and taps of both levels, on the placed DEF or, for a level not placed, the netlist
-early: $(SLICE)/place.odb $(TOP)/synth.v
+early: $(SLICE)/place.odb $(TOP)/early/synth.v
 	signoff run signoff/cfe_slice.toml -j 2 --early $(SLICE)/place.def
-	if [ -f $(TOP)/place.def ]; then database=$(TOP)/place.def; else database=$(TOP)/synth.v; fi; \
+	if [ -f $(TOP)/place.def ]; then database=$(TOP)/place.def; else database=$(TOP)/early/synth.v; fi; \
 	  signoff run signoff/cfe_top.toml -j 2 --early $$database
+
+# the top's netlist for the early checks, with the slice a black box of its RTL's ports, so that
+# these checks need no routed slice
+$(TOP)/early/synth.hash: FORCE
+	$(call stamp,$@,$(TOP_FILES) flow/constraints/cfe_top.sdc $(SYNTHESIS_INPUTS),$(TOP_FILES))
+$(TOP)/early/synth.v: $(TOP)/early/synth.hash
+	$(call synthesize,cfe_top,$(TOP)/early,flow/constraints/cfe_top.sdc,$(TOP_FILES),cfe_slice) > $(TOP)/early/synth.log 2>&1
