@@ -47,15 +47,15 @@ T4                                  final         +0.9       0          +12.3   
 Whole sign-off runs
 -------------------
 
-=====  ================  ===========================  ==============================================
-run    layout            verdict                      failed checks
-=====  ================  ===========================  ==============================================
-S5     slice S4          SIGNOFF FAIL                 clocks, electrical, bench, coverage, mutants,
-                                                      gatesim, record
-S8     slice S7          SIGNOFF FAIL                 bench, coverage, mutants, gatesim (top's RTL
-                                                      and testbench)
-T5     top T4            @T5@                         @T5F@
-=====  ================  ===========================  ==============================================
+=====  ================  ===============================  ==============================================
+run    layout            verdict                          failed checks
+=====  ================  ===============================  ==============================================
+S5     slice S4          SIGNOFF FAIL                     clocks, electrical, bench, coverage, mutants,
+                                                          gatesim, record
+S8     slice S7          SIGNOFF FAIL                     bench, coverage, mutants, gatesim (top's RTL
+                                                          and testbench)
+T5     top T4            not reached; see record          size, structure (of the first ten checks)
+=====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
 at the top alone: 14,668 of 77,713 cells (19%) in T4. The slice uses none.
