@@ -54,6 +54,8 @@ Open:
 - The top's own logic is about 61,400 cells against 14,000 planned and the
   28,000 of its limit, most of it in the boundary merge's label store (32
   labels a slice) and its group table. The store needs a denser structure.
+- The testbench catches 23 of the 30 drawn mutants, against 26 needed
+  (`runs/ci_01_clean_clone.rst`).
 - The top's whole sign-off run, and a repeat of the slice's with the current
   testbench. RTL freeze is not declared, so coverage is not yet in CI.
 - 24 router markers at the top, each on one slice pin (`runs/top_03_routed.rst`).
