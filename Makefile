@@ -9,7 +9,7 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
-        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing pictures pictures-routed \
+        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad pictures pictures-routed \
         ci-flow equivalence-slice early FORCE
 
 # every landing: model and script tests, the function checks of both levels, the slice
@@ -193,11 +193,19 @@ scan-check: $(SLICE)/final.odb $(TOP)/final.odb
 	python3 flow/check_scan.py cfe_slice $(SLICE) > $(SLICE)/reports/scan_check.txt; status=$$?; cat $(SLICE)/reports/scan_check.txt; exit $$status
 	python3 flow/check_scan.py cfe_top $(TOP) > $(TOP)/reports/scan_check.txt; status=$$?; cat $(TOP)/reports/scan_check.txt; exit $$status
 
-# flat timing across both levels, one corner a session
+# flat timing across both levels, one corner and mode a session
+FLAT_RUNS = SS_func SS_shift FF_func FF_shift
 flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
-	$(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,slow SS) > $(TOP)/flat_SS.log 2>&1
-	$(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,fast FF) > $(TOP)/flat_FF.log 2>&1
-	cat $(TOP)/reports/flat_SS_summary.txt $(TOP)/reports/flat_FF_summary.txt
+	status=0; for run in $(FLAT_RUNS); do \
+	  code=$${run%_*}; mode=$${run#*_}; corner=$$( [ $$code = SS ] && echo slow || echo fast ); \
+	  FLAT_MODE=$$mode $(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,$$corner $$code) > $(TOP)/flat_$$run.log 2>&1 || status=1; \
+	  grep -h "^FLAT" $(TOP)/flat_$$run.log || { echo "FLAT FAIL $$run: no verdict"; status=1; }; \
+	done; exit $$status
+
+# the flat check on constraints that cannot be met must fail
+flat-timing-bad: $(SLICE)/final.odb $(TOP)/final.odb
+	if FLAT_MODE=func FLAT_TAG=bad FLAT_SDC=tests/cases/flat_bad/cfe_top.sdc $(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,slow SS) > $(TOP)/flat_bad.log 2>&1; \
+	  then echo "flat check passed a bad input"; exit 1; else grep -h "^FLAT" $(TOP)/flat_bad.log; fi
 
 # the slice through global placement, held to its constraints, macros and supplies
 ci-flow: $(SLICE)/place.odb
