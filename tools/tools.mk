@@ -7,6 +7,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/n
 synthesize = gatesyn tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(THREADS) files "$(4)" blackbox "$(5)" extra_libs "$(6)"
 SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
 LAYOUT_INPUTS = tools/layout_hooks.tcl
+SIMULATION_INPUTS = tools/simulate.sh
 
 # layout stage: $(call layout,design,build folder,script[,corners])
 layout = LAYOUT_HOOKS=tools/layout_hooks.tcl DESIGN=$(1) BUILD=$(2) THREADS=$(THREADS) $(if $(4),CORNERS="$(4)") laypnr -exit $(3)
