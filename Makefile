@@ -9,7 +9,7 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
-        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad pictures pictures-routed \
+        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed \
         ci-flow equivalence-slice early FORCE
 
 # every landing: model and script tests, the function checks of both levels, the slice
@@ -182,11 +182,9 @@ signoff-top: $(TOP)/final.gds $(SLICE)/final.gds
 
 # the project's own checks, then the whole sign-off of each level; the top runs even where the slice fails
 signoff:
-	$(MAKE) ci-flow
-	$(MAKE) equivalence-slice
-	$(MAKE) scan-check
-	$(MAKE) flat-timing
-	status=0; $(MAKE) signoff-slice || status=1; $(MAKE) signoff-top || status=1; exit $$status
+	status=0; for target in ci-flow equivalence-slice scan-check flat-timing flat-timing-bad own-checks signoff-slice signoff-top; do \
+	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; exit $$status
 
 # scan chains and the scan enable tree of the routed levels
 scan-check: $(SLICE)/final.odb $(TOP)/final.odb
@@ -206,6 +204,41 @@ flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
 flat-timing-bad: $(SLICE)/final.odb $(TOP)/final.odb
 	if FLAT_MODE=func FLAT_TAG=bad FLAT_SDC=tests/cases/flat_bad/cfe_top.sdc $(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,slow SS) > $(TOP)/flat_bad.log 2>&1; \
 	  then echo "flat check passed a bad input"; exit 1; else grep -h "^FLAT" $(TOP)/flat_bad.log; fi
+
+# own checks of the routed levels: scan shift, control outputs after reset, threshold flavours, channels
+OWN := build/own_checks
+
+own-checks:
+	status=0; for check in own-shift own-shift-cut own-reset own-vt own-channels; do $(MAKE) $$check || status=1; done; exit $$status
+
+own-shift: $(SLICE)/final.v $(TOP)/final.v $(SIMULATION_INPUTS)
+	mkdir -p $(OWN)
+	python3 flow/check_shift.py cfe_slice > $(OWN)/shift_cfe_slice.txt; status=$$?; \
+	  python3 flow/check_shift.py cfe_top > $(OWN)/shift_cfe_top.txt || status=1; \
+	  cat $(OWN)/shift_cfe_slice.txt $(OWN)/shift_cfe_top.txt; exit $$status
+
+# the shift check must fail on a copy of the routed slice whose chain 1 is cut at its first flop
+own-shift-cut: $(SLICE)/final.v $(SIMULATION_INPUTS)
+	mkdir -p $(OWN)
+	python3 flow/check_shift.py cfe_slice --cut-chain 1 > $(OWN)/shift_cut.txt; status=$$?; cat $(OWN)/shift_cut.txt; \
+	  test $$status -eq 1 && grep -q '^chain 1: no output' $(OWN)/shift_cut.txt
+
+own-reset: $(SLICE)/final.v $(SIMULATION_INPUTS)
+	mkdir -p $(OWN)
+	python3 flow/check_reset.py cfe_top rtl > $(OWN)/reset_cfe_top.txt; status=$$?; \
+	  python3 flow/check_reset.py cfe_slice netlist > $(OWN)/reset_cfe_slice.txt || status=1; \
+	  cat $(OWN)/reset_cfe_top.txt $(OWN)/reset_cfe_slice.txt; exit $$status
+
+own-vt: $(SLICE)/final.def $(TOP)/final.def
+	mkdir -p $(OWN)
+	python3 flow/check_vt.py $(SLICE)/final.def > $(OWN)/vt_cfe_slice.txt; status=$$?; \
+	  python3 flow/check_vt.py $(TOP)/final.def > $(OWN)/vt_cfe_top.txt || status=1; \
+	  cat $(OWN)/vt_cfe_slice.txt $(OWN)/vt_cfe_top.txt; exit $$status
+
+own-channels: $(TOP)/final.def $(SLICE)/views/cfe_slice.lef
+	mkdir -p $(OWN)
+	python3 flow/check_floorplan.py cfe_top $(TOP) --def $(TOP)/final.def > $(OWN)/floorplan_cfe_top.txt; status=$$?; \
+	  cat $(OWN)/floorplan_cfe_top.txt; exit $$status
 
 # the slice through global placement, held to its constraints, macros and supplies
 ci-flow: $(SLICE)/place.odb

@@ -119,7 +119,9 @@ class Layout:
         for words in found["NETS"]:
             if words[0] != "-":
                 continue
-            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+            # pins only from ahead of the first '+', since the points of routed wires have the same form
+            head = words[:words.index("+")] if "+" in words else words
+            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(head))
             self.nets[unescape(words[1])] = [(unescape(inst), pin) for inst, pin in terms if inst != "*"]
         self.special_layers = set()
         for words in found["SPECIALNETS"]:
@@ -318,7 +320,7 @@ def check_slice(layout, settings, report, masters, faults):
         faults.append("the die has no width")
 
 
-def check_top(layout, settings, masters, faults):
+def check_top(layout, settings, masters, faults, notes):
     halo = float(settings["macro_halo"])
     if settings.get("max_layer") != "M7":
         faults.append("settings: the top routes signals up to M7")
@@ -344,8 +346,9 @@ def check_top(layout, settings, masters, faults):
             faults.append(f"u_slice_{index} is {ORIENTATIONS.get(part['orientation'])}, planned {wanted}")
     for row in (range(0, 4), range(4, 8)):
         boxes = [slices[f"u_slice_{index}"]["box"] for index in row]
-        for left, right in zip(boxes, boxes[1:]):
+        for index, (left, right) in enumerate(zip(boxes, boxes[1:])):
             channel = right[0] - left[2]
+            notes.append(f"channel u_slice_{row[index]} u_slice_{row[index + 1]} {channel:.3f} um")
             if channel > 12.0 + 1e-6 or channel < 2 * halo:
                 faults.append(f"channel of {channel:.2f} um between slices, planned 10 (at most 12)")
         if any(abs(box[1] - boxes[0][1]) > 1e-6 for box in boxes):
@@ -377,23 +380,27 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--report")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--slice-lef", default=os.path.join("build", "cfe_slice", "views", "cfe_slice.lef"))
     arguments = parser.parse_args()
     def_path = arguments.def_path or os.path.join(arguments.build, "place.def")
     settings = read_settings(arguments.settings or os.path.join("flow", "settings", arguments.design + ".tcl"))
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(PLATFORM, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64")]
     if arguments.design == "cfe_top":
-        lefs.append(os.path.join("build", "cfe_slice", "views", "cfe_slice.lef"))
+        lefs.append(arguments.slice_lef)
     masters = read_lefs(lefs + arguments.lef)
     layout = Layout(def_path, masters)
     faults = []
+    notes = []
     if arguments.design == "cfe_slice":
         report_path = arguments.report or os.path.join(arguments.build, "reports", "floorplan.txt")
         report = dict(line.split(None, 1) for line in open(report_path) if line.strip())
         check_slice(layout, settings, report, masters, faults)
     else:
-        check_top(layout, settings, masters, faults)
+        check_top(layout, settings, masters, faults, notes)
     trace_chains(layout, masters, int(settings.get("scan_chains", 0)), faults)
+    for line in notes:
+        print(line)
     for fault in faults:
         print("FAULT", fault)
     print(f"FAIL {len(faults)} faults" if faults else "PASS")
