@@ -38,11 +38,26 @@ every port,       both        2.0 ns
 ``shift``
 ================  ==========  ===================================================
 
-The block's clock latency to its port registers at each corner, and the window
-within which the neighbors' clocks must arrive, are taken from the routed top
-and given in the run records. Until the top's clock tree is built they are not
-known, and these budgets hold only if the chip balances the neighbors' clocks
-to the block's port registers.
+The clock arrives at the port registers some time after the clock pins. The
+neighbors' registers must see their clock at that arrival, within a window
+that the port paths' slack leaves: a later launch into the block or an earlier
+capture from it costs setup at SS, and an earlier launch or a later capture
+costs hold at FF. The figures below are from the flat timing of the routed
+layout T4 (``make flat-timing``) and change with every new layout of the top.
+
+============  ===========  ===========  ===================  ===================
+ports         arrival, SS  arrival, FF  launch may part by   capture may part by
+============  ===========  ===========  ===================  ===================
+``ing_*``     476 ps       266 ps       -17 to +3 ps         -60 to +29 ps
+``out_*``     490 ps       270 ps       -42 to +114 ps       -159 to +67 ps
+``ahb_*``     166 ps       82 ps        -15 to +671 ps       -633 to +55 ps
+============  ===========  ===========  ===================  ===================
+
+Arrivals are the mean over the port registers, counted from the ``clk`` pin
+(``hclk`` for the AHB ports), and the registers of each group lie within 7 ps
+of it. A positive figure means a later neighbor clock. The ingress leaves
+almost no room for a late launch at SS: the link receivers must be clocked at
+the block's arrival, or their budget must shrink by the difference.
 
 Resets and bring-up
 -------------------

@@ -116,6 +116,38 @@ foreach index {0 1 2 3 4 5 6 7} {
     $band_mean $band_min $band_max $slice_mean $slice_min $slice_max $difference $insertion]
   puts $report "           registers: $band_count in the band, $slice_count in the slice"
 }
+
+# clock arrival at the registers behind the top's ports, the point from which the port budgets count and at
+# which the link receivers, the trigger link and the AHB master are to be clocked (integration notes)
+puts $report ""
+puts $report [format "%-10s %8s %8s %8s %6s" ports mean min max count]
+foreach {group pattern} {ingress {ing_*} output {out_*} ahb {ahb_* hresetn}} {
+  set pins {}
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      lappend pins {*}[register_clock_pins [get_fanout -from $port -endpoints_only -flat]]
+    } else {
+      lappend pins {*}[register_clock_pins [get_fanin -to $port -startpoints_only -flat]]
+    }
+  }
+  lassign [mean_and_span [lsort -unique $pins] $property] mean minimum maximum count
+  puts $report [format "%-10s %8.1f %8.1f %8.1f %6d" $group $mean $minimum $maximum $count]
+}
+
+# the neighbors' clocks may part from that arrival by what the port paths leave: a later launch or an
+# earlier capture costs setup, an earlier launch or a later capture costs hold
+puts $report ""
+puts $report [format "%-10s %12s %12s %12s %12s" ports input_setup input_hold output_setup output_hold]
+foreach {group pattern} {ingress {ing_*} output {out_*} ahb {ahb_*}} {
+  set inputs [get_ports $pattern -filter "direction == input"]
+  set outputs [get_ports $pattern -filter "direction == output"]
+  set row {}
+  foreach {points from_to delay} [list $inputs -from max $inputs -from min $outputs -to max $outputs -to min] {
+    set paths [find_timing_paths $from_to $points -path_delay $delay -group_path_count 1]
+    lappend row [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts $report [format "%-10s %12s %12s %12s %12s" $group {*}$row]
+}
 close $report
 
 set file [open $build/reports/flat_${tag}_summary.txt w]
