@@ -149,11 +149,14 @@ module cfe_output (
   end
 
   // every port is driven by a register
+  // last is reset with valid, so that no control output is unknown after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bnd_valid <= 1'b0;
+      bnd_last <= 1'b0;
     end else if (queue_pop) begin
       bnd_valid <= 1'b1;
+      bnd_last <= queue[queue_head][20];
     end else if (bnd_ready) begin
       bnd_valid <= 1'b0;
     end
@@ -162,7 +165,6 @@ module cfe_output (
   always_ff @(posedge boundary_clk) begin
     if (queue_pop) begin
       bnd_data <= {12'b0, queue[queue_head][19:0]};
-      bnd_last <= queue[queue_head][20];
     end
   end
 
