@@ -61,13 +61,13 @@ module cfe_bmerge (
     DRAIN_END
   } drain_t;
 
-  // stored boundary label
+  // stored boundary label; the position is the side of the slice and the place along it
+  // (see edge_position), since a stored label lies on the slice's rim in practice, and an
+  // empty entry holds position 96, which no cell takes
   typedef struct packed {
-    logic       valid;
     logic       grow;
     logic       provisional;
-    logic [4:0] row;
-    logic [4:0] col;
+    logic [6:0] position;
     logic [6:0] label;
   } stored_t;
 
@@ -113,7 +113,6 @@ module cfe_bmerge (
     end else begin
       for (int k = 0; k < 8; k++) begin
         if (info_push[k]) begin
-          queue[k][queue_write[k]] <= {info_long[k], info_short[k], info_tag[4*k +: 4]};
           queue_write[k] <= queue_write[k] + 2'd1;
         end
         if (info_pop[k]) begin
@@ -121,6 +120,26 @@ module cfe_bmerge (
         end
         queue_count[k] <= queue_count[k] + {2'd0, info_push[k]} - {2'd0, info_pop[k]};
       end
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : queue_link
+    for (genvar e = 0; e < 4; e++) begin : entry
+      logic       entry_clk;
+      logic [5:0] data;
+
+      cfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst_n && info_push[k] && queue_write[k] == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= {info_long[k], info_short[k], info_tag[4*k +: 4]};
+      end
+
+      assign queue[k][e] = data;
     end
   end
 
@@ -196,11 +215,14 @@ module cfe_bmerge (
     end
   end
 
+  // the same-node stall reaches boundary_take too late for a clock gate enable
   cfe_skid_buffer #(
-    .WIDTH (21)
+    .WIDTH (21),
+    .GATED (1'b0)
   ) u_boundary_input (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_data   ({boundary_in_last, boundary_in_data}),
     .in_valid  (boundary_open && bnd_valid[boundary_select]),
     .in_ready  (boundary_in_ready),
@@ -214,6 +236,7 @@ module cfe_bmerge (
   ) u_record_input (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_data   ({record_in_last, record_in_data}),
     .in_valid  (record_open && rec_valid[record_select]),
     .in_ready  (record_in_ready),
@@ -254,6 +277,7 @@ module cfe_bmerge (
   logic       chain_commit;
   logic       collecting;
   logic       x_ready;
+  logic       x_last;
   logic [5:0] stored_count;
   stored_t    commit_label;
 
@@ -262,8 +286,6 @@ module cfe_bmerge (
   stored_t    head_raw [32];
   stored_t    block_raw [1:7][32];
   logic       block_clk;
-  logic       head_clk;
-  logic [31:0] commit_here;
 
   cfe_clock_gate u_block_gate (
     .clk         (clk),
@@ -272,18 +294,25 @@ module cfe_bmerge (
     .gated_clk   (block_clk)
   );
 
-  // the head and group gates open for every word offered in collection, a superset of the
-  // commits, since the same-node compare comes too late for a clock gate enable
-  logic commit_offer;
+  // the head and group entries are written for every word offered in collection, a superset
+  // of the commits, since the same-node compare comes too late for a clock gate enable; the
+  // offered entry is the next free one, so a word that is not committed leaves it empty
+  logic       commit_offer;
+  logic       entry_offer;
+  logic [7:0] offer_slice;
+  logic [31:0] offer_entry;
 
   assign commit_offer = collecting && x_ready;
+  assign entry_offer = commit_offer && !x_last && !stored_count[5];
 
-  cfe_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (chain_shift || chain_rotate || commit_offer),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      offer_slice[k] = entry_offer && current == 3'(k);
+    end
+    for (int i = 0; i < 32; i++) begin
+      offer_entry[i] = stored_count[4:0] == 5'(i);
+    end
+  end
 
   always_ff @(posedge block_clk) begin
     for (int i = 0; i < 32; i++) begin
@@ -296,17 +325,27 @@ module cfe_bmerge (
     end
   end
 
-  // a shift for a new slice empties block 0
-  always_ff @(posedge head_clk) begin
-    for (int i = 0; i < 32; i++) begin
+  // block 0 has a gate for each entry; a shift for a new slice empties it
+  for (genvar i = 0; i < 32; i++) begin : head
+    logic    entry_clk;
+    stored_t entry_raw;
+
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chain_shift || chain_rotate || (entry_offer && offer_entry[i])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (chain_rotate) begin
-        head_raw[i] <= ~block_raw[7][i];
-      end else if (chain_shift) begin
-        head_raw[i].valid <= 1'b0;
-      end else if (commit_here[i]) begin
-        head_raw[i] <= commit_label;
+        entry_raw <= ~block_raw[7][i];
+      end else begin
+        entry_raw <= commit_label;
       end
     end
+
+    assign head_raw[i] = entry_raw;
   end
 
   always_comb begin
@@ -318,21 +357,56 @@ module cfe_bmerge (
         chain[b][i] = b % 2 == 1 ? ~block_raw[b][i] : block_raw[b][i];
       end
     end
-    for (int i = 0; i < 32; i++) begin
-      commit_here[i] = chain_commit && stored_count[4:0] == 5'(i);
-    end
   end
 
   // label compare on block 0: same node, record lookup and node members
 
   logic [6:0]  compare_label;
   logic [31:0] label_match;
+  logic [31:0] filled;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      label_match[i] = chain[0][i].valid && chain[0][i].label == compare_label;
+      filled[i] = chain[0][i].position != 7'd96;
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      label_match[i] = filled[i] && chain[0][i].label == compare_label;
+    end
+  end
+
+  // rim positions: column 0 is side 0 and column 31 side 1, both by row; row 0 is side 2 and
+  // row 31 side 3, by column, for columns 1 to 30; an inner cell, which only a wrong edge flag
+  // brings in, takes the spare code 64 and never meets a neighbor compare
+  function automatic logic [6:0] edge_position(input logic [4:0] row, input logic [4:0] col);
+    logic [6:0] result;
+    if (col == 5'd0) begin
+      result = {2'd0, row};
+    end else if (col == 5'd31) begin
+      result = {2'd1, row};
+    end else if (row == 5'd0) begin
+      result = {2'd2, col};
+    end else if (row == 5'd31) begin
+      result = {2'd3, col};
+    end else begin
+      result = 7'd64;
+    end
+    return result;
+  endfunction
+
+  // row and column of a stored position; an inner cell comes back as row 1, column 1
+  function automatic logic [9:0] edge_cell(input logic [6:0] position);
+    logic [9:0] result;
+    case (position[6:5])
+      2'd0: result = {position[4:0], 5'd0};
+      2'd1: result = {position[4:0], 5'd31};
+      2'd2: result = position[4:0] == 5'd0 ? {5'd1, 5'd1} : {5'd0, position[4:0]};
+      default: result = {5'd31, position[4:0]};
+    endcase
+    return result;
+  endfunction
 
   // neighbors across slice edges, against the probe cell of block 0
 
@@ -363,6 +437,8 @@ module cfe_bmerge (
     logic       low_ok;
     logic       high_ok;
     logic [4:0] facing_row;
+    logic [6:0] low_position;
+    logic [6:0] high_position;
 
     north = current[2];
     has_west = current[1:0] != 2'd0;
@@ -376,30 +452,34 @@ module cfe_bmerge (
     low_ok = north ? probe_col != 5'd0 : 1'b1;
     high_ok = north ? 1'b1 : probe_col != 5'd31;
     facing_row = north ? 5'd31 : 5'd0;
+    low_position = edge_position(facing_row, col_low);
+    high_position = edge_position(facing_row, col_high);
 
     for (int i = 0; i < 32; i++) begin
       logic west_edge;
       logic east_edge;
       logic vertical_edge;
 
-      west_edge = has_west && probe_col == 5'd0 && chain[1][i].valid && chain[1][i].col == 5'd31;
-      west_up[i] = west_edge && !odd && probe_row != 5'd0 && chain[1][i].row == row_before;
-      west_mid[i] = west_edge && chain[1][i].row == probe_row;
-      west_down[i] = west_edge && !odd && chain[1][i].row == row_after;
+      // column 31 of the west slice, column 0 of the east slice
+      west_edge = has_west && probe_col == 5'd0 && chain[1][i].position[6:5] == 2'd1;
+      west_up[i] = west_edge && !odd && probe_row != 5'd0 && chain[1][i].position[4:0] == row_before;
+      west_mid[i] = west_edge && chain[1][i].position[4:0] == probe_row;
+      west_down[i] = west_edge && !odd && chain[1][i].position[4:0] == row_after;
 
-      east_edge = has_east && probe_col == 5'd31 && chain[7][i].valid && chain[7][i].col == 5'd0;
-      east_up[i] = east_edge && odd && chain[7][i].row == row_before;
-      east_mid[i] = east_edge && chain[7][i].row == probe_row;
-      east_down[i] = east_edge && odd && probe_row != 5'd31 && chain[7][i].row == row_after;
+      east_edge = has_east && probe_col == 5'd31 && chain[7][i].position[6:5] == 2'd0;
+      east_up[i] = east_edge && odd && chain[7][i].position[4:0] == row_before;
+      east_mid[i] = east_edge && chain[7][i].position[4:0] == probe_row;
+      east_down[i] = east_edge && odd && probe_row != 5'd31 && chain[7][i].position[4:0] == row_after;
 
-      vertical_edge = probe_row == (north ? 5'd0 : 5'd31) && chain[4][i].valid && chain[4][i].row == facing_row;
-      vertical_low[i] = vertical_edge && low_ok && chain[4][i].col == col_low;
-      vertical_high[i] = vertical_edge && high_ok && chain[4][i].col == col_high;
+      vertical_edge = probe_row == (north ? 5'd0 : 5'd31);
+      vertical_low[i] = vertical_edge && low_ok && chain[4][i].position == low_position;
+      vertical_high[i] = vertical_edge && high_ok && chain[4][i].position == high_position;
 
+      // corners: row 31, column 31 and row 0, column 0
       northwest[i] = north && has_west && probe_row == 5'd0 && probe_col == 5'd0
-                     && chain[5][i].valid && chain[5][i].row == 5'd31 && chain[5][i].col == 5'd31;
+                     && chain[5][i].position == 7'd63;
       southeast[i] = !north && has_east && probe_row == 5'd31 && probe_col == 5'd31
-                     && chain[3][i].valid && chain[3][i].row == 5'd0 && chain[3][i].col == 5'd0;
+                     && chain[3][i].position == 7'd0;
     end
   end
 
@@ -446,6 +526,42 @@ module cfe_bmerge (
     return result;
   endfunction
 
+  // growth labels among the neighbors, for joins and attachment
+  logic [31:0] west_up_grown;
+  logic [31:0] west_mid_grown;
+  logic [31:0] west_down_grown;
+  logic [31:0] east_up_grown;
+  logic [31:0] east_mid_grown;
+  logic [31:0] east_down_grown;
+  logic [31:0] low_grown;
+  logic [31:0] high_grown;
+  logic [31:0] northwest_grown;
+  logic [31:0] southeast_grown;
+
+  always_comb begin
+    west_up_grown = grown(west_up, 3'd1);
+    west_mid_grown = grown(west_mid, 3'd1);
+    west_down_grown = grown(west_down, 3'd1);
+    east_up_grown = grown(east_up, 3'd7);
+    east_mid_grown = grown(east_mid, 3'd7);
+    east_down_grown = grown(east_down, 3'd7);
+    low_grown = grown(vertical_low, 3'd4);
+    high_grown = grown(vertical_high, 3'd4);
+    northwest_grown = grown(northwest, 3'd5);
+    southeast_grown = grown(southeast, 3'd3);
+  end
+
+  // positions are unique within a slice, so every compare vector has one bit set at most
+  // and its entry is a plain OR of the indexes
+  function automatic logic [4:0] only_set(input logic [31:0] vector);
+    logic [4:0] result;
+    result = 5'd0;
+    for (int i = 0; i < 32; i++) begin
+      result = result | ({5{vector[i]}} & 5'(i));
+    end
+    return result;
+  endfunction
+
   // group ids at fixed places (slice, entry); a union renames every member of
   // one group to the id of the other
 
@@ -456,7 +572,6 @@ module cfe_bmerge (
   logic [255:0] group_hit;
   logic         group_clear;
   logic         relabel;
-  logic         relabel_seeded;
   logic [7:0]   from_bus;
   logic [7:0]   to_bus;
   logic         seeded_bus;
@@ -466,8 +581,6 @@ module cfe_bmerge (
   logic         same_stall;
   logic         same_pending;
   logic [4:0]   same_entry;
-  logic [7:0]   commit_slice;
-  logic [31:0]  commit_entry;
   logic         commit_seeded;
   logic [7:0]   read_index;
   logic [7:0]   read_group;
@@ -477,17 +590,10 @@ module cfe_bmerge (
   logic [15:0]  seeded_part;
   logic [15:0]  multi_part;
 
-  // one gate for the id table; ids are held inverted, since a flop gives only its inverted output
-  logic       group_clk;
-  logic [7:0] group_id_n [256];
+  // one gate for each entry, opened by an offer or a rename; ids and flags are held inverted,
+  // since a flop gives only its inverted output
+  logic [7:0]   group_id_n [256];
   logic [255:0] group_load;
-
-  cfe_clock_gate u_group_gate (
-    .clk         (clk),
-    .enable      (commit_offer || relabel),
-    .test_enable (scan_en),
-    .gated_clk   (group_clk)
-  );
 
   always_comb begin
     for (int g = 0; g < 256; g++) begin
@@ -498,55 +604,55 @@ module cfe_bmerge (
   always_comb begin
     for (int g = 0; g < 256; g++) begin
       group_hit[g] = group_valid[g] && group_id[g] == from_bus;
-      group_load[g] = (commit_slice[g / 32] && commit_entry[g % 32]) || (relabel && group_hit[g]);
+      group_load[g] = (offer_slice[g / 32] && offer_entry[g % 32]) || (relabel && group_hit[g]);
     end
   end
 
-  always_ff @(posedge group_clk) begin
-    for (int g = 0; g < 256; g++) begin
-      if (group_load[g]) begin
-        group_id_n[g] <= ~to_bus;
-      end
+  for (genvar g = 0; g < 256; g++) begin : group_entry
+    logic       entry_clk;
+    logic [7:0] id_n;
+    logic       seeded_n;
+    logic       multi_n;
+
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_load[g]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      id_n <= ~to_bus;
+      seeded_n <= !seeded_bus;
+      multi_n <= !multi_bus;
     end
+
+    assign group_id_n[g] = id_n;
+    assign step_seeded[g] = !seeded_n;
+    assign multi_node[g] = !multi_n;
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 256; g++) begin
-      if (commit_slice[g / 32] && commit_entry[g % 32]) begin
-        step_seeded[g] <= commit_seeded;
-        multi_node[g] <= 1'b0;
-      end else if (relabel && group_hit[g]) begin
-        if (relabel_seeded) begin
-          step_seeded[g] <= seeded_bus;
-        end
-        if (multi_bus) begin
-          multi_node[g] <= 1'b1;
-        end
-      end
-    end
-  end
+  // a slice's entries are committed in order, so an entry is valid while it lies below the
+  // number of entries that its slice has committed in the event
+  logic [5:0] slice_count [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n || group_clear) begin
-      group_valid <= 256'd0;
-    end else begin
-      for (int g = 0; g < 256; g++) begin
-        if (commit_slice[g / 32] && commit_entry[g % 32]) begin
-          group_valid[g] <= 1'b1;
-        end
+      for (int k = 0; k < 8; k++) begin
+        slice_count[k] <= 6'd0;
       end
+    end else if (chain_commit) begin
+      slice_count[current] <= slice_count[current] + 6'd1;
     end
   end
 
-  // commit select, decoded by slice and entry
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      commit_slice[k] = chain_commit && current == 3'(k);
-    end
-    for (int i = 0; i < 32; i++) begin
-      commit_entry[i] = stored_count[4:0] == 5'(i);
+    for (int g = 0; g < 256; g++) begin
+      group_valid[g] = slice_count[g / 32] > 6'(g % 32);
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) chain_commit |-> slice_count[current] == stored_count);
 
   assign read_group = group_id[read_index];
   assign read_seeded = step_seeded[read_index];
@@ -572,8 +678,11 @@ module cfe_bmerge (
   logic        event_boundary_overflow;
   logic        event_group_overflow;
 
-  // union of the word being stored with its partners
-  logic [95:0] partners;
+  // union of the word being stored with its partners: west up, middle and down in block 1,
+  // low and high in block 4 and north-west in block 5
+  logic [5:0]      partners;
+  logic [5:0][4:0] partner_entries;
+  logic [2:0]      partner_source;
   logic [7:0]  own_group;
   logic        own_seeded;
   logic [7:0]  partner_group;
@@ -595,8 +704,10 @@ module cfe_bmerge (
   logic [12:0] target_index;
   logic [7:0]  node_group;
 
-  // record lookup pipeline and group slots
+  // record lookup pipeline and group slots; stages 3 and 5 hold the complement, so that
+  // every stage loads straight from the inverted output of the stage before it
   record_t     lookup [2:5];
+  record_t     lookup_raw [2:5];
   logic [5:2]  lookup_valid;
   logic        advance;
   logic        out_free;
@@ -607,6 +718,7 @@ module cfe_bmerge (
   // sum word: energy 19:0, weight 37:20, column moment 65:38, row moment 92:66, saturated 93
   logic [93:0] slot_sum [16];
   logic [93:0] slot_sum_next;
+  logic [93:0] slot_sum_write;
   logic [4:0]  slot_count;
   logic [3:0]  slot_index [4:5];
   logic        slot_fresh;
@@ -631,39 +743,40 @@ module cfe_bmerge (
 
   // main sequence
 
-  logic        x_last;
   logic [19:0] x_word;
   logic [4:0]  pick_entry;
-  logic [4:0]  probe_entry_next;
+  logic [9:0]  pick_cell;
   logic [31:0] eligible;
   logic [31:0] node_members;
   logic [2:0]  partner_code;
   logic [4:0]  partner_entry;
   logic [6:0]  partner_bit;
+  logic [6:0]  partner_next;
+  logic [2:0]  partner_first;
   logic [2:0]  candidate_direction;
-  logic [95:0] found_partners;
+  logic [5:0]      found_partners;
+  logic [5:0][4:0] found_entries;
 
   assign x_last = boundary_word[20];
   assign x_word = boundary_word[19:0];
   assign x_ready = boundary_valid && union_state == UNION_IDLE;
 
   always_comb begin
-    commit_label.valid = 1'b1;
     commit_label.grow = x_word[11];
     commit_label.provisional = x_word[19];
-    commit_label.row = x_word[9:5];
-    commit_label.col = x_word[4:0];
+    commit_label.position = chain_commit ? edge_position(x_word[9:5], x_word[4:0]) : 7'd96;
     commit_label.label = x_word[18:12];
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      eligible[i] = chain[0][i].valid && chain[0][i].provisional && !chain[0][i].grow && !done_mask[i];
+      eligible[i] = filled[i] && chain[0][i].provisional && !chain[0][i].grow && !done_mask[i];
     end
   end
 
-  assign pick_entry = first_set(eligible);
-  assign probe_entry_next = first_set(pending_mask);
+  // one encoder serves the pick of a node and the next probe cell among its members
+  assign pick_entry = first_set(state == PICK ? eligible : pending_mask);
+  assign pick_cell = edge_cell(chain[0][pick_entry].position);
   assign node_members = label_match;
 
   always_comb begin
@@ -700,26 +813,37 @@ module cfe_bmerge (
 
   // join partners of a new growth label: growth labels west, north and north-west
   always_comb begin
-    logic [31:0] west_any;
-    logic [31:0] north_any;
-    west_any = west_up | west_mid | west_down;
-    north_any = current[2] ? (vertical_low | vertical_high) : 32'd0;
-    found_partners[31:0] = x_word[11] ? grown(west_any, 3'd1) : 32'd0;
-    found_partners[63:32] = x_word[11] ? grown(north_any, 3'd4) : 32'd0;
-    found_partners[95:64] = x_word[11] ? grown(northwest, 3'd5) : 32'd0;
+    found_partners[0] = x_word[11] && west_up_grown != 32'd0;
+    found_partners[1] = x_word[11] && west_mid_grown != 32'd0;
+    found_partners[2] = x_word[11] && west_down_grown != 32'd0;
+    found_partners[3] = x_word[11] && current[2] && low_grown != 32'd0;
+    found_partners[4] = x_word[11] && current[2] && high_grown != 32'd0;
+    found_partners[5] = x_word[11] && northwest_grown != 32'd0;
+    found_entries[0] = only_set(west_up_grown);
+    found_entries[1] = only_set(west_mid_grown);
+    found_entries[2] = only_set(west_down_grown);
+    found_entries[3] = only_set(low_grown);
+    found_entries[4] = only_set(high_grown);
+    found_entries[5] = only_set(northwest_grown);
   end
 
-  // the partner is chosen a cycle ahead of its read, from the registered vector
-  function automatic logic [6:0] first_partner(input logic [95:0] vector);
-    logic [95:0] lowest;
-    logic [6:0]  result;
-    lowest = vector & (~vector + 96'd1);
-    result = 7'd0;
-    for (int i = 0; i < 96; i++) begin
-      result = result | ({7{lowest[i]}} & 7'(i));
+  // the partner is chosen a cycle ahead of its read, from the registered partners, block 1
+  // first, then block 4, then block 5, and by entry within a block; partner_bit holds its
+  // place in that order, 32 times the block's rank plus the entry
+  always_comb begin
+    logic [6:0] best;
+    logic [6:0] key;
+    partner_first = 3'd0;
+    best = 7'h7F;
+    for (int p = 0; p < 6; p++) begin
+      key = {p < 3 ? 2'd0 : p < 5 ? 2'd1 : 2'd2, partner_entries[p]};
+      if (partners[p] && key < best) begin
+        partner_first = 3'(p);
+        best = key;
+      end
     end
-    return result;
-  endfunction
+    partner_next = best;
+  end
 
   always_comb begin
     partner_entry = partner_bit[4:0];
@@ -793,34 +917,23 @@ module cfe_bmerge (
   logic [2:0] probe_block [6];
   logic [4:0] probe_entry [6];
 
+  assert property (@(posedge clk) disable iff (!rst_n) chain_commit && x_word[11] |->
+                   $onehot0(west_up) && $onehot0(west_mid) && $onehot0(west_down) && $onehot0(northwest)
+                   && (!current[2] || ($onehot0(vertical_low) && $onehot0(vertical_high))));
+  assert property (@(posedge clk) disable iff (!rst_n) state == PROBE |->
+                   $onehot0(west_up) && $onehot0(west_mid) && $onehot0(west_down)
+                   && $onehot0(east_up) && $onehot0(east_mid) && $onehot0(east_down)
+                   && $onehot0(vertical_low) && $onehot0(vertical_high)
+                   && $onehot0(northwest) && $onehot0(southeast));
+
   // every direction's entry is encoded before the choice between its sources, so that the
   // encoders run beside the presence terms instead of after them
   always_comb begin
-    logic [31:0] west_up_grown;
-    logic [31:0] west_mid_grown;
-    logic [31:0] west_down_grown;
-    logic [31:0] east_up_grown;
-    logic [31:0] east_mid_grown;
-    logic [31:0] east_down_grown;
-    logic [31:0] low_grown;
-    logic [31:0] high_grown;
-    logic [31:0] northwest_grown;
-    logic [31:0] southeast_grown;
-    logic        low_first;
-    logic        high_first;
-    logic        low_last;
-    logic        high_last;
+    logic low_first;
+    logic high_first;
+    logic low_last;
+    logic high_last;
 
-    west_up_grown = grown(west_up, 3'd1);
-    west_mid_grown = grown(west_mid, 3'd1);
-    west_down_grown = grown(west_down, 3'd1);
-    east_up_grown = grown(east_up, 3'd7);
-    east_mid_grown = grown(east_mid, 3'd7);
-    east_down_grown = grown(east_down, 3'd7);
-    low_grown = grown(vertical_low, 3'd4);
-    high_grown = grown(vertical_high, 3'd4);
-    northwest_grown = grown(northwest, 3'd5);
-    southeast_grown = grown(southeast, 3'd3);
     low_first = current[2] && low_grown != 32'd0;
     high_first = current[2] && high_grown != 32'd0;
     low_last = !current[2] && low_grown != 32'd0;
@@ -828,35 +941,34 @@ module cfe_bmerge (
 
     probe_present[0] = low_first || northwest_grown != 32'd0 || west_up_grown != 32'd0;
     probe_block[0] = low_first ? 3'd4 : northwest_grown != 32'd0 ? 3'd5 : 3'd1;
-    probe_entry[0] = low_first ? first_set(low_grown)
-                   : northwest_grown != 32'd0 ? first_set(northwest_grown) : first_set(west_up_grown);
+    probe_entry[0] = low_first ? only_set(low_grown)
+                   : northwest_grown != 32'd0 ? only_set(northwest_grown) : only_set(west_up_grown);
 
     probe_present[1] = high_first || east_up_grown != 32'd0;
     probe_block[1] = high_first ? 3'd4 : 3'd7;
-    probe_entry[1] = high_first ? first_set(high_grown) : first_set(east_up_grown);
+    probe_entry[1] = high_first ? only_set(high_grown) : only_set(east_up_grown);
 
     probe_present[2] = west_mid_grown != 32'd0;
     probe_block[2] = 3'd1;
-    probe_entry[2] = first_set(west_mid_grown);
+    probe_entry[2] = only_set(west_mid_grown);
 
     probe_present[3] = east_mid_grown != 32'd0;
     probe_block[3] = 3'd7;
-    probe_entry[3] = first_set(east_mid_grown);
+    probe_entry[3] = only_set(east_mid_grown);
 
     probe_present[4] = low_last || west_down_grown != 32'd0;
     probe_block[4] = low_last ? 3'd4 : 3'd1;
-    probe_entry[4] = low_last ? first_set(low_grown) : first_set(west_down_grown);
+    probe_entry[4] = low_last ? only_set(low_grown) : only_set(west_down_grown);
 
     probe_present[5] = high_last || southeast_grown != 32'd0 || east_down_grown != 32'd0;
     probe_block[5] = high_last ? 3'd4 : southeast_grown != 32'd0 ? 3'd3 : 3'd7;
-    probe_entry[5] = high_last ? first_set(high_grown)
-                   : southeast_grown != 32'd0 ? first_set(southeast_grown) : first_set(east_down_grown);
+    probe_entry[5] = high_last ? only_set(high_grown)
+                   : southeast_grown != 32'd0 ? only_set(southeast_grown) : only_set(east_down_grown);
   end
 
   // relabel buses
   always_comb begin
     relabel = 1'b0;
-    relabel_seeded = 1'b0;
     from_bus = own_group;
     to_bus = partner_group;
     seeded_bus = own_seeded || partner_seeded;
@@ -865,11 +977,12 @@ module cfe_bmerge (
     // a further label of a stored node takes the node's group at once
     commit_group = same_pending ? read_group : commit_index;
     commit_seeded = same_pending ? read_seeded : !x_word[19];
-    if (chain_commit) begin
+    if (commit_offer) begin
       to_bus = commit_group;
+      seeded_bus = commit_seeded;
+      multi_bus = 1'b0;
     end else if (state == COLLECT && union_state == UNION_APPLY) begin
       relabel = partner_group != own_group;
-      relabel_seeded = 1'b1;
       // the group without a seed takes the other's id, so the seeded
       // flags of the other group stay right
       if (own_seeded && !partner_seeded) begin
@@ -880,7 +993,8 @@ module cfe_bmerge (
       relabel = node_group != best_group;
       from_bus = node_group;
       to_bus = best_group;
-      multi_bus = 1'b1;
+      // the node never took part in a union, so its seeded flags are clear already
+      seeded_bus = 1'b0;
     end else if (state == RECORDS || state == FLUSH) begin
       from_bus = lookup[3].group;
     end
@@ -894,6 +1008,9 @@ module cfe_bmerge (
   assign chain_commit = state == COLLECT && x_ready && !x_last && !stored_count[5] && !same_stall;
   assign chain_shift = state == SHIFT;
   assign chain_rotate = state == ROTATE || (state == RECORDS && record_valid && record_word[54] && advance && current != 3'd7);
+
+  assert property (@(posedge clk) disable iff (!rst_n) chain_commit |-> entry_offer);
+  assert property (@(posedge clk) disable iff (!rst_n) state == ATTACH && relabel |-> (group_hit & step_seeded) == 256'd0);
 
   always_comb begin
     boundary_take = 1'b0;
@@ -972,7 +1089,7 @@ module cfe_bmerge (
       pending_mask <= 32'd0;
       rotations <= 4'd0;
       best_valid <= 1'b0;
-      partners <= 96'd0;
+      partners <= 6'd0;
       same_pending <= 1'b0;
     end else begin
       if (chain_shift || chain_rotate) begin
@@ -1051,27 +1168,30 @@ module cfe_bmerge (
                   own_group <= commit_group;
                   own_seeded <= commit_seeded;
                   partners <= found_partners;
-                  if (found_partners != 96'd0) begin
+                  partner_entries <= found_entries;
+                  if (found_partners != 6'd0) begin
                     union_state <= UNION_SELECT;
                   end
                 end
               end
             end
             UNION_SELECT: begin
-              partner_bit <= first_partner(partners);
+              partner_bit <= partner_next;
+              partner_source <= partner_first;
               union_state <= UNION_READ;
             end
             UNION_READ: begin
               partner_group <= read_group;
               partner_seeded <= read_seeded;
-              partners[partner_bit] <= 1'b0;
+              partners[partner_source] <= 1'b0;
               union_state <= UNION_APPLY;
             end
             default: begin
               own_group <= to_bus;
               own_seeded <= own_seeded || partner_seeded;
-              partner_bit <= first_partner(partners);
-              union_state <= partners != 96'd0 ? UNION_READ : UNION_IDLE;
+              partner_bit <= partner_next;
+              partner_source <= partner_first;
+              union_state <= partners != 6'd0 ? UNION_READ : UNION_IDLE;
             end
           endcase
         end
@@ -1083,8 +1203,7 @@ module cfe_bmerge (
             done_mask <= done_mask | node_members;
             // a node with any growth label joins instead of attaching
             if (grown(node_members, 3'd0) == 32'd0) begin
-              probe_row_q <= chain[0][pick_entry].row;
-              probe_col_q <= chain[0][pick_entry].col;
+              {probe_row_q, probe_col_q} <= pick_cell;
               pending_mask <= node_members & ~(32'd1 << pick_entry);
               node_entry <= pick_entry;
               best_valid <= 1'b0;
@@ -1094,9 +1213,8 @@ module cfe_bmerge (
         end
 
         PROBE_SELECT: begin
-          probe_row_q <= chain[0][probe_entry_next].row;
-          probe_col_q <= chain[0][probe_entry_next].col;
-          pending_mask[probe_entry_next] <= 1'b0;
+          {probe_row_q, probe_col_q} <= pick_cell;
+          pending_mask[pick_entry] <= 1'b0;
           state <= PROBE;
         end
 
@@ -1217,30 +1335,36 @@ module cfe_bmerge (
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup[2].slice <= current;
-    lookup[2].energy <= record_word[17:0];
-    lookup[2].weight <= record_word[28:18];
-    lookup[2].saturated <= record_word[29];
-    lookup[2].col <= record_word[37:30];
-    lookup[2].row <= record_word[45:38];
-    lookup[2].label <= record_word[52:46];
-    lookup[2].provisional <= record_word[53];
-    lookup[2].found <= label_match != 32'd0;
-    lookup[2].index <= first_set(label_match);
-    lookup[2].group <= 8'd0;
-    lookup[2].col_moment <= 21'd0;
-    lookup[2].row_moment <= 20'd0;
+    lookup_raw[2].slice <= current;
+    lookup_raw[2].energy <= record_word[17:0];
+    lookup_raw[2].weight <= record_word[28:18];
+    lookup_raw[2].saturated <= record_word[29];
+    lookup_raw[2].col <= record_word[37:30];
+    lookup_raw[2].row <= record_word[45:38];
+    lookup_raw[2].label <= record_word[52:46];
+    lookup_raw[2].provisional <= record_word[53];
+    lookup_raw[2].found <= label_match != 32'd0;
+    lookup_raw[2].index <= first_set(label_match);
+    lookup_raw[2].group <= 8'd0;
+    lookup_raw[2].col_moment <= 21'd0;
+    lookup_raw[2].row_moment <= 20'd0;
 
-    lookup[3] <= lookup[2];
-    lookup[3].group <= read_group;
-    lookup[3].col_moment <= lookup[2].weight * {lookup[2].slice[1:0], lookup[2].col};
-    lookup[3].row_moment <= lookup[2].weight * {lookup[2].slice[2], lookup[2].row};
+    lookup_raw[3] <= ~lookup[2];
+    lookup_raw[3].group <= ~read_group;
 
-    lookup[4] <= lookup[3];
+    lookup_raw[4] <= lookup[3];
     seeded_part <= lookup_seeded;
     multi_part <= lookup_multi;
 
-    lookup[5] <= lookup[4];
+    lookup_raw[5] <= ~lookup[4];
+    lookup_raw[5].col_moment <= ~(lookup[4].weight * {lookup[4].slice[1:0], lookup[4].col});
+    lookup_raw[5].row_moment <= ~(lookup[4].weight * {lookup[4].slice[2], lookup[4].row});
+  end
+
+  always_comb begin
+    for (int s = 2; s < 6; s++) begin
+      lookup[s] = s % 2 == 1 ? ~lookup_raw[s] : lookup_raw[s];
+    end
   end
 
   // slots: a record of a group of more than one node takes its group's slot
@@ -1291,36 +1415,53 @@ module cfe_bmerge (
     end
   end
 
-  logic slot_key_clk;
-  logic slot_sum_clk;
-  logic slot_key_load;
-  logic slot_sum_load;
+  logic        slot_key_load;
+  logic        slot_sum_load;
 
   assign slot_key_load = advance && slot_new;
   assign slot_sum_load = advance && lookup_valid[5] && slot_add;
 
-  cfe_clock_gate u_slot_key_gate (
-    .clk         (clk),
-    .enable      (slot_key_load),
-    .test_enable (scan_en),
-    .gated_clk   (slot_key_clk)
-  );
+  // the new sum is masked by slot_add, which is set whenever a sum gate opens, so that a gate
+  // and not the adder's last full adder drives the sixteen slots
+  assign slot_sum_write = slot_sum_next & {94{slot_add}};
 
-  cfe_clock_gate u_slot_sum_gate (
-    .clk         (clk),
-    .enable      (slot_sum_load),
-    .test_enable (scan_en),
-    .gated_clk   (slot_sum_clk)
-  );
+  // one key gate and one sum gate for each slot
+  for (genvar s = 0; s < 16; s++) begin : slot
+    logic        key_clk;
+    logic        sum_clk;
+    logic [7:0]  group;
+    logic        seeded;
+    logic [9:0]  key;
+    logic [93:0] sum;
 
-  always_ff @(posedge slot_key_clk) begin
-    slot_group[slot_count[3:0]] <= lookup[4].group;
-    slot_seeded[slot_count[3:0]] <= seeded_part != 16'd0;
-    slot_key[slot_count[3:0]] <= {lookup[4].slice, lookup[4].label};
-  end
+    cfe_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (slot_key_load && slot_count[3:0] == 4'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
 
-  always_ff @(posedge slot_sum_clk) begin
-    slot_sum[slot_index[5]] <= slot_sum_next;
+    cfe_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (slot_sum_load && slot_index[5] == 4'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      group <= lookup[4].group;
+      seeded <= seeded_part != 16'd0;
+      key <= {lookup[4].slice, lookup[4].label};
+    end
+
+    always_ff @(posedge sum_clk) begin
+      sum <= slot_sum_write;
+    end
+
+    assign slot_group[s] = group;
+    assign slot_seeded[s] = seeded;
+    assign slot_key[s] = key;
+    assign slot_sum[s] = sum;
   end
 
   assign sum_index = drain_state == DRAIN_IDLE ? slot_index[5] : drain_slot[3:0];

@@ -1,6 +1,7 @@
 module cfe_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_end,
@@ -25,10 +26,12 @@ module cfe_egress (
 
   // output registers at the east edge
   cfe_skid_buffer #(
-    .WIDTH (65)
+    .WIDTH     (65),
+    .FLAG_BITS (1)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_data   ({in_end, word}),
     .in_valid  (in_valid),
     .in_ready  (in_ready),

@@ -3,6 +3,7 @@ module cfe_ingress (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic [3:0]   column_rst_n,
+  input  logic         scan_en,
 
   input  logic [511:0] ing_data,
   input  logic [7:0]   ing_valid,
@@ -84,6 +85,7 @@ module cfe_ingress (
       .clk            (clk),
       .rst_n          (rst_n),
       .port_rst_n     (port_rst_n),
+      .scan_en        (scan_en),
       .ing_data       (ing_data[64*k +: 64]),
       .ing_valid      (ing_valid[k]),
       .ing_last       (ing_last[k]),
@@ -116,6 +118,7 @@ module cfe_ingress (
       ) u_middle (
         .clk       (clk),
         .rst_n     (column_rst_n[1]),
+        .scan_en   (scan_en),
         .in_data   (band_data[k]),
         .in_valid  (band_valid[k]),
         .in_ready  (band_ready[k]),
@@ -129,6 +132,7 @@ module cfe_ingress (
       ) u_column (
         .clk       (clk),
         .rst_n     (column_rst_n[3]),
+        .scan_en   (scan_en),
         .in_data   (middle_data),
         .in_valid  (middle_valid),
         .in_ready  (middle_ready),
@@ -142,6 +146,7 @@ module cfe_ingress (
       ) u_column (
         .clk       (clk),
         .rst_n     (column_rst_n[k % 4]),
+        .scan_en   (scan_en),
         .in_data   (band_data[k]),
         .in_valid  (band_valid[k]),
         .in_ready  (band_ready[k]),

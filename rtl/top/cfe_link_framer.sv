@@ -2,6 +2,7 @@ module cfe_link_framer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] ing_data,
   input  logic        ing_valid,
@@ -101,12 +102,23 @@ module cfe_link_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (take && queue_tail == 2'(i)) begin
-        queue_data[i] <= {port_event_q, port_last_q, port_data_q};
-      end
+  // entries hold the complement, since the port registers give only their inverted outputs
+  for (genvar i = 0; i < 3; i++) begin : entry
+    logic        entry_clk;
+    logic [68:0] data_n;
+
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take && queue_tail == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_n <= ~{port_event_q, port_last_q, port_data_q};
     end
+
+    assign queue_data[i] = ~data_n;
   end
 
   // ready is decided two cycles ahead of the word's entry into the queue: the word on the

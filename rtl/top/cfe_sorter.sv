@@ -60,18 +60,23 @@ module cfe_sorter (
   assign write = insert && (!count[4] || !position[4]);
   assign write_slot = count[4] ? last_slot : count[3:0];
 
-  // one gate for the table, the slot picked by its enable
-  logic table_clk;
+  // one gate for each slot
+  for (genvar i = 0; i < 16; i++) begin : slot
+    logic        slot_clk;
+    logic [63:0] data;
 
-  cfe_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (write),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
+    cfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_slot == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
 
-  always_ff @(posedge table_clk) begin
-    entry[write_slot] <= in_data;
+    always_ff @(posedge slot_clk) begin
+      data <= in_data;
+    end
+
+    assign entry[i] = data;
   end
 
   always_ff @(posedge clk) begin

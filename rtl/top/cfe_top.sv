@@ -109,6 +109,7 @@ module cfe_top (
     .rst_n        (column_rst_n[0]),
     .port_rst_n   (port_rst_n),
     .column_rst_n (column_rst_n),
+    .scan_en      (scan_en),
     .ing_data     (ing_data),
     .ing_valid    (ing_valid),
     .ing_last     (ing_last),
@@ -340,6 +341,7 @@ module cfe_top (
     ) u_boundary (
       .clk       (clk),
       .rst_n     (column_rst_n[k % 4]),
+      .scan_en   (scan_en),
       .in_data   ({bnd_last[k], bnd_data[k][19:0]}),
       .in_valid  (bnd_valid[k]),
       .in_ready  (bnd_ready[k]),
@@ -353,6 +355,7 @@ module cfe_top (
     ) u_record (
       .clk       (clk),
       .rst_n     (column_rst_n[k % 4]),
+      .scan_en   (scan_en),
       .in_data   ({rec_last[k], rec_data[k][53:0]}),
       .in_valid  (rec_valid[k]),
       .in_ready  (rec_ready[k]),
@@ -404,6 +407,7 @@ module cfe_top (
   cfe_egress u_egress (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sorted_valid),
     .in_end    (sorted_end),
     .in_data   (sorted_data),
