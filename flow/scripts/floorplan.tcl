@@ -120,7 +120,9 @@ if {$design eq "cfe_top"} {
   set south_y [snap_up $edge_margin $grid]
   set north_y [snap_up [expr {$south_y + $slice_height + $band_height}] $grid]
   set height [expr {$north_y + $slice_height + $south_y}]
-  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+  # rows, rails and straps stop short of the east and west edges, whose port pins lie on M4 and M6
+  set core_east [expr {$width - $pin_clearance}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $pin_clearance 0 $core_east $height] -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
   foreach inst $slices {
     regexp {u_slice_([0-7])$} [$inst getName] -> index

@@ -2,6 +2,8 @@
 set band_height 59.4
 set slice_channel 10.0
 set edge_margin 6.48
+# strap via stacks at the east edge stood on the output pins (router markers on M4)
+set pin_clearance 1.08
 set macro_halo 2.0
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M7}
