@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -319,6 +320,16 @@ def accum():
             ev.add_shower(energies, rng, rng.randrange(64), rng.randrange(128),
                           rng.uniform(8000, 30000), radius=2)
         events.append(energies)
+
+    # moment sums of 32768 and more, so that the top remainder bit of each
+    # position division is set
+    heavy = Event(recips)
+    for k in range(m.SLICES):
+        for row, col in ((3, 29), (3, 30), (4, 29), (4, 30)):
+            heavy.raw(k, row, col, 32000)
+        for row, col in ((29, 3), (29, 4), (30, 3), (30, 4)):
+            heavy.raw(k, row, col, 31000)
+    events.append(heavy.energies)
     return {
         "about": "Accumulator ranges and sorter order.\n"
                  "  event 0: weight sum 2047 (slice 2, exact), 2048 (slice 3, "
@@ -331,12 +342,19 @@ def accum():
                  "  event 2: 24 clusters of exactly 1500 in slices 7, 3, 0 and 4 for "
                  "the tie order, one of 3000, one of -1500 and one of 0; more than 16 "
                  "clusters.\n"
-                 "  events 3 and 4: 10% occupancy with six large showers.",
+                 "  events 3 and 4: 10% occupancy with six large showers.\n"
+                 "  event 5: in every slice four cells of 32000 at columns 29 and 30 "
+                 "and four of 31000 at rows 29 and 30 (column or row moment about "
+                 "57,000 to 59,000, weight 2004 and 1940), 16 clusters.",
         "phases": [(ev.table_writes(recips, NEIGHBORS), streams_for(events))],
     }
 
 
-def merge_chain_slice(recips_slice):
+def low_growth(recip):
+    return 8192 // recip + 1
+
+
+def merge_chain_slice(recips_slice, seed=16 * m.SIDE + 16, growth=None):
     # A seed grows through a slab of growth cells and overflows the frontier.
     # A seed behind each dropped cell opens a pocket of its own, whose label
     # then merges with the first one.
@@ -344,14 +362,17 @@ def merge_chain_slice(recips_slice):
     for row in range(1, 31):
         for col in range(1, 31):
             cell = row * m.SIDE + col
-            energies[cell] = energy_for(m.GROWTH, recips_slice[cell])
-    energies[16 * m.SIDE + 16] = energy_for(m.SEED, recips_slice[16 * m.SIDE + 16])
+            if growth is None:
+                energies[cell] = energy_for(m.GROWTH, recips_slice[cell])
+            else:
+                energies[cell] = growth(recips_slice[cell])
+    energies[seed] = energy_for(m.SEED, recips_slice[seed])
     edges = [0] * m.CELLS
     dropped = m.run_slice(energies, recips_slice, edges, NEIGHBORS).dropped
     merges = 0
     for gate in dropped:
         for pocket in NEIGHBORS[gate]:
-            if energies[pocket] == 0 or pocket == 16 * m.SIDE + 16:
+            if energies[pocket] == 0 or pocket == seed:
                 continue
             trial = list(energies)
             trial[pocket] = energy_for(m.SEED, recips_slice[pocket])
@@ -364,6 +385,83 @@ def merge_chain_slice(recips_slice):
                 merges = result.labels_used - len(result.records)
                 break
     return energies, merges
+
+
+# cells of the neighbor-table trees, 28 to a row from (2,2) on
+TREE_SPOTS = [(2 + i // 28) * m.SIDE + 2 + i % 28 for i in range(28 * 20)]
+
+
+def tree_lists(levels, first=0):
+    """Neighbor lists of a tree grown from TREE_SPOTS[first], with the given
+    number of cells on each level and at most four children to a cell."""
+    lists = {}
+    for above, below in zip(levels, levels[1:]):
+        parents = TREE_SPOTS[first:first + above]
+        children = TREE_SPOTS[first + above:first + above + below]
+        share = -(-below // above)
+        assert share <= 4, levels
+        for n, cell in enumerate(parents):
+            lists[cell] = children[share * n:share * n + share]
+        first += above
+    for cell in TREE_SPOTS[first:first + levels[-1]]:
+        lists[cell] = []
+    return lists
+
+
+def frontier_peak(lists, classes, start):
+    """Highest frontier occupancy seen by a push (entries waiting plus the pop
+    that pushes), for a cluster grown alone from start."""
+    owned = {start}
+    frontier = deque([start])
+    peak = 0
+    while frontier:
+        cell = frontier.popleft()
+        for other in lists.get(cell, []):
+            if other not in owned and classes[other] >= m.BOUNDARY:
+                owned.add(other)
+                if classes[other] >= m.GROWTH:
+                    peak = max(peak, len(frontier) + 1)
+                    if len(frontier) + 1 < m.FRONTIER_DEPTH:
+                        frontier.append(other)
+    return peak
+
+
+def tree_slice(recips_slice, levels, first=0):
+    lists = tree_lists(levels, first)
+    energies = [0] * m.CELLS
+    for cell in lists:
+        energies[cell] = low_growth(recips_slice[cell])
+    root = TREE_SPOTS[first]
+    energies[root] = energy_for(m.SEED, recips_slice[root])
+    return energies, lists
+
+
+def relabel_slice(k, recips_slice, target):
+    """A tree whose frontier overflows, 63 lone seeds, and lone growth cells of
+    the edge list in front of the edge cell that opens label target and meets
+    a dropped cell of the tree."""
+    energies, lists = tree_slice(recips_slice, [1, 4, 16, 64, 16])
+    table = [lists.get(cell, []) for cell in range(m.CELLS)]
+    dropped = m.run_slice(energies, recips_slice, [0] * m.CELLS, table).dropped
+    edge = m.edge_flags(k)
+    edge_cells = [cell for cell in range(m.CELLS) if edge[cell]]
+    fillers = edge_cells[:target - m.SEED_DEPTH]
+    gate = dropped[0]
+    spot = edge_cells[target - m.SEED_DEPTH]
+    lone = [cell for cell in range(m.CELLS) if cell not in lists and not edge[cell]]
+    for cell in lone[-(m.SEED_DEPTH - 1):]:
+        energies[cell] = energy_for(m.SEED, recips_slice[cell])
+        lists[cell] = []
+    for cell in fillers + [spot]:
+        energies[cell] = low_growth(recips_slice[cell])
+        lists[cell] = []
+    lists[spot] = [gate]
+    return energies, lists, spot
+
+
+def table_changes(k, lists):
+    return [(k, 0x400 | cell, m.pack_neighbor_word(entries))
+            for cell, entries in sorted(lists.items()) if entries != NEIGHBORS[cell]]
 
 
 def growth():
@@ -412,6 +510,19 @@ def growth():
         event.put(4, 20, 31, m.SEED)
         event.put(4, 31, 31, m.SEED)
 
+    def pairs(event, part):
+        # a seed with one boundary neighbor, in each of the six directions and
+        # at every column phase of the input word; 14 of the 42 in one event,
+        # so that every cluster is sent
+        spots = [(r, c) for r in range(2, 30, 4) for c in range(2, 30, 5)]
+        for n, (r, c) in enumerate(spots):
+            if n % 3 != part:
+                continue
+            row, col = r + n % 2, c + n // 6 % 4
+            r2, c2 = m.hex_neighbors(row, col, m.SIDE, m.SIDE)[n % 6]
+            event.put(4, row, col, m.SEED)
+            event.put(4, r2, c2, m.BOUNDARY)
+
     first = Event(recips)
     inner_and_u(first)
     second = Event(recips)
@@ -419,6 +530,36 @@ def growth():
     third = Event(recips)
     inner_and_u(third)
     labels_and_seeds(third)
+    fourth = Event(recips)
+    chains = []
+    for k, seed in ((4, 16 * m.SIDE + 16), (5, 16 * m.SIDE + 14)):
+        slab, count = merge_chain_slice(ev.slice_values(recips, k), seed, low_growth)
+        assert count >= 8, (k, count)
+        chains.append(count)
+        for cell in range(m.CELLS):
+            fourth.energies[m.sector_index(k, cell)] = slab[cell]
+    paired = []
+    for part in range(3):
+        paired.append(Event(recips))
+        pairs(paired[-1], part)
+
+    # phase B: neighbor tables of slices 4 and 5 that hold trees, with one event for each
+    relabel = Event(recips)
+    plateau = Event(recips)
+    brim = Event(recips)
+    changes = []
+    for k, target in ((4, 91), (5, 115)):
+        values = ev.slice_values(recips, k)
+        energies, lists, _ = relabel_slice(k, values, target)
+        for event, levels, start in ((plateau, [1, 4, 16, 63, 63], 101),
+                                     (brim, [1, 4, 16, 48, 96, 96], 248)):
+            tree, more = tree_slice(values, levels, start)
+            lists.update(more)
+            for cell in range(m.CELLS):
+                event.energies[m.sector_index(k, cell)] = tree[cell]
+        for cell in range(m.CELLS):
+            relabel.energies[m.sector_index(k, cell)] = energies[cell]
+        changes.extend(table_changes(k, lists))
     return {
         "about": "Growth and limits in a slice.\n"
                  "  event 0: slice 3 seed at (10,10) whose pop claims six growth "
@@ -430,12 +571,36 @@ def growth():
                  "  event 1: slice 2 with 64 isolated seeds and all 94 edge cells "
                  "boundary (label exhaustion); slice 4 with 82 seeds (seed-queue "
                  "overflow), two of them on edge cells.\n"
-                 "  event 2: both together." % merges,
+                 "  event 2: both together.\n"
+                 "  event 3: slabs of cells just above the growth threshold in slices 4 "
+                 "(seed at (16,16)) and 5 (seed at (16,14)), each overflowing the "
+                 "frontier, with %d and %d pocket seeds whose labels merge into label 0.\n"
+                 "  events 4 to 6: in slice 4, 14 seeds an event, each with one boundary "
+                 "neighbor, the direction and the column phase changing from seed to seed.\n"
+                 "Phase B rewrites the neighbor words of slices 4 and 5 so that they hold "
+                 "trees of growth cells, each grown from a seed with at most four children "
+                 "to a cell.\n"
+                 "  event 7: a tree whose frontier overflows, 63 lone seeds, and lone "
+                 "growth cells of the edge list ahead of the edge cell that opens label 91 "
+                 "(slice 4) or 115 (slice 5) and meets a dropped cell of the tree.\n"
+                 "  event 8: a tree whose frontier holds 63 entries while a level of 63 "
+                 "cells grows, one under each cell of the level above, so that nothing is "
+                 "dropped.\n"
+                 "  event 9: a tree with 48 cells on level 3, two children under each and "
+                 "one under each of those, so that every second push is dropped and the "
+                 "cells under the dropped ones stay free."
+                 % (merges, chains[0], chains[1]),
         "phases": [(ev.table_writes(recips, NEIGHBORS),
-                    streams_for([first.energies, second.energies, third.energies]))],
+                    streams_for([first.energies, second.energies, third.energies,
+                                 fourth.energies] + [e.energies for e in paired])),
+                   (changes, streams_for([relabel.energies, plateau.energies, brim.energies],
+                                         first_tag=7))],
         "expect": [(0, 1, m.FRONTIER_OVERFLOW), (1, 2, m.LABEL_OVERFLOW),
                    (1, 4, m.SEED_OVERFLOW), (2, 1, m.FRONTIER_OVERFLOW),
-                   (2, 2, m.LABEL_OVERFLOW), (2, 4, m.SEED_OVERFLOW)],
+                   (2, 2, m.LABEL_OVERFLOW), (2, 4, m.SEED_OVERFLOW),
+                   (3, 4, m.FRONTIER_OVERFLOW), (3, 5, m.FRONTIER_OVERFLOW),
+                   (7, 4, m.FRONTIER_OVERFLOW), (7, 5, m.FRONTIER_OVERFLOW),
+                   (9, 4, m.FRONTIER_OVERFLOW), (9, 5, m.FRONTIER_OVERFLOW)],
     }
 
 
@@ -482,6 +647,23 @@ def bmerge_limits():
     third.put(6, 31, 0, m.GROWTH)
     third.put(6, 30, 1, m.SEED)
     third.put(5, 31, 31, m.GROWTH)
+
+    # the 32nd label stored for slice 6 is a seedless growth cell that joins a
+    # seeded cluster, first of slice 5 (west), then of slice 7 (east)
+    def last_entry(event):
+        for col in range(31):
+            event.put(6, 0, col, m.BOUNDARY)
+
+    fourth = Event(recips)
+    last_entry(fourth)
+    fourth.put(6, 2, 0, m.GROWTH)
+    fourth.put(5, 2, 31, m.GROWTH)
+    fourth.put(5, 2, 30, m.SEED)
+    fifth = Event(recips)
+    last_entry(fifth)
+    fifth.put(6, 1, 31, m.GROWTH)
+    fifth.put(7, 1, 0, m.GROWTH)
+    fifth.put(7, 1, 1, m.SEED)
     return {
         "about": "Boundary merge capacities.\n"
                  "  event 0: slice 1 has 32 boundary-only edge cells on its west edge "
@@ -489,9 +671,13 @@ def bmerge_limits():
                  "33rd label is discarded and the growth cell does not join.\n"
                  "  event 1: 22 two-node groups across the slice 0/1, 2/3 and 4/5 "
                  "edges; groups after the 16th pass on as single records.\n"
-                 "  event 2: both, with the crowded edge in slice 6.",
+                 "  event 2: both, with the crowded edge in slice 6.\n"
+                 "  events 3 and 4: slice 6 has 31 boundary-only labels in row 0, and "
+                 "its 32nd label is a seedless growth cell, (2,0) joined to the seed of "
+                 "slice 5 (2,30), then (1,31) joined to the seed of slice 7 (1,1).",
         "phases": [(ev.table_writes(recips, NEIGHBORS),
-                    streams_for([first.energies, second.energies, third.energies]))],
+                    streams_for([first.energies, second.energies, third.energies,
+                                 fourth.energies, fifth.energies]))],
         "status": [(0, 31), (1, 32), (2, 31), (2, 32)],
     }
 

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cfe_events as ev  # noqa: E402
 import cfe_model as m  # noqa: E402
+import gen_cases as gen  # noqa: E402
 
 NEIGHBORS = m.standard_neighbors()
 
@@ -804,3 +805,91 @@ def test_hierarchy_matches_flat_clustering():
         warnings.warn("%d boundary cells in %d events differ from the flat clustering "
                       "as the boundary merge defines them (boundary cell of a dropped "
                       "provisional cluster)" % (known, compared))
+
+
+# case generator
+
+def case_sector(name):
+    spec = gen.CASES[name]()
+    sector = m.Sector()
+    for writes, streams in spec["phases"]:
+        sector.write_tables(writes)
+        sector.run(streams)
+    return spec, sector
+
+
+def tree_table(lists):
+    return [lists.get(cell, NEIGHBORS[cell]) for cell in range(m.CELLS)]
+
+
+def test_tree_lists_levels_and_banks():
+    lists = gen.tree_lists([1, 4, 16, 48, 96, 96], 248)
+    assert len(lists) == 261
+    assert sum(len(entries) for entries in lists.values()) == 260
+    for entries in lists.values():
+        assert len(entries) <= 4
+        banks = [m.bank_of(cell) for cell in entries]
+        assert all(banks.count(b) <= 2 for b in range(4))
+
+
+@pytest.mark.parametrize("levels, peak, overflow", [
+    ([1, 4, 16, 63, 63], 63, False),
+    ([1, 4, 16, 64], 64, True),
+    ([1, 4, 16, 48, 96, 96], 64, True),
+])
+def test_frontier_peak_agrees_with_model(levels, peak, overflow):
+    recips = [41] * m.CELLS
+    energies, lists = gen.tree_slice(recips, levels)
+    classes = [m.classify(e, r) for e, r in zip(energies, recips)]
+    assert gen.frontier_peak(lists, classes, gen.TREE_SPOTS[0]) == peak
+    result = run(energies, recips, [0] * m.CELLS, tree_table(lists))
+    assert bool(result.flags & m.FRONTIER_OVERFLOW) == overflow
+    assert len(result.records) == 1
+
+
+@pytest.mark.parametrize("k, target", [(4, 91), (5, 115)])
+def test_relabel_slice_opens_target_label(k, target):
+    recips = [41] * m.CELLS
+    energies, lists, spot = gen.relabel_slice(k, recips, target)
+    result = run(energies, recips, m.edge_flags(k), tree_table(lists))
+    # the edge cell opens the last label and merges it into the tree's label 0
+    assert result.labels_used == target + 1
+    assert len(result.records) == target
+    assert result.cell_root[spot] == 0
+    assert result.flags & m.FRONTIER_OVERFLOW
+
+
+def test_accum_heavy_event_sets_top_remainder_bit():
+    _, sector = case_sector("accum")
+    for result in sector.events[5].slices:
+        assert len(result.records) == 2
+        for record in result.records:
+            assert record.saturated == 0
+            moment = max(record.col, record.row) * record.weight // 8
+            assert moment >= 32768
+
+
+def test_growth_merges_in_slices_4_and_5():
+    spec, sector = case_sector("growth")
+    for k in (4, 5):
+        result = sector.events[3].slices[k]
+        assert result.labels_used >= 9 and len(result.records) == 1
+    for event in sector.events[4:7]:
+        assert len(event.slices[4].records) == 14
+        assert len(event.words) == 15
+    writes = spec["phases"][1][0]
+    assert {select for select, _, _ in writes} == {4, 5}
+    assert all(address & 0x400 for _, address, _ in writes)
+    assert sector.events[8].slices[5].flags == 0
+    assert sector.events[9].slices[5].flags == m.FRONTIER_OVERFLOW
+
+
+def test_bmerge_limits_last_stored_label_of_slice_6_joins():
+    _, sector = case_sector("bmerge_limits")
+    for n, partner in ((3, 5), (4, 7)):
+        event = sector.events[n]
+        stored = event.slices[6].boundary[:m.BOUNDARY_STORE]
+        assert len(stored) == m.BOUNDARY_STORE
+        assert stored[-1].cls == m.GROWTH and stored[-1].provisional
+        assert len(event.merged.clusters) == 1
+        assert sorted(k for k, _ in event.merged.clusters[0].nodes) == sorted([6, partner])

@@ -219,6 +219,7 @@ module cfe_top_tb;
 
   int out_ready_pct = 100;
   bit out_hold = 1'b0;
+  int out_stop_at = -1;
 
   logic [64:0] exp_mem [MAX_OUT_WORDS];
   int exp_len = 0;
@@ -301,7 +302,8 @@ module cfe_top_tb;
     if (out_ready && s_out_valid) begin
       receive_word({s_out_last, s_out_data});
     end
-    out_ready = !out_hold && (out_ready_pct >= 100 || $urandom_range(99) < out_ready_pct);
+    out_ready = !out_hold && (out_stop_at < 0 || exp_pos < out_stop_at)
+                && (out_ready_pct >= 100 || $urandom_range(99) < out_ready_pct);
   endtask
 
   function automatic string word_text(logic [64:0] word);
@@ -1053,6 +1055,32 @@ module cfe_top_tb;
     out_hold = 1'b0;
     out_ready_pct = 100;
     link_gap_pct = 0;
+    set_run(1'b0);
+
+    // The output stops after the first record of every event that is followed by an empty
+    // one, so that the empty event's status word waits at the sorter while the sorter still
+    // sends the event before it.
+    next_case();
+    read_case("empty");
+    load_tables(meta[0], "empty");
+    load_streams(0);
+    start_streams();
+    set_run(1'b1);
+    for (int e = 0; e + 2 <= exp_events; e++) begin
+      int start;
+      if (exp_event_start[e + 1] - exp_event_start[e] < 2) continue;
+      if (exp_event_start[e + 2] - exp_event_start[e + 1] != 1) continue;
+      out_stop_at = exp_event_start[e] + 1;
+      start = cycle;
+      while (exp_pos < out_stop_at) begin
+        if (cycle - start > 20000) fatal($sformatf("cycle %0d: event %0d did not reach the output", cycle, e));
+        core_cycles(4);
+      end
+      core_cycles(1200);
+      out_stop_at = -1;
+    end
+    finish_stream("empty events behind held ones");
+    set_run(1'b0);
   endtask
 
   task automatic test_tables();
