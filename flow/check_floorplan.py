@@ -167,7 +167,7 @@ def check_keepout(layout, halo, faults):
 def through_buffers(net, end, loads, driven, layout):
     """The net behind repair buffers or inverters that leads to a scan input or to the chain's end."""
     frontier = [net]
-    for _ in range(8):
+    for _ in range(64):
         reached = []
         for current in frontier:
             for inst, pin in loads.get(current, []):
