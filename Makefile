@@ -12,12 +12,13 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
         eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed \
         ci-flow equivalence-slice early FORCE
 
-# every landing: model and script tests, the function checks of both levels, the slice
-# through placement with its checks and equivalence, and the constraints of both levels
+# every landing: model and script tests, the function checks and coverage of both levels (coverage
+# since RTL freeze), the slice through placement with its checks and equivalence, and the constraints
+# of both levels
 test:
 	python3 -m pytest -q model tests
-	signoff run signoff/cfe_slice.toml --only lock,design,bench --out build/signoff-ci/cfe_slice -j $(THREADS)
-	signoff run signoff/cfe_top.toml --only lock,design,bench,mutants --out build/signoff-ci/cfe_top -j $(THREADS)
+	signoff run signoff/cfe_slice.toml --only lock,design,bench,coverage --out build/signoff-ci/cfe_slice -j $(THREADS)
+	signoff run signoff/cfe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cfe_top -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-slice
 	$(MAKE) early

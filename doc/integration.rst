@@ -43,18 +43,18 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of the routed
-layout T4 (``make flat-timing``) and change with every new layout of the top.
+layout T8 (``make flat-timing``) and change with every new layout of the top.
 
 ============  ===========  ===========  ===================  ===================
 ports         arrival, SS  arrival, FF  launch may part by   capture may part by
 ============  ===========  ===========  ===================  ===================
-``ing_*``     476 ps       266 ps       -17 to +3 ps         -60 to +29 ps
-``out_*``     490 ps       270 ps       -42 to +114 ps       -159 to +67 ps
-``ahb_*``     166 ps       82 ps        -15 to +671 ps       -633 to +55 ps
+``ing_*``     441 ps       242 ps       -23 to +9 ps         -63 to +29 ps
+``out_*``     450 ps       238 ps       -33 to +146 ps       -143 to +61 ps
+``ahb_*``     172 ps       85 ps        -16 to +671 ps       -630 to +45 ps
 ============  ===========  ===========  ===================  ===================
 
 Arrivals are the mean over the port registers, counted from the ``clk`` pin
-(``hclk`` for the AHB ports), and the registers of each group lie within 7 ps
+(``hclk`` for the AHB ports), and the registers of each group lie within 10 ps
 of it. A positive figure means a later neighbor clock. The ingress leaves
 almost no room for a late launch at SS: the link receivers must be clocked at
 the block's arrival, or their budget must shrink by the difference.

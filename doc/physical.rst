@@ -37,10 +37,26 @@ width                               W             (A + 5,196.6) / 0.52 / 113.4, 
 
 A is the cell area of the synthesized netlist, before scan flops are swapped
 in. The 2.16 um grid is the common multiple of the row height and the M4 and
-M5 track pitches, so that the memories' M4 pins sit on tracks. With the
-netlist of 36,260 cells (A = 5,370.5 um2) the slice is 179.28 x 113.4 um, at
-a start utilization of 52.0%. The plan's estimate of 26,000 cells gave about
-140 um.
+M5 track pitches, so that the memories' M4 pins sit on tracks. The plan's
+estimate of 26,000 cells gave about 140 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``8e480c5``. Its slice netlist has 36,555 cells
+with A = 5,389.7 um2, which gives the outline below. Die and core are the
+same rectangle, and every later RTL change needs a reason from a report, a
+review or a failing test.
+
+==========================  =====================================================
+item                        value
+==========================  =====================================================
+width                       (5,389.7 + 5,196.6) / 0.52 / 113.4 = 179.53 um,
+                            up to 0.432 um: 179.712 um
+height                      113.4 um
+die and core                (0, 0) to (179.712, 113.4) um
+starting utilization        10,586.3 / 20,379.3 um2 = 51.95%
+==========================  =====================================================
 
 Memories
 ~~~~~~~~
@@ -131,12 +147,13 @@ item                      value          derivation
 ========================  =============  ======================================================
 channel between slices    10.0 um        at most 12; 6 um of rows between the keep-outs
 edge margin               6.48 um        rows and pins outside the slices; 2.16 um grid
+core inset, east and west 1.08 um        keeps rows, rails and straps off the M4 and M6 pins
 band                      59.4 um        horizontal tracks, see below; 2.16 um grid
 die width                 4 W + 43.0 um  4 slices, 3 channels, 2 margins, up to 0.432 um
 die height                2 H + 72.4 um  2 slice rows, the band, 2 margins
 ========================  =============  ======================================================
 
-With the slice above the die is 760.32 x 299.16 um. The plan's figure of about
+With the frozen slice the die is 762.048 x 299.16 um. The plan's figure of about
 600 x 295 um assumed the 140 um slice.
 
 The band is sized by its long horizontal wires. The worst cut lies west of
@@ -223,10 +240,15 @@ slice carry it, and the top balances its registers to it.
 ======  ======================  ===================================
 corner  insertion delay         clock tree path in the view
 ======  ======================  ===================================
-SS      199 ps                  186 to 213 ps
-TT      150 ps
-FF      122 ps                  115 to 132 ps
+SS      187 ps                  186 to 213 ps (S7)
+TT      141 ps
+FF      115 ps                  115 to 132 ps (S7)
 ======  ======================  ===================================
+
+The insertion delays are those of the frozen slice (S10), from the mean
+clock arrival that each view's session reports. Measured flat from the slice's
+``clk`` pin to its port registers in T8, the delay is 216 ps at SS and 111 ps
+at FF, the pin's own wire and input slew included.
 
 Top tree
 ~~~~~~~~
@@ -306,3 +328,29 @@ The scan check traces the chains of each routed level from ``scan_in`` to
 ``scan_out``, through the slices at the top, fails a chain that ends on the
 first stage of a synchronizer, and follows ``scan_en`` through its buffer
 tree to every SE pin and clock gate.
+
+``make signoff`` adds the checks that the sign-off command does not make,
+each with a faulty input that it must fail on:
+
+=============================  ==========================================  ==============================
+check                          what it holds                               faulty input
+=============================  ==========================================  ==============================
+flat timing                    setup and hold of both routed levels with   ``make flat-timing-bad`` (500 ps
+(``make flat-timing``)         their own SPEF at SS and FF in both modes,  of setup uncertainty)
+                               and at most 50 ps between the mean clock
+                               arrival at the band's registers facing a
+                               slice and at the slice's port registers
+scan shift                     a pattern through every chain of the        ``make own-shift-cut`` (a chain
+(``make own-shift``)           routed netlists, each length equal to the   cut at its first flop), and a
+                               stitched one                                small netlist in tests
+reset from X                   every control output of the top (RTL) and   a forced X on an output, in
+(``make own-reset``)           of the routed slice known after the         tests
+                               minimum resets, in four states
+threshold share                at most 25% SLVT cells on each routed       an SLVT-heavy DEF in tests
+(``make own-vt``)              level, fill, taps and memories aside
+channels                       the channels between slices at most 12 um   a 14 um channel in tests
+(``make own-channels``)        on the routed top
+=============================  ==========================================  ==============================
+
+The constraints set no slew limit on clock paths, so no own check of clock
+pin slew is needed; the sign-off's clocks check holds the kit's 60 ps.
