@@ -22,6 +22,9 @@ S3   M5 guard at memory pin edges   route         +21.2      0        +11.6    1
 S4   memories on nearest leaf       final         +25.9      0        +12.8    2         0     6,624     43,192
 S6   memories on builder's leaves   final         +32.4      0        +12.6    0         0     6,396     40,265
 S7   port buffers                   final         +32.0      0        +10.3    0         0     6,386     40,013
+S10  bnd_last reset (RTL)           place         +44.7      0        --       --        --    --        38,565
+S10                                 groute        +34.5      0        +10.5    0         --    6,347     39,890
+S10                                 final         +40.3      0        +11.1    0         0     6,347     39,890
 ===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
 
 Top
@@ -42,6 +45,13 @@ T3                                  droute        --         --         --      
 T4   edge-detail abstract, pins     tree          -65.1      -465       +10.0    --        --     11,888    73,670
 T4   off M6 straps                  groute        -19.2      -34        +10.0    57        --     12,211    76,624
 T4                                  final         +0.9       0          +12.3    57        24     12,296    77,713
+T6   band RTL at 42,424 cells,      groute        -17.4      -68        +10.3    34        --     10,347    58,551
+T6   slice S10                      final         +1.3       0          +12.2    34        29     10,573    61,530
+T7   core 1.08 um inside east and   groute        +1.8       0          +10.0    48        --     10,234    56,619
+T7   west edges                     final         +0.9       0          +12.2    48        0      10,464    59,665
+T8   band RTL at 40,956 cells       place         -69.8      -752       --       --        --     --        48,777
+T8   (inverted storage)             groute        +10.2      0          +10.2    63        --     10,164    56,744
+T8                                  final         +11.4      0          +11.9    63        0      10,380    59,535
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs
@@ -55,7 +65,13 @@ S5     slice S4          SIGNOFF FAIL                     clocks, electrical, be
 S8     slice S7          SIGNOFF FAIL                     bench, coverage, mutants, gatesim (top's RTL
                                                           and testbench)
 T5     top T4            not reached; see record          size, structure (of the first ten checks)
+S9     slice S7          SIGNOFF FAIL                     mutants (25 of 30), gatesim (a pending row
+                                                          that no longer failed)
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
-at the top alone: 14,668 of 77,713 cells (19%) in T4. The slice uses none.
+at the top alone: 14,668 of 77,713 cells (19%) in T4 and 7,016 of 59,535
+(11.8%) in T8. The slice uses none. Cell counts here include the clock tree
+and repair buffers; the synthesized counts that the size check reads are
+36,555 for the slice (S10) and 40,956 for the band (T8, slices and buffers
+aside).

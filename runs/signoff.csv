@@ -8,7 +8,7 @@ cfe_slice,excepted_endpoints,0
 cfe_slice,exceptions,1
 cfe_slice,hold_slack_ns,0.010231
 cfe_slice,period_ns,1
-cfe_slice,power_mw,64.3743
+cfe_slice,power_mw,64.3742
 cfe_slice,setup_slack_ns,0.036759
 cfe_slice,synth_cells,36250
 cfe_slice,timed_endpoints,33478
