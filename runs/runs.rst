@@ -67,6 +67,7 @@ S8     slice S7          SIGNOFF FAIL                     bench, coverage, mutan
 T5     top T4            not reached; see record          size, structure (of the first ten checks)
 S9     slice S7          SIGNOFF FAIL                     mutants (25 of 30), gatesim (a pending row
                                                           that no longer failed)
+S11    slice S10         SIGNOFF PASS                     none (27 passed)
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

@@ -10,11 +10,10 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![routed top level, eight slices around the band](doc/images/cfe_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to a final database
-and GDS. The slice's whole sign-off run fails only on checks that run through
-the top's testbench and RTL, which were being reworked at the time of that
-run (`runs/slice_05_signoff_second.rst`); the top's whole sign-off and the
-late change are open.
+The design is **not signed off**. The RTL is frozen at commit `8e480c5`,
+and both levels are routed from it to GDS (slice S10, top T8). The slice's
+whole sign-off run on S10 is S11, and the top's is T9 (`runs/`). The late
+change as an ECO has not been started.
 
 ## Targets and results
 
@@ -23,47 +22,56 @@ Each figure names the run that made it. The run table and records are in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +36.8 ps, top +0.9 ps, flat +3.3 ps | slice sign-off S8, top final stage T4, flat timing of T4 |
-| hold at FF | met | slice +10.2 ps, top +12.3 ps, flat +10.3 ps | the same runs |
-| event time at 10% occupancy | 300 + 1024 / L = 556 cycles (L = 4) | 505.1 cycles | testbench run `workload` (sign-off bench check) |
-| slice size | 26,000 cells planned, 52,000 limit | 36,250 cells | slice synthesis in S8 |
-| top's own logic | 14,000 cells planned, 28,000 limit | about 61,400 cells | top synthesis of the current RTL |
-| macros | 80 | 80 | top final stage T4 |
-| SLVT share | at most 25% | slice 0%, top 19% | S7 and T4 |
-| slice utilization at start | 52% | 52.0% (179.28 x 113.4 um) | slice floorplan |
-| channels between slices | at most 12 um | 10 um | top floorplan |
-| ingress, pin to first flop | 350 ps | inputs land in flops with no logic in front; worst `ing_data` setup +0.9 ps | T4 |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +46.6 ps, top +11.4 ps, flat +8.5 ps | S11, top final stage T8, flat timing of T8 |
+| hold at FF | met | slice +10.5 ps, top +11.9 ps, flat +11.1 ps | the same runs |
+| event time at 10% occupancy | 300 + 1024 / L = 556 cycles (L = 4) | 505.1 cycles | testbench run `workload` (bench check of S11) |
+| slice size | 26,000 cells planned, 52,000 limit | 36,545 cells | size check of S11 |
+| top's own logic | 28,000 cells planned, 42,000 limit | 40,956 cells | top synthesis of T8 |
+| macros | 80 | 80 | T8 |
+| SLVT share | at most 25% | slice 0%, top 11.8% | S10 and T8 (`make own-vt`) |
+| slice utilization at start | 52% | 51.95% (179.712 x 113.4 um) | slice floorplan of S10 |
+| channels between slices | at most 12 um | 9.936 um | T8 (`make own-channels`) |
+| ingress, pin to first flop | 350 ps | inputs land in flops with no logic in front; worst `ing_data` setup +8.5 ps flat | flat timing of T8 |
 | growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | testbench |
-| static IR drop, slice | 1.0% | 0.67% | slice sign-off S8 |
-| static IR drop, top | 2.0% | not yet judged | |
-| slice clock slew, skew | 60 ps, port skew 5% or 30 ps | 31 ps slew, 10.6 ps skew, 6.0 ps port skew | slice sign-off S8 |
+| clock balance across the slice ports | 50 ps (physical plan) | 20.2 ps at SS, 8.5 ps at FF | flat timing of T8 |
+| static IR drop, slice | 1.0% | 0.68%, fed over the slice's M6 pins | S11 |
+| static IR drop, top | 2.0% | @TOP_IR@ | T9 |
+| slice clock slew and port skew | 60 ps, 5% or 30 ps | 33.2 ps slew at TT, 10.6 ps port skew at SS | S11 |
+| coverage of lines and branches | 90% | @COVERAGE@ | S11, T9 |
+| drawn mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 15 of 20 caught (4 more hung); slice draw passes | CI clean clone at freeze |
 | late change as an ECO | at most 3% of slice cells moved | not started | |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification and the review table
 (`doc/`), the bit-exact reference model and its tests (`model/`), the RTL of
-both levels (`rtl/`), the self-checking testbench with twelve runs that all
-pass against the model's cases and catch the drawn mutants (`tb/`,
-`tests/cases/`), constraints by mode, synthesis, floorplan, power grid, scan,
-placement, clock trees and routing of both levels, the equivalence of the
-placed slice with its RTL, and flat timing across both levels.
+both levels (`rtl/`, frozen), the self-checking testbench with twelve runs
+(`tb/`, `tests/cases/`), constraints by mode, synthesis, floorplan, power
+grid, scan, placement, clock trees, routing and GDS of both levels, the
+equivalence of the placed slice with its RTL, flat timing across both levels
+in both modes, and the own checks of scan shift, reset from X, Vt share and
+channels (`make signoff`, physical plan, Checks).
 
 Open:
 
-- The top's own logic is about 61,400 cells against 14,000 planned and the
-  28,000 of its limit, most of it in the boundary merge's label store (32
-  labels a slice) and its group table. The store needs a denser structure.
-- The testbench catches 23 of the 30 drawn mutants, against 26 needed
-  (`runs/ci_01_clean_clone.rst`).
-- The top's whole sign-off run, and a repeat of the slice's with the current
-  testbench. RTL freeze is not declared, so coverage is not yet in CI.
-- 24 router markers at the top, each on one slice pin (`runs/top_03_routed.rst`).
+@OPEN@
+- Surviving mutants, each a weakness of the testbench that stays listed: the
+  accumulator's clock-gate enable held open (its registers are read only
+  while a valid bit that also opens the gate is set, so it seems equivalent),
+  the output unit's label-valid register without reset (cleared anyway within
+  the minimum reset), the ingress start limit at a lag of one event (the same
+  as a run-bit crossing one cycle later), the core reset synchronizer one
+  stage short (one cycle earlier inside the specified 8-cycle window), and
+  the grower's bank select for a third waiting seed candidate (no event
+  reaches that order yet).
 - One known difference from a flat clustering of the sector, stated in the
   specification (boundary merge): a boundary cell claimed by a seedless
   provisional cluster is lost with it.
-- The latency window that the link receivers and the trigger link must meet
-  (integration notes), the top's IR drop, and the late change as an ECO.
+- The slice's IR run is fed over its whole M6 pins, not at the 10.8 um landing
+  points of the top's grid.
+- CI takes about 50 minutes against the 20 it aims at, most of it in the
+  mutant check (`runs/ci_02_clean_clone.rst`).
+- The late change as an ECO.
 
 The sign-off command's open items are listed in `signoff/pending`.
 
@@ -73,9 +81,13 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the model's tests, the lock, design, bench and mutant checks of the
-sign-off command, the slice through placement with its constraint, floorplan
-and equivalence checks, and the early constraint checks of both levels.
+It runs the model's and the scripts' tests, the lock, design, bench and
+coverage checks of the sign-off command at both levels and the mutant check at
+the top, the slice through placement with its constraint, floorplan and
+equivalence checks, and the early constraint checks of both levels.
+`make signoff` rebuilds both levels to GDS, runs the project's own checks
+(flat timing, scan shift, reset from X, Vt share, channels) and the whole
+sign-off of each level.
 Other targets: `make synth-slice place-slice views-slice synth-top place-top
 pictures`.
 
