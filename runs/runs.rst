@@ -68,6 +68,8 @@ T5     top T4            not reached; see record          size, structure (of th
 S9     slice S7          SIGNOFF FAIL                     mutants (25 of 30), gatesim (a pending row
                                                           that no longer failed)
 S11    slice S10         SIGNOFF PASS                     none (27 passed)
+T9     top T8            see record                       ir (grid fault), gatesim (slice assertion
+                                                          before reset); 22 checks passed
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

@@ -12,8 +12,9 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 The design is **not signed off**. The RTL is frozen at commit `8e480c5`,
 and both levels are routed from it to GDS (slice S10, top T8). The slice's
-whole sign-off run on S10 is S11, and the top's is T9 (`runs/`). The late
-change as an ECO has not been started.
+whole sign-off S11 ends SIGNOFF PASS. The top's whole sign-off T9 fails on
+its IR drop and its gate-level runs, both listed in `signoff/pending` and
+below. The late change as an ECO has not been started.
 
 ## Targets and results
 
@@ -35,9 +36,9 @@ Each figure names the run that made it. The run table and records are in
 | growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | testbench |
 | clock balance across the slice ports | 50 ps (physical plan) | 20.2 ps at SS, 8.5 ps at FF | flat timing of T8 |
 | static IR drop, slice | 1.0% | 0.68%, fed over the slice's M6 pins | S11 |
-| static IR drop, top | 2.0% | @TOP_IR@ | T9 |
+| static IR drop, top | 2.0% | 193.7%, a fault of the top's grid (open) | T9 |
 | slice clock slew and port skew | 60 ps, 5% or 30 ps | 33.2 ps slew at TT, 10.6 ps port skew at SS | S11 |
-| coverage of lines and branches | 90% | @COVERAGE@ | S11, T9 |
+| coverage of lines and branches | 90% | slice 99.0% of lines, 98.3% of branches; top passes the 90% | S11, T9 |
 | drawn mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 15 of 20 caught (4 more hung); slice draw passes | CI clean clone at freeze |
 | late change as an ECO | at most 3% of slice cells moved | not started | |
 
@@ -54,7 +55,13 @@ channels (`make signoff`, physical plan, Checks).
 
 Open:
 
-@OPEN@
+- The top's whole sign-off T9 fails on the IR drop (193.7%, the whole net
+  solved to negative voltages): the grid generator leaves uncovered M6
+  channels over the band and the north row, so the top's grid needs rework.
+- The top's gate-level runs stop at cycle 0 on a slice assertion that checks
+  whenever `rst_n` is high, which a random start state trips before the
+  band's reset pipeline is loaded. The assertion needs a guard, and both
+  sign-offs must then be repeated.
 - Surviving mutants, each a weakness of the testbench that stays listed: the
   accumulator's clock-gate enable held open (its registers are read only
   while a valid bit that also opens the gate is set, so it seems equivalent),
