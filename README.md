@@ -26,8 +26,8 @@ Each figure names the run that made it. The run table and records are in
 | core clock, setup at SS with OCV | 1.0 GHz | slice +46.6 ps, top +11.4 ps, flat +8.5 ps | S11, top final stage T8, flat timing of T8 |
 | hold at FF | met | slice +10.5 ps, top +11.9 ps, flat +11.1 ps | the same runs |
 | event time at 10% occupancy | 300 + 1024 / L = 556 cycles (L = 4) | 505.1 cycles | testbench run `workload` (bench check of S11) |
-| slice size | 26,000 cells planned, 52,000 limit | 36,545 cells | size check of S11 |
-| top's own logic | 28,000 cells planned, 42,000 limit | 40,956 cells | top synthesis of T8 |
+| slice size | 26,000 cells estimated; the size check allows 78,000 (1.5 times its 52,000) | 36,539 cells, buffers and ties aside | size check of S11 |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 (1.5 times its 28,000) | 40,956 cells, buffers and ties aside | top synthesis of T8, size check of T9 |
 | macros | 80 | 80 | T8 |
 | SLVT share | at most 25% | slice 0%, top 11.8% | S10 and T8 (`make own-vt`) |
 | slice utilization at start | 52% | 51.95% (179.712 x 113.4 um) | slice floorplan of S10 |
