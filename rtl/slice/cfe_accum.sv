@@ -206,10 +206,21 @@ module cfe_accum (
     read_tag <= stage3_operand[0];
   end
 
+`ifndef SYNTHESIS
+  // checks start at the first reset, because the slice's reset comes from band registers that power up at any value
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(cell_valid && word_valid));
     end
   end
+`endif
 
 endmodule

@@ -175,10 +175,21 @@ module cfe_divider (
   assign out_record = {10'b0, provisional[STAGES-1], label[STAGES-1], row, column, saturated[STAGES-1],
                        divisor[STAGES-1], energy[STAGES-1]};
 
+`ifndef SYNTHESIS
+  // checks start at the first reset, because the slice's reset comes from band registers that power up at any value
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (checking && rst_n && in_valid) begin
       assert (in_room);
     end
   end
+`endif
 
 endmodule

@@ -1075,10 +1075,20 @@ module cfe_grower (
     return per_bank[0] <= 3'd2 && per_bank[1] <= 3'd2 && per_bank[2] <= 3'd2 && per_bank[3] <= 3'd2;
   endfunction
 
+`ifndef SYNTHESIS
+  // checks start at the first reset, because the slice's reset comes from band registers that power up at any value
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // an uncontended pop has decided every entry, and so written its last claim, by the seventh cycle
   for (genvar s = 0; s < SLOTS; s++) begin : g_check_latency
     always_ff @(posedge clk) begin
-      if (rst_n && slot_busy[s] && slot_loaded[s] && slot_solo[s] && slot_age[s] == 3'd7 && two_per_bank(2'(s))) begin
+      if (checking && rst_n && slot_busy[s] && slot_loaded[s] && slot_solo[s] && slot_age[s] == 3'd7 && two_per_bank(2'(s))) begin
         assert ((slot_decided[s] & slot_valid[s]) == slot_valid[s]);
       end
     end
@@ -1090,7 +1100,7 @@ module cfe_grower (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       for (int b = 0; b < 4; b++) begin
         if (read2_valid[b]) begin
           for (int s = 0; s < SLOTS; s++) begin
@@ -1111,24 +1121,25 @@ module cfe_grower (
 
   // a pushed cell joins the cluster that grows
   always_ff @(posedge clk) begin
-    if (rst_n && retire_push_ok) begin
+    if (checking && rst_n && retire_push_ok) begin
       assert (retire_label == growth_label);
     end
   end
 
   // slots are taken in ring order
   always_ff @(posedge clk) begin
-    if (rst_n && pop_fire) begin
+    if (checking && rst_n && pop_fire) begin
       assert (!slot_busy[alloc_slot]);
     end
   end
 
   // an opening write and a claim never meet on a bank
   always_ff @(posedge clk) begin
-    if (rst_n && open_write) begin
+    if (checking && rst_n && open_write) begin
       assert (walk_grant);
       assert (claim_write == '0);
     end
   end
+`endif
 
 endmodule

@@ -112,13 +112,24 @@ module cfe_label_xbar (
     bank_word <= bank_read_data;
   end
 
+`ifndef SYNTHESIS
+  // checks start at the first reset, because the slice's reset comes from band registers that power up at any value
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // at most one user writes a bank in a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       for (int b = 0; b < 4; b++) begin
         assert (!(lane_write[b] && claim_write[b]));
       end
     end
   end
+`endif
 
 endmodule

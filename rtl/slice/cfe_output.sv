@@ -359,10 +359,21 @@ module cfe_output (
   assign records_done = rec_valid && rec_ready && rec_last;
   assign busy = record_phase != REC_IDLE || released || queue_count != '0 || bnd_valid || label_valid || root_valid;
 
+`ifndef SYNTHESIS
+  // checks start at the first reset, because the slice's reset comes from band registers that power up at any value
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && record_in) begin
+    if (checking && rst_n && record_in) begin
       assert (record_room);
     end
   end
+`endif
 
 endmodule

@@ -83,10 +83,21 @@ module cfe_table_port (
 
   assign neighbor_word = neighbor_read_data[neighbor_select];
 
+`ifndef SYNTHESIS
+  // checks start at the first reset, because the slice's reset comes from band registers that power up at any value
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(pending && (noise_read || neighbor_read)));
     end
   end
+`endif
 
 endmodule
