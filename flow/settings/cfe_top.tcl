@@ -21,9 +21,17 @@ set strap_pitch 5.4
 # lower edge of the first M6 strap pair and the pair's height, as the grid script draws them
 set m6_strap_first 0.369
 set m6_strap_span 0.672
-# M9 straps cross the slices' M6 straps, and the via stacks at the crossings are the landing points
+# M9 straps cross the slices' M6 straps, and the via stacks at the crossings are the landing points;
+# they are 2.4 um wide, since M9 is thin and the bumps feed the slices through it
 set grid_pitch 10.8
+set m9_width 2.4
+set m9_spacing 3.0
 set grid_offset 1.9
+# M8 straps lie between the M6 strap pairs of the band and of both slice rows, since a via stack
+# from M6 to M9 cannot pass an M8 strap of the other net
+set m8_offset 3.78
+set m8_offset_r0 3.78
+set m8_offset_mx 1.995
 
 # scan
 set scan_chains 10
