@@ -85,4 +85,6 @@ Power
 Static IR drop is divided between the levels: each slice may drop 1.0% of
 each rail and the top 2.0%, so that the sum stays within 3%. Each memory is
 counted at 3 mW. The chip must feed the top's M9 grid at bump points on the
-pitch given in the physical plan.
+pitch given in the physical plan: for each net a 43.2 um square grid on its
+M9 straps, 126 bumps each, VDD and VSS in a checkerboard, the points listed in
+``signoff/cfe_top.bumps.toml``.

@@ -195,14 +195,42 @@ Power grid
 ~~~~~~~~~~
 
 Where the top has rows it has rails on M1 and M2 and M5 and M6 straps as in
-the slice. M8 straps (1.6 um, 10.8 um pitch) run over the band and the margins,
-and M9 straps (1.6 um, 10.8 um pitch) run over the whole die. The M9 straps
-are the top's supply pins, fed at the bumps. Where an M9 strap crosses an M6
+the slice. M8 straps (1.6 um, 10.8 um pitch) run across the whole die, and M9
+straps (2.4 um, 10.8 um pitch) run over the whole die; M9 is thin in this
+kit, so its straps are wider than the M8 ones. A via stack from M6 to
+M9 cannot pass an M8 strap of the other net, so the M8 straps lie between the
+M6 strap pairs: 3.78 um above the lower edge of the core over the band and the
+margins, and over the slices 3.78 um above the lower edge of an unmirrored
+slice and 1.995 um above that of a mirrored one, since mirroring moves the
+slice's M6 straps. The M9 straps are the top's supply pins, fed at the bumps.
+
+Where an M9 strap crosses an M6
 supply strap of its net in a slice, a via stack lands on it, so the landing
 points are 10.8 um apart along every M6 strap of a slice. Mirroring about the
 horizontal axis keeps the x positions, so the landing points are the same in
-both rows, and the slice's own drop is judged with sources at that pitch. The
-top may drop 2.0% of each rail.
+both rows. The slice's own IR run is fed over its whole M6 pins, which gives
+a lower figure than feeding it at these landing points would. The top may
+drop 2.0% of each rail.
+
+A channel between two slices (9.9 um) is narrower than the M9 pitch, so it
+holds a full M9 strap of one net only; the grid generator gives the other net
+a narrow strap there, which meets the full straps only in the band. After the
+grid is drawn, each such narrow strap is widened over the row until it joins
+the nearest full strap of its net beside the channel, which crosses the M8
+straps over the slice; the join keeps at least 1 um from the other net. The
+margins between the die's east and west edges and the outer slices hold,
+outside the band, only 22 buffers at the band's edge (T11), fed through the
+band's rails and straps.
+
+The bumps stand on the M9 straps. The VDD and the VSS bumps each form a square
+grid of 43.2 um pitch, four strap pitches, so that every bump of a net lands
+on the same place of a strap; the VSS grid is shifted by half a pitch in y
+and by 16.2 um in x (the strap of its net next to the half pitch), which makes
+a checkerboard. The rows are centred on the die, 126 bumps for each net. A
+bump's 16 um pad meets the M9 strap of its net that runs under it, so
+``flow/bumps.py`` writes for each bump nine feed points 1.6 um apart along
+that strap, within the pad, as the feed points of the top's IR-drop check
+(``signoff/cfe_top.bumps.toml``).
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -1,4 +1,5 @@
-include = "signoff/cfe_top.limits.toml"
+# the locked limits, and the bump feed points for the IR-drop check that flow/bumps.py writes
+include = ["signoff/cfe_top.limits.toml", "signoff/cfe_top.bumps.toml"]
 design = "design.json"
 # eight slices and the band: every tool gets three times its usual time
 patience = 3
