@@ -52,6 +52,13 @@ T7   west edges                     final         +0.9       0          +12.2   
 T8   band RTL at 40,956 cells       place         -69.8      -752       --       --        --     --        48,777
 T8   (inverted storage)             groute        +10.2      0          +10.2    63        --     10,164    56,744
 T8                                  final         +11.4      0          +11.9    63        0      10,380    59,535
+T10  M8 straps between the M6       place         -70.8      -359       --       --        --     --        48,768
+T10  strap pairs                    groute        +1.9       0          +9.9     52        --     10,547    60,852
+T10                                 final         +6.6       0          +12.1    52        0      10,735    63,354
+T11  channel straps joined (M9)     final         +6.6       0          +12.1    52        0      10,735    63,354
+T12  M9 straps 2.4 um               place         -71.4      -382       --       --        --     --        48,751
+T12                                 groute        -10.2      -18        +10.0    68        --     10,584    60,575
+T12                                 final         +8.7       0          +12.3    68        0      10,827    63,776
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs
@@ -70,11 +77,12 @@ S9     slice S7          SIGNOFF FAIL                     mutants (25 of 30), ga
 S11    slice S10         SIGNOFF PASS                     none (27 passed)
 T9     top T8            see record                       ir (grid fault), gatesim (slice assertion
                                                           before reset); 22 checks passed
+S12    slice S10         SIGNOFF PASS                     none (28 passed)
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
 at the top alone: 14,668 of 77,713 cells (19%) in T4 and 7,016 of 59,535
-(11.8%) in T8. The slice uses none. Cell counts here include the clock tree
+(11.8%) in T8, 12,527 of 63,776 (19.6%) in T12. The slice uses none. Cell counts here include the clock tree
 and repair buffers; the synthesized counts that the size check reads are
 36,555 for the slice (S10) and 40,956 for the band (T8, slices and buffers
 aside).

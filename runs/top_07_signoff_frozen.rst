@@ -41,3 +41,9 @@ report as its reason, and it calls for both whole runs again.
 Both misses stand in ``signoff/pending``. Setup at SS and hold at FF pass in
 both modes, as do the clocks, the electrical limits, routing and LVS, and the
 band's 40,956 cells pass the size check.
+
+The run did not finish: it was stopped with the working session before the
+mutant, grid, DRC and levels checks and the record had ended, so T9 left no
+whole report. The gate simulation was then repeated on its own (``--only
+gatesim`` on T10) with the slice assertions guarded: 24 of 24 runs pass. The grid
+work and the next whole run are in the records that follow.
