@@ -43,14 +43,14 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of the routed
-layout T8 (``make flat-timing``) and change with every new layout of the top.
+layout T12 (``make flat-timing``) and change with every new layout of the top.
 
 ============  ===========  ===========  ===================  ===================
 ports         arrival, SS  arrival, FF  launch may part by   capture may part by
 ============  ===========  ===========  ===================  ===================
-``ing_*``     441 ps       242 ps       -23 to +9 ps         -63 to +29 ps
-``out_*``     450 ps       238 ps       -33 to +146 ps       -143 to +61 ps
-``ahb_*``     172 ps       85 ps        -16 to +671 ps       -630 to +45 ps
+``ing_*``     456 ps       255 ps       -24 to +10 ps        -93 to +28 ps
+``out_*``     466 ps       252 ps       -34 to +149 ps       -124 to +60 ps
+``ahb_*``     174 ps       86 ps        -16 to +682 ps       -632 to +50 ps
 ============  ===========  ===========  ===================  ===================
 
 Arrivals are the mean over the port registers, counted from the ``clk`` pin
