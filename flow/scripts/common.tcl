@@ -144,6 +144,43 @@ proc guard_memory_pins {} {
   }
 }
 
+# a slice's clock pin is a narrow M5 stub at its edge; a clock wire (non-default rule, tapered at the pin)
+# that runs into it along M5 across the edge leaves end-of-line keep-out markers against the slice's M5
+# obstruction, which the router's own check does not report. An M5 obstruction in front of each clock
+# pin, outside the slice, makes the router drop onto the pin from M6 instead.
+proc guard_slice_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set side [expr {round(0.1 * $dbu)}]
+  set depth [expr {round(0.3 * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cfe_slice"} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne $layer} continue
+          set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+          [$inst getTransform] apply $rect
+          set x0 [expr {[$rect xMin] - $side}]
+          set x1 [expr {[$rect xMax] + $side}]
+          if {[$rect yMin] == [$box yMin]} {
+            odb::dbObstruction_create $block $layer $x0 [expr {[$box yMin] - $depth}] $x1 [$box yMin]
+            incr count
+          } elseif {[$rect yMax] == [$box yMax]} {
+            odb::dbObstruction_create $block $layer $x0 [$box yMax] $x1 [expr {[$box yMax] + $depth}]
+            incr count
+          }
+        }
+      }
+    }
+  }
+  puts "guarded $count slice clock pins on M5"
+}
+
 proc release_memory_pins {} {
   foreach obstruction [[ord::get_db_block] getObstructions] {
     if {[[$obstruction getBBox] getTechLayer] ne "NULL"} { odb::dbObstruction_destroy $obstruction }
