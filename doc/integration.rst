@@ -43,13 +43,13 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of the routed
-layout T12 (``make flat-timing``) and change with every new layout of the top.
+layout T14 (``make flat-timing``) and change with every new layout of the top.
 
 ============  ===========  ===========  ===================  ===================
 ports         arrival, SS  arrival, FF  launch may part by   capture may part by
 ============  ===========  ===========  ===================  ===================
-``ing_*``     456 ps       255 ps       -24 to +10 ps        -93 to +28 ps
-``out_*``     466 ps       252 ps       -34 to +149 ps       -124 to +60 ps
+``ing_*``     456 ps       255 ps       -24 to +11 ps        -94 to +32 ps
+``out_*``     466 ps       252 ps       -34 to +149 ps       -117 to +59 ps
 ``ahb_*``     174 ps       86 ps        -16 to +682 ps       -632 to +50 ps
 ============  ===========  ===========  ===================  ===================
 

@@ -275,7 +275,7 @@ FF      115 ps                  115 to 132 ps (S7)
 
 The insertion delays are those of the frozen slice (S10), from the mean
 clock arrival that each view's session reports. Measured flat from the slice's
-``clk`` pin to its port registers in T12, the delay is 214 ps at SS and 110 ps
+``clk`` pin to its port registers in T14, the delay is 214 ps at SS and 110 ps
 at FF, the pin's own wire and input slew included.
 
 Top tree

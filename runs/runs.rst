@@ -59,6 +59,8 @@ T11  channel straps joined (M9)     final         +6.6       0          +12.1   
 T12  M9 straps 2.4 um               place         -71.4      -382       --       --        --     --        48,751
 T12                                 groute        -10.2      -18        +10.0    68        --     10,584    60,575
 T12                                 final         +8.7       0          +12.3    68        0      10,827    63,776
+T14  M5 guard at the slices' clock  final         +8.7       0          +12.3    68        0      10,827    63,775
+T14  pins (route stage)
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs
@@ -78,6 +80,8 @@ S11    slice S10         SIGNOFF PASS                     none (27 passed)
 T9     top T8            see record                       ir (grid fault), gatesim (slice assertion
                                                           before reset); 22 checks passed
 S12    slice S10         SIGNOFF PASS                     none (28 passed)
+T13    top T12           stopped at the DRC; see record   routing (8 end-of-line markers on M5 at four
+                                                          slices' clock pins); 21 checks passed
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
