@@ -81,7 +81,7 @@ T9     top T8            see record                       ir (grid fault), gates
                                                           before reset); 22 checks passed
 S12    slice S10         SIGNOFF PASS                     none (28 passed)
 T13    top T12           stopped at the DRC; see record   routing (8 end-of-line markers on M5 at four
-                                                          slices' clock pins); 21 checks passed
+                                                          slices' clock pins); 20 checks passed
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
