@@ -13,4 +13,8 @@ for number in metals.values():
     drawn = layout.layer(number, 0)
     for shape in cell.shapes(pin).each():
         cell.shapes(drawn).insert(shape)
-layout.write(output)
+# without the writer's time stamps, a rebuild of an unchanged layout gives the same file, so a block's
+# sign-off, which names its GDS by content, still holds for it
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
