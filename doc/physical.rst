@@ -208,9 +208,12 @@ Where an M9 strap crosses an M6
 supply strap of its net in a slice, a via stack lands on it, so the landing
 points are 10.8 um apart along every M6 strap of a slice. Mirroring about the
 horizontal axis keeps the x positions, so the landing points are the same in
-both rows. The slice's own IR run is fed over its whole M6 pins, which gives
-a lower figure than feeding it at these landing points would. The top may
-drop 2.0% of each rail.
+both rows. The slice's own IR check is fed at these landing points:
+``flow/landings.py`` writes them (``signoff/cfe_slice.landings.toml``), for
+each net at the column of slices whose strap ends lie farthest from a
+crossing, since the slice pitch is no whole number of M9 pitches, and feeds
+each crossing over the width of the M9 strap. The top may drop 2.0% of each
+rail.
 
 A channel between two slices (9.9 um) is narrower than the M9 pitch, so it
 holds a full M9 strap of one net only; the grid generator gives the other net

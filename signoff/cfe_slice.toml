@@ -1,4 +1,5 @@
-include = "signoff/cfe_slice.limits.toml"
+# the locked limits, and the landing points of the top's grid for the IR-drop check that flow/landings.py writes
+include = ["signoff/cfe_slice.limits.toml", "signoff/cfe_slice.landings.toml"]
 design = "designs/cfe_slice.json"
 
 [files]
