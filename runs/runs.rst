@@ -82,6 +82,10 @@ T9     top T8            see record                       ir (grid fault), gates
 S12    slice S10         SIGNOFF PASS                     none (28 passed)
 T13    top T12           stopped at the DRC; see record   routing (8 end-of-line markers on M5 at four
                                                           slices' clock pins); 20 checks passed
+T15    top T14           SIGNOFF FAIL                     drc (grid via stacks: M7 pad width, V6
+                                                          spacing; M9 width at channel joins), levels
+                                                          (slice GDS rewritten with new time stamps);
+                                                          27 checks passed
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
