@@ -26,3 +26,8 @@ verdicts: the five survivors that the README lists, and runs that hang
 counted as caught (one mutant in all, four in control).
 The run is still longer than the 20 minutes that CI aims at, most of it in
 the mutant check (1,734 s).
+
+A second clean clone, of commit ``e940a7c`` (after the grid, routing guard,
+landing points and GDS writer changes), passed every step the same way in
+46 minutes, with 83 script tests and the top's mutant check at 1,963 s, while
+nothing else ran beside it.
