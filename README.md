@@ -91,7 +91,7 @@ Open:
 - The slice's IR figure at the top's landing points (0.92%) comes from an IR
   check of the slice alone; its last whole run S12 was fed over the whole M6
   pins (0.68%).
-- CI takes about 42 minutes against the 20 it aims at, most of it in the
+- CI takes 42 to 46 minutes against the 20 it aims at, most of it in the
   mutant check (`runs/ci_03_clean_clone.rst`).
 - The late change as an ECO.
 
