@@ -1,5 +1,5 @@
 module cfe_ahb_bridge #(
-  parameter logic [3:0] LANES = 4'd4
+  parameter logic [3:0] LANES = 4'd2
 ) (
   input  logic        hclk,
   input  logic        hresetn,

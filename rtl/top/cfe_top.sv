@@ -32,7 +32,7 @@ module cfe_top (
 );
 
   // slice LANES as shipped, reported in the ID register
-  localparam logic [3:0] LANES = 4'd4;
+  localparam logic [3:0] LANES = 4'd2;
 
   logic         core_rst_n;
   logic         port_rst_n;
