@@ -129,8 +129,16 @@ was worked against the design as it now stands.
        cluster of its own, which is later dropped, so its energy is lost.
      - medium
      - Provisional clusters open first at unclaimed growth-or-higher edge
-       cells and grow, and only then at boundary cells still unclaimed.
-     - Case ``edges`` with both orders of the two classes.
+       cells and grow, and only then at boundary cells still unclaimed. With
+       the classes swapped, the boundary cell is claimed by a seedless
+       provisional cluster at the growth cell and lost with it. That case
+       stays a listed difference from a flat clustering (specification,
+       Boundary merge). The workload loses no such cell, and 8 of 979 further
+       events at 10% occupancy lose 9 cells, 0.93 counts an event on average
+       and at worst 211 counts, 0.077% of that event's clustered energy.
+     - Case ``edges`` with both orders of the two classes. The model's
+       measurement of the difference (``model/flat_difference.py``), with its
+       figures checked by a model test.
    * - R2-3
      - The clock reaches the west and east port registers some hundreds of
        picoseconds late, which eats the 650 ps and 450 ps port budgets unless

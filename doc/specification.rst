@@ -114,9 +114,11 @@ boundary       1                    ``p > 0`` (above 0)
 empty          0                    otherwise
 =============  ===================  ==================================
 
-Every comparison is on the absolute energy. The parameter ``LANES`` (2 to 4,
-4 in the shipped design) sets how many cells are classified in each cycle, and
-the significance phase of an event takes ``1024 / LANES`` cycles.
+Every comparison is on the absolute energy. The ECO design adds the sign of
+the energy to the seed condition (see Seed rule of the ECO design). The
+parameter ``LANES`` (2 to 4, 2 in the shipped design) sets how many cells are
+classified in each cycle, and the significance phase of an event takes
+``1024 / LANES`` cycles.
 
 Clustering in a slice
 ---------------------
@@ -291,7 +293,7 @@ next event's significance phase runs, and must be finished before its growth
 starts.
 
 The slice budget is 300 + 1024 / ``LANES`` cycles an event at 10% occupancy,
-556 cycles with four lanes.
+812 cycles with two lanes.
 
 Growth loop timing
 ~~~~~~~~~~~~~~~~~~
@@ -383,6 +385,30 @@ slice. When the top drops that cluster, such a boundary cell is lost, even if
 it also touches a growth cell of a seeded cluster across the edge, which would
 own it in a flat clustering of the sector. The reference model counts these
 cells separately when it compares the two.
+
+The difference stays, since the loss is small at 10% occupancy. The model's
+measurement (``model/flat_difference.py``) ran the 40 events of case
+``workload`` and 1,000 further events of the same generator at 10% occupancy
+on the workload's tables (seed 1101). A cell counts as lost when a seeded
+cluster of the flat clustering holds it and the top drops the provisional
+cluster that claimed it. Events that set a slice or merge flag are left out,
+because the flat clustering has no queue or store limits. Energies are in
+counts of the cell energy, and the clustered energy of an event is the sum
+over its clusters before the top-16 cut.
+
+=====================================  ==========  =================================
+figure                                 workload    further events
+=====================================  ==========  =================================
+events compared                        40          979 (21 flagged)
+events that lose boundary cells        0           8
+boundary cells lost                    0           9, one or two an event
+energy lost per event, mean            0           0.93 counts, 114 over the 8
+energy lost in the worst event         0           211 counts, 0.077% of its
+                                                   clustered energy
+share of clustered energy, mean        --          0.037% over the 8 events
+=====================================  ==========  =================================
+
+No other cell of a flat cluster was missing in these events.
 
 Records are taken in slice order: all records of slice 0 for the event, then
 slice 1, and so on. A record whose node is in a group of more than one node
@@ -480,8 +506,58 @@ started and then waits for a new request. The core keeps running.
 Both resets may come together, in any order and from any state. Each clears
 every pipeline and handshake that it owns within its minimum length.
 
-Late change
------------
+Seed rule of the ECO design
+---------------------------
 
-The seed rule will change to also require positive energy. The lanes keep the
-sign of the energy next to the seed comparison for that reason.
+The ECO design changes one rule of the significance phase: a seed also needs
+positive energy. Growth and boundary keep the absolute significance.
+
+=============  ====  =============================================
+class          code  condition
+=============  ====  =============================================
+seed           3     ``p > 16384`` and ``E > 0``
+growth         2     ``p > 8192``, and the cell is not a seed
+boundary       1     ``p > 0``, and the cell is not growth or seed
+empty          0     otherwise
+=============  ====  =============================================
+
+The lanes carry the sign of the energy next to the product and take it into
+the seed comparison in the same cycle, so the rule adds no pipeline stage and
+the slice budget is unchanged.
+
+A cell with negative energy and a significance above 4 is therefore growth.
+It pushes no seed and takes no place in the seed queue, so it never opens a
+cluster in step 2, and the seed-overflow flag counts positive seeds only. A
+cluster that reaches the cell claims it like any growth cell. Its energy goes
+into that label's accumulator, it is pushed into the frontier and grows the
+cluster further, and a pop that finds it owned by another label requests a
+merge. An event whose only cells above 4 are negative has no cluster and ends
+with its status word alone.
+
+Provisional clusters and the boundary merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A negative edge cell above 4 that no seed claims opens a provisional cluster
+in step 3, as every unclaimed growth-class edge cell does. The cluster grows
+through the growth cells around it and claims the boundary cells next to
+them, and every boundary label of the cluster carries the provisional bit. The
+boundary label of a negative cell above 4 carries class growth in any
+cluster, where the frozen rule gave class seed.
+
+The boundary merge itself is unchanged. Such a label joins nodes across the
+edge like any label of class growth, and a boundary-only provisional cell can
+attach through it to a seeded group. A group that holds only provisional
+nodes has no real seed and is dropped with every cell that its nodes claimed.
+Two negative cells above 4 that touch across an edge with no seed near them
+form such a group, which still takes a slot of the group table.
+
+Each negative edge cell above 4 that no seed reaches is a seedless
+provisional cluster at a growth cell, the case of the difference from a flat
+clustering (see Boundary merge). With the ECO rule, the measurement of that
+section finds 9 of the 979 further events losing boundary cells, 10 cells and
+1,039 counts in all (1.06 counts an event), the worst event again losing 211
+counts. The workload still loses none.
+
+The reference model implements both rules. Its option ``positive_seeds``,
+off by default, selects the rule of the ECO design, and the cases of the ECO
+design are generated with it.

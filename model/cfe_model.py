@@ -1,5 +1,6 @@
 """Bit-exact reference model of Chevrotain-CFE."""
 
+import functools
 from collections import deque
 
 SLICES = 8
@@ -104,9 +105,9 @@ def energy_value(raw):
     return to_signed(raw, 16)
 
 
-def classify(energy, recip):
+def classify(energy, recip, positive_seeds=False):
     product = abs(energy) * recip
-    if product > SEED_THRESHOLD:
+    if product > SEED_THRESHOLD and (energy > 0 or not positive_seeds):
         return SEED
     if product > GROWTH_THRESHOLD:
         return GROWTH
@@ -248,8 +249,8 @@ class SliceResult:
         return words
 
 
-def run_slice(energies, recips, edges, neighbors, framing=False):
-    classes = [classify(energies[i], recips[i]) for i in range(CELLS)]
+def run_slice(energies, recips, edges, neighbors, framing=False, positive_seeds=False):
+    classes = [classify(energies[i], recips[i], positive_seeds) for i in range(CELLS)]
     label = [-1] * CELLS
     flags = FRAMING if framing else 0
 
@@ -366,9 +367,10 @@ def run_slice(energies, recips, edges, neighbors, framing=False):
     return result
 
 
-def slice_event(energies, recips, edges, neighbors):
+def slice_event(energies, recips, edges, neighbors, positive_seeds=False):
     """One slice event: (boundary words, record words), status word last."""
-    result = run_slice([energy_value(e) for e in energies], recips, edges, neighbors)
+    result = run_slice([energy_value(e) for e in energies], recips, edges, neighbors,
+                       positive_seeds=positive_seeds)
     return result.boundary_words(), result.record_words()
 
 
@@ -627,7 +629,8 @@ def newest_tag(tags):
 class Sector:
     """The top level with its state kept across calls (tables, links, flags)."""
 
-    def __init__(self):
+    def __init__(self, positive_seeds=False):
+        self.positive_seeds = positive_seeds
         self.tables = [SliceTables() for _ in range(SLICES)]
         self.framers = [LinkFramer() for _ in range(SLICES)]
         self.pending = [deque() for _ in range(SLICES)]
@@ -643,7 +646,7 @@ class Sector:
     def slice_run(self, k, framed):
         tables = self.tables[k]
         return run_slice(unpack_input_words(framed.words), tables.recips,
-                         tables.edges, tables.neighbors)
+                         tables.edges, tables.neighbors, positive_seeds=self.positive_seeds)
 
     def run(self, link_streams):
         for k, stream in enumerate(link_streams):
@@ -672,24 +675,33 @@ class Sector:
         return out
 
 
-def sector_run(tables, link_streams):
+def sector_run(tables, link_streams, positive_seeds=False):
     """Table writes (select, address, data) and eight link streams of
     (data, last, tag) to the output stream of (data, last)."""
-    sector = Sector()
+    sector = Sector(positive_seeds)
     sector.write_tables(tables)
     return sector.run(link_streams)
 
 
 # flat clustering of the whole sector
 
-def flat_clusters(energies, recips):
+@functools.lru_cache(maxsize=1)
+def sector_adjacency():
+    adjacency = []
+    for index in range(SECTOR_ROWS * SECTOR_COLS):
+        row, col = divmod(index, SECTOR_COLS)
+        adjacency.append(tuple(SECTOR_COLS * r + c for r, c in sector_neighbors(row, col)))
+    return tuple(adjacency)
+
+
+def flat_clusters(energies, recips, positive_seeds=False):
     """Seeded clusters of the sector, as sets of sector indexes.
 
     energies and recips are indexed by sector index. There are no queue or
     label limits, and seeds are taken in sector index order.
     """
     size = SECTOR_ROWS * SECTOR_COLS
-    classes = [classify(energies[i], recips[i]) for i in range(size)]
+    classes = [classify(energies[i], recips[i], positive_seeds) for i in range(size)]
     label = [-1] * size
     parent = []
 
@@ -698,10 +710,7 @@ def flat_clusters(energies, recips):
             node = parent[node]
         return node
 
-    adjacency = []
-    for index in range(size):
-        row, col = divmod(index, SECTOR_COLS)
-        adjacency.append([SECTOR_COLS * r + c for r, c in sector_neighbors(row, col)])
+    adjacency = sector_adjacency()
 
     for start in range(size):
         if classes[start] != SEED or label[start] >= 0:

@@ -682,6 +682,137 @@ def bmerge_limits():
     }
 
 
+def cell_at(row, col):
+    return row * m.SIDE + col
+
+
+def relink_slice(recips_slice, edge):
+    """Label 94 opens at the 31st growth cell of the edge list, whose only neighbor
+    entry is a growth cell of label 0, so that its merge relinks label 94 to label 0.
+    Seed 32 is heavy, so that its record and that of label 0 are both sent."""
+    energies = [0] * m.CELLS
+    lists = {}
+    first, joined = cell_at(1, 1), cell_at(1, 2)
+    energies[first] = 20000
+    energies[joined] = energy_for(m.GROWTH, recips_slice[joined])
+    lists[first] = [joined]
+    lists[joined] = []
+    lone = [cell_at(row, col) for row in range(3, 9) for col in range(2, 30, 2)][:63]
+    for n, cell in enumerate(lone):
+        energies[cell] = 15000 if n == 31 else energy_for(m.SEED, recips_slice[cell])
+        lists[cell] = []
+    edge_cells = [cell for cell in range(m.CELLS) if edge[cell]]
+    for cell in edge_cells[:30]:
+        energies[cell] = energy_for(m.GROWTH, recips_slice[cell])
+        lists[cell] = []
+    late = edge_cells[30]
+    energies[late] = energy_for(m.GROWTH, recips_slice[late])
+    lists[late] = [joined]
+    return energies, lists
+
+
+def replay_slice(recips_slice, edge, waiting=6, chain=30):
+    """All edge cells set at the boundary class, but for entries 64 on of the edge list,
+    which are growth cells with long chains of growth cells to claim, and lone seeds that
+    bring the labels to exactly 128."""
+    energies = [0] * m.CELLS
+    lists = {}
+    edge_cells = [cell for cell in range(m.CELLS) if edge[cell]]
+    inner = [cell_at(row, col) for row in range(11, 31) for col in range(2, 30)]
+    for cell in edge_cells:
+        energies[cell] = energy_for(m.BOUNDARY, recips_slice[cell])
+    for cell in edge_cells[64:64 + waiting]:
+        energies[cell] = energy_for(m.GROWTH, recips_slice[cell])
+        previous = cell
+        for _ in range(chain):
+            link = inner.pop(0)
+            energies[link] = energy_for(m.GROWTH, recips_slice[link])
+            lists[previous] = [link]
+            previous = link
+        lists[previous] = []
+    seeds = m.LABELS - len(edge_cells)
+    for n in range(seeds):
+        cell = cell_at(2 + n // 14, 2 + 2 * (n % 14))
+        energies[cell] = energy_for(m.SEED, recips_slice[cell])
+        lists[cell] = []
+    return energies, lists
+
+
+def look_order(recips_slice):
+    """Three seeds in a row, where the first grows a chain while the other two wait. The
+    second's six neighbor entries are empty cells of bank 1, so its looks hold that bank.
+    The third's five first entries are empty cells of bank 2 and its sixth a free boundary
+    cell of bank 1, whose input word holds an empty cell of bank 0."""
+    energies = [0] * m.CELLS
+    lists = {}
+    first, second, third = cell_at(20, 4), cell_at(24, 4), cell_at(24, 8)
+    energies[first] = 15000
+    energies[second] = energy_for(m.SEED, recips_slice[second])
+    energies[third] = 20000
+    previous = first
+    for col in range(2, 12):
+        link = cell_at(22, col)
+        energies[link] = energy_for(m.GROWTH, recips_slice[link])
+        lists[previous] = [link]
+        previous = link
+    lists[previous] = []
+    empty = [cell_at(row, col) for row in range(26, 30) for col in range(2, 30)]
+    lists[second] = [cell for cell in empty if m.bank_of(cell) == 1][:6]
+    far = cell_at(28, 13)
+    assert m.bank_of(far) == 1 and m.bank_of(cell_at(28, 12)) == 0
+    lists[third] = [cell for cell in empty if m.bank_of(cell) == 2 and cell // 4 != far // 4][:5] + [far]
+    energies[far] = energy_for(m.BOUNDARY, recips_slice[far])
+    return energies, lists
+
+
+def candidates():
+    rng = random.Random(1010)
+    recips = ev.noise_recips(rng)
+    changes = []
+    events = []
+
+    looks = Event(recips)
+    for k in range(m.SLICES):
+        energies, lists = look_order(ev.slice_values(recips, k))
+        for cell in range(m.CELLS):
+            looks.energies[m.sector_index(k, cell)] = energies[cell]
+    changes.extend((8, 0x400 | cell, m.pack_neighbor_word(entries)) for cell, entries in sorted(lists.items()))
+    events.append(looks)
+
+    relink = Event(recips)
+    values = ev.slice_values(recips, 0)
+    energies, lists = relink_slice(values, m.edge_flags(0))
+    for cell in range(m.CELLS):
+        relink.energies[m.sector_index(0, cell)] = energies[cell]
+    changes.extend((0, 0x400 | cell, m.pack_neighbor_word(entries)) for cell, entries in sorted(lists.items()))
+    events.append(relink)
+
+    replay = Event(recips)
+    values = ev.slice_values(recips, 1)
+    energies, lists = replay_slice(values, m.edge_flags(1))
+    for cell in range(m.CELLS):
+        replay.energies[m.sector_index(1, cell)] = energies[cell]
+    changes.extend((1, 0x400 | cell, m.pack_neighbor_word(entries)) for cell, entries in sorted(lists.items()))
+    events.append(replay)
+
+    return {
+        "about": "Grower and merge orders, with neighbor words written for the purpose.\n"
+                 "  event 0: in every slice, seeds at (20,4), (24,4) and (24,8); the first grows "
+                 "a chain of ten growth cells while the others wait as candidates. The second "
+                 "names six empty cells of bank 1, the third five empty cells of bank 2 and "
+                 "then the free boundary cell (28,13) of bank 1, which only the third claims.\n"
+                 "  event 1: slice 0 opens label 94 at a growth cell of its edge list whose "
+                 "neighbor word names only a growth cell of label 0, so label 94 merges into "
+                 "label 0; seed 32 is heavy, so both records are sent.\n"
+                 "  event 2: slice 1 has all 94 edge cells set at the boundary class but for "
+                 "entries 64 to 69 of its edge list, growth cells with chains of 30 growth cells "
+                 "each, so that the candidates wait while the edge list is read again past "
+                 "entry 64; 34 lone seeds bring the labels to exactly 128.",
+        "phases": [(ev.table_writes(recips, NEIGHBORS) + changes, streams_for([e.energies for e in events]))],
+        "slices": [(1, 0, 95, 0), (2, 1, 128, 0)],
+    }
+
+
 CASES = {
     "workload": workload,
     "full": full,
@@ -692,6 +823,7 @@ CASES = {
     "growth": growth,
     "reload": reload,
     "bmerge_limits": bmerge_limits,
+    "candidates": candidates,
 }
 
 
@@ -770,6 +902,9 @@ def generate(name, out_root):
     check_ranges(sector)
     for event_number, k, flag in spec.get("expect", []):
         assert sector.events[event_number].slices[k].flags & flag, (name, event_number, k)
+    for event_number, k, labels, flags in spec.get("slices", []):
+        result = sector.events[event_number].slices[k]
+        assert (result.labels_used, result.flags) == (labels, flags), (name, event_number, k, result.labels_used, result.flags)
     for event_number, bit in spec.get("status", []):
         assert sector.events[event_number].words[-1][0] >> bit & 1, (name, event_number, bit)
     if "tags" in spec:
@@ -802,11 +937,209 @@ def generate(name, out_root):
     return folder
 
 
+# cases of the ECO design, in which a seed also needs positive energy
+
+ECO_FOLDER = "eco_seed"
+
+
+def seed_grown():
+    rng = random.Random(1001)
+    recips = ev.noise_recips(rng)
+
+    first = Event(recips)
+    first.put(2, 12, 8, m.SEED, sign=-1)
+    first.put(2, 13, 8, m.SEED)
+    first.put(2, 11, 8, m.GROWTH)
+    first.put(2, 10, 8, m.BOUNDARY)
+    first.put(2, 12, 20, m.SEED)
+
+    second = Event(recips)
+    second.put(0, 20, 31, m.SEED, sign=-1)
+    second.put(0, 21, 30, m.SEED)
+    second.put(0, 21, 3, m.SEED)
+    second.put(1, 20, 0, m.GROWTH)
+    second.put(1, 20, 1, m.SEED)
+
+    # 70 seeds in slice 4, every seventh negative: 60 pushes fit the seed queue
+    third = Event(recips)
+    spots = [(r, c) for r in range(2, 30, 2) for c in range(2, 30, 2)]
+    for n, (r, c) in enumerate(spots[:70]):
+        third.put(4, r, c, m.SEED, sign=-1 if n % 7 == 3 else 1)
+
+    events = [first, second, third]
+    return {
+        "about": "Negative cells above four times noise next to positive seeds.\n"
+                 "  event 0: slice 2 (12,8) negative is claimed by the seed (13,8) and "
+                 "grows to the growth cell (11,8) and the boundary cell (10,8); the "
+                 "isolated seed (12,20) takes label 0, since (12,8) pushes no seed.\n"
+                 "  event 1: slice 0 (20,31) negative is claimed by the seed (21,30), "
+                 "after the isolated seed (21,3), and joins the seeded cluster of "
+                 "slice 1 (20,0) and (20,1) across the edge.\n"
+                 "  event 2: slice 4 holds 70 isolated cells above four times noise, "
+                 "10 of them negative, so the 60 seeds fit the seed queue of 64.",
+        "phases": [(ev.table_writes(recips, NEIGHBORS),
+                    streams_for([event.energies for event in events]))],
+    }
+
+
+def seed_negative():
+    rng = random.Random(1002)
+    recips = ev.noise_recips(rng)
+
+    first = Event(recips)
+    for k in range(m.SLICES):
+        row, col = 8 + k, 12 + k
+        first.put(k, row, col, m.SEED, sign=-1)
+        first.put(k, row, col + 1, m.GROWTH)
+        first.put(k, row + 1, col, m.BOUNDARY, sign=-1)
+        first.put(k, row - 1, col, m.GROWTH, sign=-1)
+
+    second = Event(recips)
+    ev.add_shower(second.energies, rng, 16, 16, -6000, radius=2)
+    ev.add_shower(second.energies, rng, 31, 95, -4000, radius=2)
+    ev.add_shower(second.energies, rng, 44, 70, -9000, radius=3)
+
+    events = [first, second]
+    for event in events:
+        for energy, recip in zip(event.energies, recips):
+            assert energy <= 0 or energy * recip <= m.SEED_THRESHOLD
+    return {
+        "about": "Events whose only cells above four times noise are negative.\n"
+                 "  event 0: in every slice a negative cell above four times noise "
+                 "with growth and boundary neighbors of both signs.\n"
+                 "  event 1: three negative showers, in slice 0, across the corner of "
+                 "slices 2, 3, 6 and 7, and in slice 6.\n"
+                 "Neither event has a seed, so each ends with its status word alone.",
+        "phases": [(ev.table_writes(recips, NEIGHBORS),
+                    streams_for([event.energies for event in events]))],
+    }
+
+
+def seed_edge():
+    rng = random.Random(1003)
+    recips = ev.noise_recips(rng)
+    events = []
+
+    def new(about):
+        event = Event(recips)
+        events.append((event, about))
+        return event
+
+    e = new("slice 0 (10,31) negative alone on the edge with the boundary cells "
+            "(10,30) and (11,31): a provisional cluster at a growth cell, dropped")
+    e.put(0, 10, 31, m.SEED, sign=-1)
+    e.put(0, 10, 30, m.BOUNDARY)
+    e.put(0, 11, 31, m.BOUNDARY)
+
+    e = new("slice 0 (10,31) negative touches the growth cell slice 1 (10,0) of the "
+            "seed (10,1) and joins it; the seed slice 0 (11,5) takes label 0")
+    e.put(0, 10, 31, m.SEED, sign=-1)
+    e.put(0, 11, 5, m.SEED)
+    e.put(1, 10, 0, m.GROWTH)
+    e.put(1, 10, 1, m.SEED)
+
+    e = new("slice 0 (10,31) negative touches only the empty slice 1 (10,0) and "
+            "claims the boundary cell (11,31), which touches the growth cell slice 1 "
+            "(11,0) of the seed (11,1): the provisional cluster is dropped with "
+            "(11,31)")
+    e.put(0, 10, 31, m.SEED, sign=-1)
+    e.put(0, 11, 31, m.BOUNDARY)
+    e.put(1, 11, 0, m.GROWTH)
+    e.put(1, 11, 1, m.SEED)
+
+    e = new("boundary-only cell slice 1 (10,0) attaches through the negative slice 0 "
+            "(10,31), claimed by the seed (11,30) after the seed (11,5)")
+    e.put(0, 10, 31, m.SEED, sign=-1)
+    e.put(0, 11, 30, m.SEED)
+    e.put(0, 11, 5, m.SEED)
+    e.put(1, 10, 0, m.BOUNDARY)
+
+    e = new("negative cells slice 1 (31,10) and slice 5 (0,10) across the edge, "
+            "with no seed: both provisional clusters join and are dropped")
+    e.put(1, 31, 10, m.SEED, sign=-1)
+    e.put(5, 0, 10, m.SEED, sign=-1)
+    e.put(5, 0, 11, m.BOUNDARY)
+
+    about = "Negative cells above four times noise on slice edges:\n" + "\n".join(
+        "  event %d: %s" % (n, text) for n, (_, text) in enumerate(events))
+    return {
+        "about": about,
+        "phases": [(ev.table_writes(recips, NEIGHBORS),
+                    streams_for([event.energies for event, _ in events]))],
+    }
+
+
+ECO_CASES = {
+    "seed_grown": seed_grown,
+    "seed_negative": seed_negative,
+    "seed_edge": seed_edge,
+}
+
+
+def generate_positive_seeds(name, out_root):
+    """A case of CASES or ECO_CASES with its expected output under the seed rule
+    of the ECO design, written to out_root/eco_seed/<case>/."""
+    spec = ECO_CASES[name]() if name in ECO_CASES else CASES[name]()
+    spec["about"] = "Seed rule of the ECO design: a seed also needs positive energy.\n\n" \
+        + spec["about"]
+    sector = m.Sector(positive_seeds=True)
+    phases_out = []
+    for writes, streams in spec["phases"]:
+        sector.write_tables(writes)
+        phases_out.append(sector.run(streams))
+    check_ranges(sector)
+    for event_number, k, flag in spec.get("expect", []):
+        assert sector.events[event_number].slices[k].flags & flag, (name, event_number, k)
+    for event_number, k, labels, flags in spec.get("slices", []):
+        result = sector.events[event_number].slices[k]
+        assert (result.labels_used, result.flags) == (labels, flags), (name, event_number, k, result.labels_used, result.flags)
+    for event_number, bit in spec.get("status", []):
+        assert sector.events[event_number].words[-1][0] >> bit & 1, (name, event_number, bit)
+    if "tags" in spec:
+        assert [e.tag for e in sector.events] == spec["tags"], [e.tag for e in sector.events]
+
+    folder = os.path.join(out_root, ECO_FOLDER, name)
+    os.makedirs(folder, exist_ok=True)
+    meta = []
+    for phase in range(2):
+        suffix = "" if phase == 0 else "_b"
+        if phase < len(spec["phases"]):
+            writes, streams = spec["phases"][phase]
+            words = phases_out[phase]
+            write_hex(os.path.join(folder, "tables%s.hex" % suffix), LAYOUTS["tables"],
+                      table_lines(writes))
+            for k in range(m.SLICES):
+                write_hex(os.path.join(folder, "link%d%s.hex" % (k, suffix)),
+                          LAYOUTS["link"], link_lines(streams[k]))
+            write_hex(os.path.join(folder, "out%s.hex" % suffix), LAYOUTS["out"],
+                      out_lines(words))
+            meta.append(len(writes))
+            meta.extend(len(streams[k]) for k in range(m.SLICES))
+            meta.append(len(words))
+            meta.append(sum(1 for _, last in words if last))
+        else:
+            meta.extend([0] * 11)
+    write_hex(os.path.join(folder, "meta.hex"), LAYOUTS["meta"], ["%x" % v for v in meta])
+    with open(os.path.join(folder, "summary.txt"), "w") as handle:
+        handle.write(describe(name, spec, phases_out, sector))
+    return folder
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--positive-seeds", action="store_true",
+                        help="seed rule of the ECO design; writes every case and the "
+                             "ECO cases to OUT/%s" % ECO_FOLDER)
     args = parser.parse_args()
+    if args.positive_seeds:
+        names = args.cases + list(ECO_CASES) if args.cases == list(CASES) else args.cases
+        for name in names:
+            folder = generate_positive_seeds(name, args.out)
+            size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+            print("%-14s %8d bytes" % (name, size))
+        return
     for name in args.cases:
         folder = generate(name, args.out)
         size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))

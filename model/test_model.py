@@ -749,13 +749,13 @@ def known_difference(event, index, flat_owner):
     return provisional[root] == 1 and index in flat_owner
 
 
-def compare_with_flat(event, energies, recips):
-    classes = [m.classify(energies[i], recips[i]) for i in range(len(energies))]
+def compare_with_flat(event, energies, recips, positive_seeds=False):
+    classes = [m.classify(energies[i], recips[i], positive_seeds) for i in range(len(energies))]
 
     def core(cells):
         return frozenset(c for c in cells if classes[c] >= m.GROWTH)
 
-    flat = {core(cells): cells for cells in m.flat_clusters(energies, recips)}
+    flat = {core(cells): cells for cells in m.flat_clusters(energies, recips, positive_seeds)}
     hierarchy = {core(cells): cells for cells in m.hierarchical_clusters(event).values()}
     problems = []
     if set(flat) != set(hierarchy):
