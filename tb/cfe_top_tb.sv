@@ -1516,6 +1516,9 @@ module cfe_top_tb;
     @(core_tick);
     for (int k = 0; k < LINKS; k++) begin
       if (link_pos[k] < stream_start[k]) begin
+        // The case waits for the end of the reset, since a word taken before the reset
+        // reaches the port may be lost with the event that it would start.
+        link_stop[k] = stream_start[k];
         if (!ing_valid[k] && (link_pos[k] == 0 || link_mem[k][link_pos[k] - 1][68])) begin
           link_pos[k] = stream_start[k];
         end else begin
