@@ -3,8 +3,8 @@
 
 The top is fed at bumps on its M9 straps, not over all their length. VDD and VSS bumps each
 stand on a square grid of BUMP_PITCH; the rows are centred on the die. A bump's column is an M9
-strap of its net: the straps repeat every STRAP_PITCH, and BUMP_PITCH is four strap pitches, so
-every column of a net falls on the same place of a strap. The VSS grid is shifted by half a pitch
+strap of its net: the straps repeat every STRAP_PITCH, and BUMP_PITCH is a whole number of strap
+pitches, so every column of a net falls on the same place of a strap. The VSS grid is shifted by half a pitch
 in y and, in x, to the VSS strap next to the half pitch (which is a VDD strap), so that the two
 nets form a checkerboard. A bump's 16 um pad connects to the strap of its net that runs under
 it, so each bump feeds that strap along the pad: one feed point every POINT_STEP, as many as fit
@@ -16,11 +16,11 @@ Run: python3 flow/bumps.py > signoff/cfe_top.bumps.toml
 import sys
 
 # die of the top level (um), as the floorplan draws it from the slice outline
-DIE_WIDTH = 762.048
+DIE_WIDTH = 744.768
 DIE_HEIGHT = 299.16
 # M9 straps (um): centre of the first strap of each net and the strap pitch, as the grid draws them
-STRAP_PITCH = 10.8
-FIRST_STRAP = {"VDD": 8.38, "VSS": 2.98}
+STRAP_PITCH = 7.2
+FIRST_STRAP = {"VDD": 5.48, "VSS": 1.88}
 # bumps (um): pitch of each net's grid
 BUMP_PITCH = 43.2
 # pad of a bump (um); a bump's centre stands at least half a pad inside the die

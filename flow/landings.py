@@ -6,7 +6,7 @@ via stack, so a slice is fed at those crossings, not over the whole length of it
 straps repeat every M9_PITCH over the die, and the slice pitch is no whole number of M9 pitches,
 so each column of slices sees the crossings at another place. For each net this script takes the
 column whose end of a strap lies farthest from a crossing, and feeds every crossing of that column
-on every M6 strap of the net over the width of the M9 strap: feed points one M6 strap width apart,
+on every M6 strap of the net over the width of the via stack: feed points one M6 strap width apart,
 as many as fit in it and lie on the slice (each point stands for a square of the M6 strap).
 
 Writes the [power] sources of the slice's sign-off configuration (signoff/cfe_slice.landings.toml).
@@ -15,16 +15,17 @@ Run: python3 flow/landings.py > signoff/cfe_slice.landings.toml
 import sys
 
 # slice outline (um) and its M6 supply straps: centre of the lowest strap of each net, pitch, count
-SLICE_WIDTH = 179.712
+SLICE_WIDTH = 175.392
 M6_FIRST = {"VDD": 0.897, "VSS": 0.513}
 M6_PITCH = 5.4
 M6_COUNT = 21
 # top level (um): centre of the first M9 strap of each net, their pitch, and the slice columns' west edges
-M9_FIRST = {"VDD": 8.38, "VSS": 2.98}
-M9_PITCH = 10.8
-M9_WIDTH = 2.4
+M9_FIRST = {"VDD": 5.48, "VSS": 1.88}
+M9_PITCH = 7.2
+# a via stack lands on the M6 strap with two columns of cuts, 0.628 um across
+STACK_WIDTH = 0.628
 M6_WIDTH = 0.288
-COLUMNS = (6.48, 196.128, 385.776, 575.424)
+COLUMNS = (6.48, 191.808, 377.136, 562.464)
 
 
 def crossings(net, west):
@@ -47,8 +48,8 @@ def worst_column(net):
 
 
 def across(x):
-    """Feed points of one crossing, centred on the M9 strap, one M6 strap width apart."""
-    count = int(M9_WIDTH / M6_WIDTH + 1e-9)
+    """Feed points of one crossing, centred on the via stack, one M6 strap width apart."""
+    count = int(STACK_WIDTH / M6_WIDTH + 1e-9)
     first = x - (count - 1) * M6_WIDTH / 2
     return [round(first + i * M6_WIDTH, 3) for i in range(count)]
 

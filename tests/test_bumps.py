@@ -30,7 +30,8 @@ def test_points_lie_on_straps_of_their_net_inside_the_die():
 def test_nets_form_a_checkerboard():
     vdd = set(bumps.bumps("VDD"))
     vss = set(bumps.bumps("VSS"))
-    assert len(vdd) == len(vss) == 126
+    # the die is 17.2 bump pitches wide, so the shifted VSS grid has one column less
+    assert len(vdd) == 126 and len(vss) == 119
     # no two bumps closer than a pad and its spacing
     every = sorted(vdd | vss)
     for i, (x0, y0) in enumerate(every):

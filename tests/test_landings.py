@@ -39,4 +39,4 @@ def test_worst_column_has_the_widest_unfed_end():
 
 
 def test_points_off_the_strap_are_dropped():
-    assert landings.inside([-0.1, 0.144, 179.6, 179.568]) == [0.144, 179.568]
+    assert landings.inside([-0.1, 0.144, 175.28, 175.248]) == [0.144, 175.248]

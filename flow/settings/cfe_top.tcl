@@ -21,14 +21,22 @@ set strap_pitch 5.4
 # lower edge of the first M6 strap pair and the pair's height, as the grid script draws them
 set m6_strap_first 0.369
 set m6_strap_span 0.672
-# M9 straps cross the slices' M6 straps, and the via stacks at the crossings are the landing points;
-# they are 2.4 um wide, since M9 is thin and the bumps feed the slices through it
-set grid_pitch 10.8
-set m9_width 2.4
-set m9_spacing 3.0
-set grid_offset 1.9
+# M9 straps cross the slices' M6 straps, and the via stacks at the crossings are the landing points.
+# Both nets repeat every 7.2 um: a 2.0 um strap, the widest the kit allows, and 1.6 um to the next,
+# so that every channel holds a whole strap of each net and no strap needs a join. The offset keeps
+# every strap either clear of the M6 straps in the east and west margins or 0.7 um over them: a
+# strap that just overlaps the end of one gets a one-cut stack whose M8 pad is too narrow.
+set m9_pitch 7.2
+set m9_width 2.0
+set m9_spacing 1.6
+set m9_offset 0.8
+# a stack takes two columns of bar cuts 0.34 um apart, which keeps its M7 pad within the 0.64 um
+# that M7 allows across and the cuts 45 nm apart
+set stack_columns 2
+set stack_cut_pitch {0.34 0.08}
 # M8 straps lie between the M6 strap pairs of the band and of both slice rows, since a via stack
 # from M6 to M9 cannot pass an M8 strap of the other net
+set m8_pitch 10.8
 set m8_offset 3.78
 set m8_offset_r0 3.78
 set m8_offset_mx 1.995
