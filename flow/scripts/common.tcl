@@ -181,6 +181,18 @@ proc guard_slice_pins {} {
   puts "guarded $count slice clock pins on M5"
 }
 
+# the slice keeps M4 and M6 off its pin edge, so that its own wires reach a pin from inside and leave
+# the pin's outer end free for the top's wire on M5
+proc guard_pin_edge {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set strip [expr {round(0.15 * $dbu)}]
+  foreach name {M4 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $strip}]
+  }
+}
+
 proc release_memory_pins {} {
   foreach obstruction [[ord::get_db_block] getObstructions] {
     if {[[$obstruction getBBox] getTechLayer] ne "NULL"} { odb::dbObstruction_destroy $obstruction }

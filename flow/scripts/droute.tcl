@@ -11,7 +11,7 @@ close $file
 if {$short ne "0"} { error "droute: global routing left edges short of tracks ($short)" }
 
 guard_memory_pins
-if {$design eq "cfe_top"} { guard_slice_pins }
+if {$design eq "cfe_top"} { guard_slice_pins } else { guard_pin_edge }
 
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $build/reports/droute_drc.rpt -verbose 1

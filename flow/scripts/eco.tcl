@@ -38,7 +38,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   guard_memory_pins
-  if {$design eq "cfe_top"} { guard_slice_pins }
+  if {$design eq "cfe_top"} { guard_slice_pins } else { guard_pin_edge }
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/reports/eco_drc.rpt
   release_memory_pins
   extract_parasitics -ext_model_file $extraction_rules {*}[extraction_options]
