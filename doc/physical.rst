@@ -40,22 +40,76 @@ in. The 2.16 um grid is the common multiple of the row height and the M4 and
 M5 track pitches, so that the memories' M4 pins sit on tracks. The plan's
 estimate of 26,000 cells gave about 140 um.
 
+Size
+~~~~
+
+The statement of work estimates 26,000 cells a slice with four significance
+lanes and accepts two to four lanes after a trial synthesis. The trial
+(run record "Slice: size against the lane count") synthesized the slice and
+each unit at two, three and four lanes with the flow's own script: 35,115,
+36,041 and 36,555 cells. Two lanes come nearest the estimate, so the slice
+has two lanes. The event time at 10% occupancy is then held to
+300 + 1024 / 2 = 812 cycles.
+
+Cells by unit, each unit synthesized alone (the whole slice shares logic
+across the units' borders and comes out 790 cells smaller than their sum):
+
+=====================  ======  =========  =========================================================
+unit                   cells   registers  why it exceeds the plan
+=====================  ======  =========  =========================================================
+``cfe_grower``         14,111  2,431      frontier queue, six neighbor requests and the seven-stage
+                                          read to write-back pipeline, each stage with its bank select
+``cfe_sig_lanes``      6,930   1,991      two 16 x 15 bit multipliers and the word-cutting registers
+``cfe_merge``          6,439   1,054      128-entry parent table in flops, with read multiplexers over
+                                          all entries for the find and relink steps
+``cfe_output``         3,123   901        record fold and the boundary label stream
+``cfe_seed_queue``     2,072   688        seed and edge lists
+``cfe_accum``          1,987   587        read-modify-write of the accumulator memory
+``cfe_label_xbar``     802     132        four label banks to six requests
+``cfe_table_port``     413     78
+``cfe_slice_ctrl``     28      6
+=====================  ======  =========  =========================================================
+
+Two causes run through every unit. The kit has no flop with an enable, so
+each register that holds its value gets a multiplexer in front of it, and
+synthesis keeps every register of the RTL, one for one, so that the sign-off
+checks against the RTL can follow it (about 5% more cells). The top's own
+logic, planned at 14,000 cells, synthesizes to 41,040 (slices and buffers
+aside), most of it in the boundary merge:
+
+=====================  ======  =========  =========================================================
+unit                   cells   registers  why it exceeds the plan
+=====================  ======  =========  =========================================================
+``cfe_bmerge``         26,870  9,758      32 boundary labels of each slice stored in flops
+                                          (256 of 32 bits), each compared with its neighbors
+                                          across the slice edges
+``cfe_ingress``        7,611   3,849      eight link framers and the registered 512-bit bus
+``cfe_sorter``         3,265   1,205      16-entry streaming top list
+``cfe_ahb_bridge``     822     271        registers, table-load path and the clock crossing
+``cfe_egress``         404     132
+``cfe_skid_buffer``    333     130        one at 64 bits; the band holds 16, on each slice's record
+                                          (55 bits) and boundary (21 bits) streams
+``cfe_reset``          30      11
+=====================  ======  =========  =========================================================
+
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``8e480c5``. Its slice netlist has 36,555 cells
-with A = 5,389.7 um2, which gives the outline below. Die and core are the
-same rectangle, and every later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was first frozen at commit ``8e480c5`` with four lanes. The size
+trial is the reason for the one change of the frozen design since then, two
+lanes (commit ``88da2ed``), and the freeze now stands at that commit. Its
+slice netlist has 35,115 cells with A = 5,122.7 um2, which gives the outline
+below. Die and core are the same rectangle, and every later RTL change needs
+a reason from a report, a review or a failing test.
 
 ==========================  =====================================================
 item                        value
 ==========================  =====================================================
-width                       (5,389.7 + 5,196.6) / 0.52 / 113.4 = 179.53 um,
-                            up to 0.432 um: 179.712 um
+width                       (5,122.7 + 5,196.6) / 0.52 / 113.4 = 175.0 um,
+                            up to 0.432 um: 175.392 um
 height                      113.4 um
-die and core                (0, 0) to (179.712, 113.4) um
-starting utilization        10,586.3 / 20,379.3 um2 = 51.95%
+die and core                (0, 0) to (175.392, 113.4) um
+starting utilization        10,319.3 / 19,889.5 um2 = 51.88%
 ==========================  =====================================================
 
 Memories
@@ -153,7 +207,7 @@ die width                 4 W + 43.0 um  4 slices, 3 channels, 2 margins, up to 
 die height                2 H + 72.4 um  2 slice rows, the band, 2 margins
 ========================  =============  ======================================================
 
-With the frozen slice the die is 762.048 x 299.16 um. The plan's figure of about
+With the frozen slice the die is 744.768 x 299.16 um. The plan's figure of about
 600 x 295 um assumed the 140 um slice.
 
 The band is sized by its long horizontal wires. The worst cut lies west of
@@ -196,44 +250,49 @@ Power grid
 
 Where the top has rows it has rails on M1 and M2 and M5 and M6 straps as in
 the slice. M8 straps (1.6 um, 10.8 um pitch) run across the whole die, and M9
-straps (2.4 um, 10.8 um pitch) run over the whole die; M9 is thin in this
-kit, so its straps are wider than the M8 ones. A via stack from M6 to
-M9 cannot pass an M8 strap of the other net, so the M8 straps lie between the
+straps run over the whole die, 2.0 um wide, the widest that M9 allows, with
+both nets repeating every 7.2 um (1.6 um between a VDD and a VSS strap).
+M9 is thin in this kit, so it carries most of the drop; the grid gets its
+metal from more straps rather than wider ones. A via stack from M6 to M9
+cannot pass an M8 strap of the other net, so the M8 straps lie between the
 M6 strap pairs: 3.78 um above the lower edge of the core over the band and the
 margins, and over the slices 3.78 um above the lower edge of an unmirrored
 slice and 1.995 um above that of a mirrored one, since mirroring moves the
 slice's M6 straps. The M9 straps are the top's supply pins, fed at the bumps.
 
-Where an M9 strap crosses an M6
-supply strap of its net in a slice, a via stack lands on it, so the landing
-points are 10.8 um apart along every M6 strap of a slice. Mirroring about the
-horizontal axis keeps the x positions, so the landing points are the same in
-both rows. The slice's own IR check is fed at these landing points:
-``flow/landings.py`` writes them (``signoff/cfe_slice.landings.toml``), for
-each net at the column of slices whose strap ends lie farthest from a
-crossing, since the slice pitch is no whole number of M9 pitches, and feeds
-each crossing over the width of the M9 strap. The top may drop 2.0% of each
-rail.
+Where an M9 strap crosses an M6 supply strap of its net, a via stack joins
+them. Each stack has two columns of bar cuts (0.288 um long) 0.34 um apart
+and four rows 0.08 um apart on V6, so that its M7 pad is 0.628 um across,
+within the 0.64 um that M7 allows, and its cuts keep the 45 nm that V6 and V7
+need. Over a slice the stacks are the landing points, 7.2 um apart along
+every M6 strap. Mirroring about the horizontal axis keeps the x positions, so
+the landing points are the same in both rows. The slice's own IR check is
+fed at these landing points: ``flow/landings.py`` writes them
+(``signoff/cfe_slice.landings.toml``), for each net at the column of slices
+whose strap ends lie farthest from a crossing, since the slice pitch is no
+whole number of M9 pitches, and feeds each crossing over the width of its
+stack. The top may drop 2.0% of each rail.
 
-A channel between two slices (9.9 um) is narrower than the M9 pitch, so it
-holds a full M9 strap of one net only; the grid generator gives the other net
-a narrow strap there, which meets the full straps only in the band. After the
-grid is drawn, each such narrow strap is widened over the row until it joins
-the nearest full strap of its net beside the channel, which crosses the M8
-straps over the slice; the join keeps at least 1 um from the other net. The
-margins between the die's east and west edges and the outer slices hold,
-outside the band, only 22 buffers at the band's edge (T11), fed through the
-band's rails and straps.
+A channel between two slices (9.9 um) is wider than a strap and its pitch
+(9.2 um), so it always holds a whole M9 strap of each net, and the grid
+script stops if one does not. The margins between the die's east and west
+edges and the outer slices hold, outside the band, only the buffers at the
+band's edge. Their M6 straps end 2.07 um short of the slices. The M9 offset
+(0.8 um from the core's west edge) puts every strap either clear of these M6
+straps or at least 0.7 um over them, since a strap that only just overlaps the
+end of one gets a one-cut stack whose M8 pad is narrower than M8 allows. The
+east margin then has stacks of both nets and the west margin of VSS only;
+the west margin's VDD straps are fed through the band's M5 and M6 straps.
 
 The bumps stand on the M9 straps. The VDD and the VSS bumps each form a square
-grid of 43.2 um pitch, four strap pitches, so that every bump of a net lands
+grid of 43.2 um pitch, six strap pitches, so that every bump of a net lands
 on the same place of a strap; the VSS grid is shifted by half a pitch in y
-and by 16.2 um in x (the strap of its net next to the half pitch), which makes
-a checkerboard. The rows are centred on the die, 126 bumps for each net. A
-bump's 16 um pad meets the M9 strap of its net that runs under it, so
-``flow/bumps.py`` writes for each bump nine feed points 1.6 um apart along
-that strap, within the pad, as the feed points of the top's IR-drop check
-(``signoff/cfe_top.bumps.toml``).
+and by 18.0 um in x (the strap of its net next to the half pitch), which makes
+a checkerboard. The rows are centred on the die: 126 VDD bumps and, since the
+die is 17.2 bump pitches wide, 119 VSS bumps. A bump's 16 um pad meets the M9
+strap of its net that runs under it, so ``flow/bumps.py`` writes for each bump
+nine feed points 1.6 um apart along that strap, within the pad, as the feed
+points of the top's IR-drop check (``signoff/cfe_top.bumps.toml``).
 
 Routing layers
 ~~~~~~~~~~~~~~
