@@ -1,4 +1,5 @@
 include tools/tools.mk
+include eco/eco.mk
 
 SLICE := build/cfe_slice
 TOP := build/cfe_top
@@ -10,15 +11,21 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
         eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed \
-        ci-flow equivalence-slice early FORCE
+        ci-flow equivalence-slice early ci-slice-function ci-top-function ci-layout FORCE
 
 # every landing: model and script tests, the function checks and coverage of both levels (coverage
-# since RTL freeze), the slice through placement with its checks and equivalence, and the constraints
-# of both levels
+# since RTL freeze) and the top's mutants, the slice through placement with its checks and
+# equivalence, and the constraints of both levels; the three groups run side by side
+CI_MUTANT_THREADS ?= 9
 test:
 	python3 -m pytest -q model tests
-	signoff run signoff/cfe_slice.toml --only lock,design,bench,coverage --out build/signoff-ci/cfe_slice -j $(THREADS)
-	signoff run signoff/cfe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cfe_top -j $(THREADS)
+	$(MAKE) -j 3 --output-sync=target ci-slice-function ci-top-function ci-layout
+
+ci-slice-function:
+	signoff run signoff/cfe_slice.toml --only lock,design,bench,coverage --out build/signoff-ci/cfe_slice -j 2
+ci-top-function:
+	signoff run signoff/cfe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cfe_top -j $(CI_MUTANT_THREADS)
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-slice
 	$(MAKE) early
@@ -193,10 +200,10 @@ scan-check: $(SLICE)/final.odb $(TOP)/final.odb
 	python3 flow/check_scan.py cfe_top $(TOP) > $(TOP)/reports/scan_check.txt; status=$$?; cat $(TOP)/reports/scan_check.txt; exit $$status
 
 # flat timing across both levels, one corner and mode a session
-FLAT_RUNS = SS_func SS_shift FF_func FF_shift
+FLAT_RUNS = SS_func SS_shift TT_func FF_func FF_shift
 flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
 	status=0; for run in $(FLAT_RUNS); do \
-	  code=$${run%_*}; mode=$${run#*_}; corner=$$( [ $$code = SS ] && echo slow || echo fast ); \
+	  code=$${run%_*}; mode=$${run#*_}; corner=$$(case $$code in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
 	  FLAT_MODE=$$mode $(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,$$corner $$code) > $(TOP)/flat_$$run.log 2>&1 || status=1; \
 	  grep -h "^FLAT" $(TOP)/flat_$$run.log || { echo "FLAT FAIL $$run: no verdict"; status=1; }; \
 	done; exit $$status

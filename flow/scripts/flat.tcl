@@ -121,9 +121,17 @@ foreach index {0 1 2 3 4 5 6 7} {
 # which the link receivers, the trigger link and the AHB master are to be clocked (integration notes)
 puts $report ""
 puts $report [format "%-10s %8s %8s %8s %6s" ports mean min max count]
-foreach {group pattern} {ingress {ing_*} output {out_*} ahb {ahb_* hresetn}} {
+set port_groups {}
+foreach port [get_ports ing_*] {
+  regexp {^ing_([a-z]+)\[([0-9]+)\]$} [get_full_name $port] -> field bit
+  set width [dict get {data 64 event 4 valid 1 last 1 ready 1} $field]
+  dict lappend port_groups link[expr {$bit / $width}] $port
+}
+dict set port_groups output [get_ports out_*]
+dict set port_groups ahb [get_ports {ahb_* hresetn}]
+dict for {group ports} $port_groups {
   set pins {}
-  foreach port [get_ports $pattern] {
+  foreach port $ports {
     if {[get_property $port direction] eq "input"} {
       lappend pins {*}[register_clock_pins [get_fanout -from $port -endpoints_only -flat]]
     } else {
