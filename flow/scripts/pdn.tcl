@@ -50,6 +50,35 @@ if {$design eq "cfe_top"} {
 pdngen
 
 if {$design eq "cfe_top"} {
+  # An M9 strap that only just overlaps the end of an M6 strap, at a slice's edge or at the end of a
+  # margin's strap, gets a one-cut stack whose M8 pad is narrower than the 60 nm that M8 needs.
+  # Such stacks are taken out whole; the M6 strap keeps its other landings.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set narrow [expr {round(0.06 * $dbu)}]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set boxes {}
+    set places {}
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend boxes [list $box $centre]
+        foreach shape [[$box getBlockVia] getBoxes] {
+          if {[[$shape getTechLayer] getName] eq "M8" && [$shape getDX] < $narrow} { dict set places $centre 1 }
+        }
+      }
+    }
+    foreach entry $boxes {
+      lassign $entry box centre
+      if {[dict exists $places $centre]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "removed $removed vias of stacks with an M8 pad under 60 nm"
+
   # every channel between two slices of a row must hold a whole M9 strap of each net, since the
   # slices have no M9 of their own and a narrow strap there would feed the channel's cells poorly
   set m9 [[ord::get_db_tech] findLayer M9]
