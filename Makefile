@@ -125,9 +125,10 @@ $(2)/final.hash: $(2)/eco.odb FORCE
 $(2)/final.odb: $(2)/final.hash
 	$$(call layout,$(1),$(2),flow/scripts/final.tcl) > $(2)/final.log 2>&1
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
+	@:
 
 # GDS: cells and macros merged into the routed DEF by KLayout, then pin shapes copied onto their metal
-$(2)/final.gds: $(2)/final.def $(4) flow/scripts/pins.py
+$(2)/final.gds: $(2)/final.odb $(2)/final.def $(4) flow/scripts/pins.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(abspath $(3)) --reference-dir $(2) > $(2)/gds.log 2>&1
 	cd $(2) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
