@@ -23,18 +23,51 @@ puts $file "before_hold_wns_ps [format %.1f $hold_before]"
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build/reports/eco_hold_before.txt
 
 # a round: unchanged cells held in place, hold and then setup repaired inside an incremental global route,
-# and only the touched nets routed again
-if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+# and only the touched nets routed again; hold is repaired only where it misses, since every hold repair
+# also pads ends that meet it, which costs the input ports' setup
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held [$inst getName] }
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Hold repair before routing padded some input port paths beyond what the routed tree needs, and
+  # that padding costs their setup at SS. Hold buffers with a single load come out of such a path,
+  # nearest the register first, while its hold slack at FF keeps the port margin.
+  set trimmed 0
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk hclk}} { continue }
+    set late [lindex [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack] 0]
+    if {$late eq "" || [get_property $late slack] >= $eco_setup_margin} { continue }
+    set early [lindex [find_timing_paths -from $port -path_delay min -corner fast -sort_by_slack] 0]
+    if {$early eq ""} { continue }
+    set spare [expr {[get_property $early slack] - $eco_port_hold_margin}]
+    set steps [lmap point [get_property $early points] {
+      list [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }]
+    for {set i [expr {[llength $steps] - 1}]} {$i >= 2} {incr i -1} {
+      if {![regexp {^(hold[0-9]+)/Y$} [lindex $steps $i 0] -> buffer]} { continue }
+      set delay [expr {[lindex $steps $i 1] - [lindex $steps [expr {$i - 2}] 1]}]
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"]
+      if {[llength $loads] != 1 || $delay > $spare} { break }
+      remove_buffers [get_cells $buffer]
+      set spare [expr {$spare - $delay}]
+      incr trimmed
+    }
+  }
+  puts $file "hold_buffers_trimmed $trimmed"
+
+  if {$hold_before < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
   set_case_analysis 0 [get_ports scan_en]
-  if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
+  set setup_repaired [expr {[worst_slack -max] < $eco_setup_margin}]
+  if {$setup_repaired} { repair_timing -setup -setup_margin $eco_setup_margin }
   unset_case_analysis [get_ports scan_en]
-  foreach inst $held { $inst setPlacementStatus PLACED }
+  if {$setup_repaired} { repair_timing -hold -hold_margin 0 -hold_missed_only }
+  foreach name $held {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+  }
   detailed_placement
   global_route -end_incremental -allow_congestion
   guard_memory_pins

@@ -57,9 +57,14 @@ set clock_skew_limit 25
 
 # repair; SLVT comes in behind the tree only, where setup still misses
 set setup_margin 10
-set hold_margin 10
+# small, since each hold repair also pads ends that meet it, and the input ports' padding costs their setup
+set hold_margin 4
 set allow_slvt_after_tree 1
 set eco_hold_margin 5
+# the flat timing's input paths start from a mean port clock some 9 ps later than this level's own view,
+# which costs them setup there and gives them as much hold
+set eco_setup_margin 12
+set eco_port_hold_margin 5
 
 # global route
 set routing_adjustment 0.25
