@@ -11,15 +11,17 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
         eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed \
-        ci-flow equivalence-slice early ci-slice-function ci-top-function ci-layout FORCE
+        ci-flow equivalence-slice early ci-tests ci-slice-function ci-top-function ci-layout FORCE
 
 # every landing: model and script tests, the function checks and coverage of both levels (coverage
 # since RTL freeze) and the top's mutants, the slice through placement with its checks and
-# equivalence, and the constraints of both levels; the three groups run side by side
-CI_MUTANT_THREADS ?= 9
+# equivalence, and the constraints of both levels; the four groups run side by side
+CI_MUTANT_THREADS ?= 8
 test:
+	$(MAKE) -j 4 --output-sync=target ci-tests ci-slice-function ci-top-function ci-layout
+
+ci-tests:
 	python3 -m pytest -q model tests
-	$(MAKE) -j 3 --output-sync=target ci-slice-function ci-top-function ci-layout
 
 ci-slice-function:
 	signoff run signoff/cfe_slice.toml --only lock,design,bench,coverage --out build/signoff-ci/cfe_slice -j 2
