@@ -4,6 +4,8 @@ set_dont_use *_ASAP7_75t_SL
 if {$allow_slvt_after_tree} { unset_dont_use *_ASAP7_75t_SL }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set extraction_rules $platform/rcx_patterns.rules
+if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
+if {![info exists eco_port_hold_margin]} { set eco_port_hold_margin $eco_hold_margin }
 
 # misses on extracted wires, functional and shift paths together; the extraction is read back as SPEF for
 # each corner, so that the repairs keep it for the nets that they leave alone

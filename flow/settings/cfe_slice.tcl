@@ -40,5 +40,3 @@ set allow_slvt_after_tree 0
 # global route
 set routing_adjustment 0.20
 set eco_hold_margin 5
-set eco_setup_margin 0
-set eco_port_hold_margin 5
