@@ -19,8 +19,8 @@ import sys
 DIE_WIDTH = 744.768
 DIE_HEIGHT = 299.16
 # M9 straps (um): centre of the first strap of each net and the strap pitch, as the grid draws them
-STRAP_PITCH = 7.2
-FIRST_STRAP = {"VDD": 5.48, "VSS": 1.88}
+STRAP_PITCH = 5.4
+FIRST_STRAP = {"VDD": 5.48, "VSS": 2.78}
 # bumps (um): pitch of each net's grid
 BUMP_PITCH = 43.2
 # pad of a bump (um); a bump's centre stands at least half a pad inside the die

@@ -20,8 +20,8 @@ M6_FIRST = {"VDD": 0.897, "VSS": 0.513}
 M6_PITCH = 5.4
 M6_COUNT = 21
 # top level (um): centre of the first M9 strap of each net, their pitch, and the slice columns' west edges
-M9_FIRST = {"VDD": 5.48, "VSS": 1.88}
-M9_PITCH = 7.2
+M9_FIRST = {"VDD": 5.48, "VSS": 2.78}
+M9_PITCH = 5.4
 # a via stack lands on the M6 strap with two columns of cuts, 0.628 um across
 STACK_WIDTH = 0.628
 M6_WIDTH = 0.288

@@ -22,14 +22,15 @@ set strap_pitch 5.4
 set m6_strap_first 0.369
 set m6_strap_span 0.672
 # M9 straps cross the slices' M6 straps, and the via stacks at the crossings are the landing points.
-# Both nets repeat every 7.2 um: a 2.0 um strap, the widest the kit allows, and 1.6 um to the next,
-# so that every channel holds a whole strap of each net and no strap needs a join. The offset keeps
-# every strap either clear of the M6 straps in the east and west margins or 0.7 um over them: a
-# strap that just overlaps the end of one gets a one-cut stack whose M8 pad is too narrow.
-set m9_pitch 7.2
-set m9_width 2.0
-set m9_spacing 1.6
-set m9_offset 0.8
+# Both nets repeat every 5.4 um: a 1.7 um strap and 1.0 um to the next, the spacing that M9 needs
+# beside wide metal. Closer straps give the slices more landing points and shorter strap ends than
+# wider ones would, and every channel holds a whole strap of each net, so no strap needs a join.
+# The offset keeps the straps either clear of the M6 straps in the east and west margins or 0.7 um
+# over them, and keeps the last strap short of the core's east edge, where the grid would clip it.
+set m9_pitch 5.4
+set m9_width 1.7
+set m9_spacing 1.0
+set m9_offset 1.7
 # a stack takes two columns of bar cuts 0.34 um apart, which keeps its M7 pad within the 0.64 um
 # that M7 allows across and the cuts 45 nm apart
 set stack_columns 2
