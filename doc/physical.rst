@@ -158,7 +158,9 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals route on M2 to M6, clocks on M4 to M6. M1 carries only cell pins and
-rails.
+rails. Along the port edge the slice's router keeps M4 and M6 off the lowest
+0.15 um, so that the slice's own wires reach each pin from inside and leave its
+outer end to the top's wire on M5.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -250,10 +252,11 @@ Power grid
 
 Where the top has rows it has rails on M1 and M2 and M5 and M6 straps as in
 the slice. M8 straps (1.6 um, 10.8 um pitch) run across the whole die, and M9
-straps run over the whole die, 2.0 um wide, the widest that M9 allows, with
-both nets repeating every 7.2 um (1.6 um between a VDD and a VSS strap).
-M9 is thin in this kit, so it carries most of the drop; the grid gets its
-metal from more straps rather than wider ones. A via stack from M6 to M9
+straps run over the whole die, 1.7 um wide, with both nets repeating every
+5.4 um (1.0 um between a VDD and a VSS strap, the spacing that M9 needs beside
+wide metal). M9 is thin in this kit, so it carries most of the drop; the grid
+gets its metal from more straps rather than wider ones, which also gives the
+slices more landing points. A via stack from M6 to M9
 cannot pass an M8 strap of the other net, so the M8 straps lie between the
 M6 strap pairs: 3.78 um above the lower edge of the core over the band and the
 margins, and over the slices 3.78 um above the lower edge of an unmirrored
@@ -264,8 +267,8 @@ Where an M9 strap crosses an M6 supply strap of its net, a via stack joins
 them. Each stack has two columns of bar cuts (0.288 um long) 0.34 um apart
 and four rows 0.08 um apart on V6, so that its M7 pad is 0.628 um across,
 within the 0.64 um that M7 allows, and its cuts keep the 45 nm that V6 and V7
-need. Over a slice the stacks are the landing points, 7.2 um apart along
-every M6 strap. Mirroring about the horizontal axis keeps the x positions, so
+need. Over a slice the stacks are the landing points, 5.4 um apart along
+every M6 strap, so that no strap end lies more than 5.4 um from one. Mirroring about the horizontal axis keeps the x positions, so
 the landing points are the same in both rows. The slice's own IR check is
 fed at these landing points: ``flow/landings.py`` writes them
 (``signoff/cfe_slice.landings.toml``), for each net at the column of slices
@@ -274,20 +277,23 @@ whole number of M9 pitches, and feeds each crossing over the width of its
 stack. The top may drop 2.0% of each rail.
 
 A channel between two slices (9.9 um) is wider than a strap and its pitch
-(9.2 um), so it always holds a whole M9 strap of each net, and the grid
+(7.1 um), so it always holds a whole M9 strap of each net, and the grid
 script stops if one does not. The margins between the die's east and west
 edges and the outer slices hold, outside the band, only the buffers at the
 band's edge. Their M6 straps end 2.07 um short of the slices. The M9 offset
-(0.8 um from the core's west edge) puts every strap either clear of these M6
-straps or at least 0.7 um over them, since a strap that only just overlaps the
-end of one gets a one-cut stack whose M8 pad is narrower than M8 allows. The
+(1.7 um from the core's west edge) puts every strap either clear of these M6
+straps or at least 0.7 um over them, and keeps the last strap short of the
+core's east edge, where the grid generator would clip it to a sliver. The
 east margin then has stacks of both nets and the west margin of VSS only;
-the west margin's VDD straps are fed through the band's M5 and M6 straps.
+the west margin's VDD straps are fed through the band's M5 and M6 straps. A
+strap that only just overlaps the end of an M6 strap, at a slice's edge,
+gets a one-cut stack whose M8 pad is narrower than M8 allows; the grid script
+takes such stacks out.
 
 The bumps stand on the M9 straps. The VDD and the VSS bumps each form a square
-grid of 43.2 um pitch, six strap pitches, so that every bump of a net lands
+grid of 43.2 um pitch, eight strap pitches, so that every bump of a net lands
 on the same place of a strap; the VSS grid is shifted by half a pitch in y
-and by 18.0 um in x (the strap of its net next to the half pitch), which makes
+and by 18.9 um in x (the strap of its net next to the half pitch), which makes
 a checkerboard. The rows are centred on the die: 126 VDD bumps and, since the
 die is 17.2 bump pitches wide, 119 VSS bumps. A bump's 16 um pad meets the M9
 strap of its net that runs under it, so ``flow/bumps.py`` writes for each bump
