@@ -25,6 +25,11 @@ S7   port buffers                   final         +32.0      0        +10.3    0
 S10  bnd_last reset (RTL)           place         +44.7      0        --       --        --    --        38,565
 S10                                 groute        +34.5      0        +10.5    0         --    6,347     39,890
 S10                                 final         +40.3      0        +11.1    0         0     6,347     39,890
+S13  two lanes, 175.392 um outline  place         +53.2      0        --       --        --    --        36,866
+S13                                 groute        +27.6      0        +11.9    0         --    6,071     38,401
+S13                                 final         +38.7      0        +10.3    0         0     6,071     38,401
+S14  M4/M6 off the pin edge, 0.2    final         +38.2      0        +11.7    0         1     --        --
+S15  the same at 0.15 um            final         +38.7      0        +10.3    0         0     6,071     38,401
 ===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
 
 Top
@@ -61,6 +66,14 @@ T12                                 groute        -10.2      -18        +10.0   
 T12                                 final         +8.7       0          +12.3    68        0      10,827    63,776
 T14  M5 guard at the slices' clock  final         +8.7       0          +12.3    68        0      10,827    63,775
 T14  pins (route stage)
+T16  two lanes, M9 2.0 um at 7.2    final         -0.3       -0.3       +12.0    38        8      10,324    58,349
+T17  top guard along slice pins     droute        --         --         --       --        110    --        --
+T18  slice S15, M9 offset 0.8 um    final         +13.5      0          +12.2    38        0      --        --
+T19  narrow stacks taken out        place         -67.7      -240       --       --        --     --        48,172
+T19                                 groute        +0.1       0          +10.0    38        --     10,177    57,119
+T19                                 final         +2.2       0          +12.0    38        0      10,412    60,178
+T20  M9 1.7 um at 5.4, hold margin  groute        +4.7       0          +4.0     60        --     10,180    56,655
+T20  4 ps, ECO hold-chain trim      final         +13.0      0          +8.2     60        0      10,200    56,947
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs
