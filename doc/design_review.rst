@@ -147,8 +147,11 @@ was worked against the design as it now stands.
      - Port budgets count from the mean clock arrival at the port registers.
        The integration notes require the link receivers and the trigger link
        to be clocked at that arrival, within a stated window per corner.
-     - Sign-off port budgets and port skew after the clock tree. The latency
-       window is measured on the routed top.
+     - Sign-off port budgets and port skew after the clock tree. The flat
+       timing (``make flat-timing``) reports the arrival at each link's port
+       registers at SS, TT and FF; on layout T20 the links arrive within 8 ps
+       of each other, and the integration notes give the window that the
+       receivers and the trigger link must meet.
    * - R2-4
      - A slice full of growth cells with one seed at its center overflows a
        64-entry frontier queue. Waiting pushes hang the slice, and dropped

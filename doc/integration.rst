@@ -43,21 +43,41 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of the routed
-layout T14 (``make flat-timing``) and change with every new layout of the top.
+layout T20 (``make flat-timing``, functional mode) and change with every new
+layout of the top.
 
-============  ===========  ===========  ===================  ===================
-ports         arrival, SS  arrival, FF  launch may part by   capture may part by
-============  ===========  ===========  ===================  ===================
-``ing_*``     456 ps       255 ps       -24 to +11 ps        -94 to +32 ps
-``out_*``     466 ps       252 ps       -34 to +149 ps       -117 to +59 ps
-``ahb_*``     174 ps       86 ps        -16 to +682 ps       -632 to +50 ps
-============  ===========  ===========  ===================  ===================
+=============  ===========  ===========  ===========
+ports          arrival, SS  arrival, TT  arrival, FF
+=============  ===========  ===========  ===========
+link 0         433 ps       332 ps       239 ps
+link 1         433 ps       331 ps       238 ps
+link 2         434 ps       331 ps       238 ps
+link 3         433 ps       331 ps       238 ps
+link 4         430 ps       325 ps       232 ps
+link 5         427 ps       323 ps       230 ps
+link 6         426 ps       322 ps       230 ps
+link 7         428 ps       325 ps       233 ps
+``out_*``      441 ps       334 ps       236 ps
+``ahb_*``      170 ps       123 ps       84 ps
+=============  ===========  ===========  ===========
 
-Arrivals are the mean over the port registers, counted from the ``clk`` pin
-(``hclk`` for the AHB ports), and the registers of each group lie within 10 ps
-of it. A positive figure means a later neighbor clock. The ingress leaves
-almost no room for a late launch at SS: the link receivers must be clocked at
-the block's arrival, or their budget must shrink by the difference.
+Arrivals are the mean over each group's port registers, counted from the
+``clk`` pin (``hclk`` for the AHB ports). The registers of a link lie within
+14 ps of each other at SS. The window is set by the worst register of each
+group, so one window holds for all eight links:
+
+============  ===================  ===================
+ports         launch may part by   capture may part by
+============  ===================  ===================
+``ing_*``     -16.8 to +13.0 ps    -79.0 to +33.2 ps
+``out_*``     -35.4 to +142.0 ps   -147.8 to +86.5 ps
+``ahb_*``     -9.4 to +597.2 ps    -575.4 to +52.0 ps
+============  ===================  ===================
+
+A positive figure means a later neighbor clock. Each link receiver must
+launch within 13 ps after and 17 ps before its link's arrival above, at the
+corner where it runs, and the trigger link must capture within 148 ps before
+and 87 ps after the output's arrival.
 
 Resets and bring-up
 -------------------
@@ -86,5 +106,7 @@ Static IR drop is divided between the levels: each slice may drop 1.0% of
 each rail and the top 2.0%, so that the sum stays within 3%. Each memory is
 counted at 3 mW. The chip must feed the top's M9 grid at bump points on the
 pitch given in the physical plan: for each net a 43.2 um square grid on its
-M9 straps, 126 bumps each, VDD and VSS in a checkerboard, the points listed in
-``signoff/cfe_top.bumps.toml``.
+M9 straps (126 VDD and 119 VSS bumps), VDD and VSS in a checkerboard, the
+points listed in ``signoff/cfe_top.bumps.toml``. The top lands on each slice's
+M6 straps through via stacks 5.4 um apart, the feed of the slice's own IR
+check (``signoff/cfe_slice.landings.toml``).
