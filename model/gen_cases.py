@@ -741,8 +741,8 @@ def replay_slice(recips_slice, edge, waiting=6, chain=30):
 def look_order(recips_slice):
     """Three seeds in a row, where the first grows a chain while the other two wait. The
     second's six neighbor entries are empty cells of bank 1, so its looks hold that bank.
-    The third's five first entries are empty cells of bank 2 and its sixth a free boundary
-    cell of bank 1, whose input word holds an empty cell of bank 0."""
+    The third's first entry is a free boundary cell of bank 1, whose input word holds an
+    empty cell of bank 0, and its other five are empty cells of bank 2."""
     energies = [0] * m.CELLS
     lists = {}
     first, second, third = cell_at(20, 4), cell_at(24, 4), cell_at(24, 8)
@@ -760,7 +760,7 @@ def look_order(recips_slice):
     lists[second] = [cell for cell in empty if m.bank_of(cell) == 1][:6]
     far = cell_at(28, 13)
     assert m.bank_of(far) == 1 and m.bank_of(cell_at(28, 12)) == 0
-    lists[third] = [cell for cell in empty if m.bank_of(cell) == 2 and cell // 4 != far // 4][:5] + [far]
+    lists[third] = [far] + [cell for cell in empty if m.bank_of(cell) == 2 and cell // 4 != far // 4][:5]
     energies[far] = energy_for(m.BOUNDARY, recips_slice[far])
     return energies, lists
 
@@ -799,8 +799,8 @@ def candidates():
         "about": "Grower and merge orders, with neighbor words written for the purpose.\n"
                  "  event 0: in every slice, seeds at (20,4), (24,4) and (24,8); the first grows "
                  "a chain of ten growth cells while the others wait as candidates. The second "
-                 "names six empty cells of bank 1, the third five empty cells of bank 2 and "
-                 "then the free boundary cell (28,13) of bank 1, which only the third claims.\n"
+                 "names six empty cells of bank 1, the third the free boundary cell (28,13) "
+                 "of bank 1 and then five empty cells of bank 2; only the third claims (28,13).\n"
                  "  event 1: slice 0 opens label 94 at a growth cell of its edge list whose "
                  "neighbor word names only a growth cell of label 0, so label 94 merges into "
                  "label 0; seed 32 is heavy, so both records are sent.\n"

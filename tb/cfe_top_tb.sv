@@ -414,6 +414,7 @@ module cfe_top_tb;
   int ahb_next_id = 0;
   int ahb_wait_cycles = 0;
   bit bus_reset_req = 1'b1;
+  int bus_release_hcycle = 0;
   event bus_tick;
 
   logic        s_hready = 1'b1;
@@ -481,6 +482,7 @@ module cfe_top_tb;
     if (!hresetn) begin
       // released on this edge, with the first transfer already on the bus
       hresetn = 1'b1;
+      bus_release_hcycle = hcycle;
       ahb_drive_address();
       return;
     end
@@ -1268,6 +1270,36 @@ module cfe_top_tb;
     set_run(1'b0);
     wait_status(0, 1'b1, 2000, "idle");
     sweep_core_reset();
+    reset_window();
+  endtask
+
+  // rst_n acts within 8 clk cycles of either edge, and STATUS.core_reset follows through the
+  // two-stage hclk synchronizer: a read whose address phase comes on the third hclk edge after
+  // those 8 cycles must see it, at every phase of hclk against clk
+  task automatic reset_window();
+    int id;
+    int resp;
+    logic [31:0] value;
+    for (int round = 0; round < 6; round++) begin
+      core_cycles(round);
+      core_reset_req = 1'b1;
+      core_cycles(9);
+      bus_cycles(1);
+      id = ahb_send(1'b0, ADDR_STATUS, '0);
+      ahb_wait(id, resp, value);
+      check(resp == RESP_OKAY && value[2],
+            $sformatf("round %0d: STATUS %08h, %s, 8 clk cycles after rst_n fell", round, value, resp_text(resp)));
+      core_cycles(32);
+      core_reset_req = 1'b0;
+      core_cycles(9);
+      bus_cycles(1);
+      id = ahb_send(1'b0, ADDR_STATUS, '0);
+      ahb_wait(id, resp, value);
+      check(resp == RESP_OKAY && !value[2],
+            $sformatf("round %0d: STATUS %08h, %s, 8 clk cycles after rst_n rose", round, value, resp_text(resp)));
+      wait_core_ready($sformatf("reset window round %0d", round));
+    end
+    $display("cycle %0d: rst_n window checked at both edges", cycle);
   endtask
 
   // hclk cycles from the address phase of a CTRL write (kind 0) or table write (kind 1) to its end
@@ -1369,6 +1401,13 @@ module cfe_top_tb;
       bus_reset_req = 1'b0;
       ahb_wait(id, resp, value);
       check(resp == RESP_OKAY, $sformatf("first transfer after hresetn: STATUS read ended %s", resp_text(resp)));
+      // STATUS may read 0 for four hclk cycles after the release and no longer: a read
+      // whose address phase comes on the fifth edge sees run and core_reset as they are
+      while (hcycle < bus_release_hcycle + 3) @(bus_tick);
+      id = ahb_send(1'b0, ADDR_STATUS, '0);
+      ahb_wait(id, resp, value);
+      check(resp == RESP_OKAY && value[2:1] == 2'b01,
+            $sformatf("STATUS read four hclk cycles after hresetn: %08h, %s", value, resp_text(resp)));
       // the synchronised copies restart with hresetn
       wait_status(1, 1'b1, 20, "run seen again after hresetn");
       wait_status(2, 1'b0, 20, "core_reset clear after hresetn");
@@ -1701,6 +1740,60 @@ module cfe_top_tb;
     release_links();
     set_run(1'b1);
     finish_stream("events around a held event");
+    set_run(1'b0);
+
+    // run cleared while one link is an event ahead, and the others' next event a single
+    // word that both starts and ends it
+    for (int ahead = 0; ahead < LINKS; ahead += LINKS - 1) begin
+      lag_of_one(ahead);
+    end
+
+    // grower and merge orders that need neighbor words of their own
+    next_case();
+    run_case("candidates");
+  endtask
+
+  task automatic lag_of_one(input int ahead);
+    int start;
+    bit ready;
+    string what;
+    what = $sformatf("links one event behind link %0d", ahead);
+    // the count of started events goes back to zero only with rst_n, and the framing
+    // checks left link 3 an event short
+    next_case();
+    clear_streams();
+    for (int e = 0; e < 4; e++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        if (e == 2 && k != ahead) append_event(k, 4'(e + 11 + ahead), 1, 0);
+        else append_event(k, 4'(e + 11 + ahead), 256, 255);
+      end
+      expect_status(4'(e + 11 + ahead), e == 2, 1'b0, 1'b0);
+    end
+    index_streams();
+    start_streams(2);
+    link_stop[ahead] = event_start(ahead, 2) + 24;
+    set_run(1'b1);
+    start = cycle;
+    do begin
+      if (cycle - start > 6000) fatal({what, ": link did not start event 2"});
+      core_cycles(4);
+      ready = link_pos[ahead] > event_start(ahead, 2);
+      for (int k = 0; k < LINKS; k++) begin
+        if (k != ahead && link_pos[k] != event_start(k, 2)) ready = 1'b0;
+      end
+    end while (!ready);
+    set_run(1'b0);
+    release_links();
+    wait_status(0, 1'b1, 6000, {what, ": idle after run cleared"});
+    wait_output(exp_event_start[3], 4000, what);
+    core_cycles(1000);
+    for (int k = 0; k < LINKS; k++) begin
+      check(link_pos[k] == event_start(k, 3),
+            $sformatf("%s: link %0d stopped at word %0d, expected %0d (end of event 2)", what, k, link_pos[k], event_start(k, 3)));
+    end
+    check(exp_pos == exp_event_start[3], $sformatf("%s: output went past event 2 with run clear", what));
+    set_run(1'b1);
+    finish_stream(what);
     set_run(1'b0);
   endtask
 
