@@ -6,7 +6,7 @@ via stack, so a slice is fed at those crossings, not over the whole length of it
 straps repeat every M9_PITCH over the die, and the slice pitch is no whole number of M9 pitches,
 so each column of slices sees the crossings at another place. For each net this script takes the
 column whose end of a strap lies farthest from a crossing, and feeds every crossing of that column
-on every M6 strap of the net over the width of the via stack: feed points one M6 strap width apart,
+on every M6 strap of the net over the width of its via stacks: feed points one M6 strap width apart,
 as many as fit in it and lie on the slice (each point stands for a square of the M6 strap).
 
 Writes the [power] sources of the slice's sign-off configuration (signoff/cfe_slice.landings.toml).
@@ -22,8 +22,10 @@ M6_COUNT = 21
 # top level (um): centre of the first M9 strap of each net, their pitch, and the slice columns' west edges
 M9_FIRST = {"VDD": 5.48, "VSS": 2.78}
 M9_PITCH = 5.4
-# a via stack lands on the M6 strap with two columns of cuts, 0.628 um across
+# a via stack lands on the M6 strap with two columns of cuts, 0.628 um across; over a slice the grid
+# puts two of them 0.55 um either side of the strap's centre where both fit on the slice
 STACK_WIDTH = 0.628
+STACK_SHIFT = 0.55
 M6_WIDTH = 0.288
 COLUMNS = (6.48, 191.808, 377.136, 562.464)
 
@@ -48,10 +50,18 @@ def worst_column(net):
 
 
 def across(x):
-    """Feed points of one crossing, centred on the via stack, one M6 strap width apart."""
+    """Feed points of one crossing, one M6 strap width apart on each of its via stacks."""
     count = int(STACK_WIDTH / M6_WIDTH + 1e-9)
-    first = x - (count - 1) * M6_WIDTH / 2
-    return [round(first + i * M6_WIDTH, 3) for i in range(count)]
+    reach = STACK_SHIFT + STACK_WIDTH / 2
+    if x - reach >= -1e-9 and x + reach <= SLICE_WIDTH + 1e-9:
+        centres = [x - STACK_SHIFT, x + STACK_SHIFT]
+    else:
+        centres = [x]
+    points = []
+    for centre in centres:
+        first = centre - (count - 1) * M6_WIDTH / 2
+        points += [round(first + i * M6_WIDTH, 3) for i in range(count)]
+    return points
 
 
 def inside(points):
@@ -70,7 +80,7 @@ def main():
         ys = [round(M6_FIRST[net] + i * M6_PITCH, 3) for i in range(M6_COUNT)]
         out.write(f"# {net}: the column at x = {west} um, {len(xs)} crossings on each of {len(ys)} straps; "
                   f"strap ends {xs[0]} and {round(SLICE_WIDTH - xs[-1], 3)} um from the nearest crossing, "
-                  f"{len(across(0.0))} points across each\n")
+                  f"{len(across(SLICE_WIDTH / 2))} points across each\n")
         out.write(f"sources.{net} = [\n")
         for y in ys:
             for x in xs:

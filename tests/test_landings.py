@@ -40,3 +40,9 @@ def test_worst_column_has_the_widest_unfed_end():
 
 def test_points_off_the_strap_are_dropped():
     assert landings.inside([-0.1, 0.144, 175.28, 175.248]) == [0.144, 175.248]
+
+
+def test_two_stacks_where_both_fit_on_the_slice():
+    middle = landings.across(landings.SLICE_WIDTH / 2)
+    assert len(middle) == 4
+    assert landings.across(0.5) == [0.356, 0.644]

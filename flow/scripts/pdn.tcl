@@ -50,6 +50,75 @@ if {$design eq "cfe_top"} {
 pdngen
 
 if {$design eq "cfe_top"} {
+  # Over a slice each landing is doubled: the M6-to-M8 part of a full stack is put in twice, 0.55 um
+  # either side of the strap's centre, and an M8 bar joins both to the stack's M8-to-M9 vias. One
+  # stack lands on 0.63 um of the slice's M6 strap, the most that its M7 pad allows, and the slice's
+  # drop at the accumulator memory needed more (1.03% against 1.0% with one stack).
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set shift [expr {round(0.55 * $dbu)}]
+  set full [expr {round(0.628 * $dbu)}]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set slice_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "cfe_slice"} { lappend slice_boxes [$inst getBBox] }
+  }
+  set stacks {}
+  foreach net_name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      set lower {}
+      set upper {}
+      foreach box [$wire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set name [[$box getBlockVia] getName]
+        if {[string match via6_7_* $name] && [$box getDX] == $full} { dict set lower $place $box }
+        if {[string match via7_8_* $name]} { dict set upper $place $box }
+      }
+      dict for {place box} $lower {
+        if {![dict exists $upper $place]} { continue }
+        lassign $place x y
+        foreach slice $slice_boxes {
+          if {$x - $shift - $full / 2 >= [$slice xMin] && $x + $shift + $full / 2 <= [$slice xMax] &&
+              $y > [$slice yMin] && $y < [$slice yMax]} {
+            lappend stacks [list $wire $box [dict get $upper $place] $x $y]
+          }
+        }
+      }
+    }
+  }
+  # a via is placed by its origin; its shapes are drawn around it
+  proc via_centre {via} {
+    set x0 {}
+    foreach shape [$via getBoxes] {
+      if {$x0 eq "" || [$shape xMin] < $x0} { set x0 [$shape xMin] }
+      if {![info exists x1] || [$shape xMax] > $x1} { set x1 [$shape xMax] }
+      if {![info exists y0] || [$shape yMin] < $y0} { set y0 [$shape yMin] }
+      if {![info exists y1] || [$shape yMax] > $y1} { set y1 [$shape yMax] }
+    }
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  }
+  foreach stack $stacks {
+    lassign $stack wire lower upper x y
+    set lower_via [$lower getBlockVia]
+    set upper_via [$upper getBlockVia]
+    lassign [via_centre $lower_via] lower_dx lower_dy
+    lassign [via_centre $upper_via] upper_dx upper_dy
+    set pad_half 0
+    foreach shape [$upper_via getBoxes] {
+      if {[$shape getTechLayer] eq $m8} { set pad_half [expr {([$shape yMax] - [$shape yMin]) / 2}] }
+    }
+    odb::dbSBox_destroy $lower
+    odb::dbSBox_destroy $upper
+    foreach side {-1 1} {
+      set centre [expr {$x + $side * $shift}]
+      odb::dbSBox_create $wire $lower_via [expr {$centre - $lower_dx}] [expr {$y - $lower_dy}] STRIPE
+      odb::dbSBox_create $wire $upper_via [expr {$centre - $upper_dx}] [expr {$y - $upper_dy}] STRIPE
+    }
+    set bar_half [expr {$shift + round(0.197 * $dbu)}]
+    odb::dbSBox_create $wire $m8 [expr {$x - $bar_half}] [expr {$y - $pad_half}] [expr {$x + $bar_half}] [expr {$y + $pad_half}] STRIPE
+  }
+  puts "doubled [llength $stacks] landings over the slices"
+
   # An M9 strap that only just overlaps the end of an M6 strap, at a slice's edge or at the end of a
   # margin's strap, gets a one-cut stack whose M8 pad is narrower than the 60 nm that M8 needs.
   # Such stacks are taken out whole; the M6 strap keeps its other landings.
