@@ -99,6 +99,11 @@ T15    top T14           SIGNOFF FAIL                     drc (grid via stacks: 
                                                           spacing; M9 width at channel joins), levels
                                                           (slice GDS rewritten with new time stamps);
                                                           27 checks passed
+S16    slice S15         SIGNOFF FAIL                     ir (VSS 1.022%, one stack a landing on the
+                                                          7.2 um grid)
+S17    slice S15         stopped after its IR check       ir (VDD 1.032%, one stack a landing on the
+                                                          5.4 um grid)
+S18    slice S15         SIGNOFF PASS                     none (28 passed), two stacks a landing
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
