@@ -74,6 +74,8 @@ T19                                 groute        +0.1       0          +10.0   
 T19                                 final         +2.2       0          +12.0    38        0      10,412    60,178
 T20  M9 1.7 um at 5.4, hold margin  groute        +4.7       0          +4.0     60        --     10,180    56,655
 T20  4 ps, ECO hold-chain trim      final         +13.0      0          +8.2     60        0      10,200    56,947
+T22  two stacks a landing over     groute        +7.4       0          +6.4     45        --     10,135    55,859
+T22  the slices                     final         +13.3      0          +6.0     45        0      10,135    55,859
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs

@@ -8,7 +8,7 @@ with ``--record``, from a checkout of the commit named.
 S16 (commit ``7afe016``, top grid of 2.0 um straps every 7.2 um, one stack a
 landing) failed on IR, and its first start also failed LVS, since the slice
 GDS then in the build was older than its DEF; the GDS rule now follows the
-final database. After the GDS was rebuilt, every other check that S13 reached
+final database. After the GDS was rebuilt, every other check that S16 reached
 passed:
 
 .. code-block:: text
