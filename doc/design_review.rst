@@ -149,7 +149,7 @@ was worked against the design as it now stands.
        to be clocked at that arrival, within a stated window per corner.
      - Sign-off port budgets and port skew after the clock tree. The flat
        timing (``make flat-timing``) reports the arrival at each link's port
-       registers at SS, TT and FF; on layout T20 the links arrive within 8 ps
+       registers at SS, TT and FF; on layout T22 the links arrive within 5 ps
        of each other, and the integration notes give the window that the
        receivers and the trigger link must meet.
    * - R2-4

@@ -43,41 +43,44 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of the routed
-layout T20 (``make flat-timing``, functional mode) and change with every new
+layout T22 (``make flat-timing``, functional mode) and change with every new
 layout of the top.
 
 =============  ===========  ===========  ===========
 ports          arrival, SS  arrival, TT  arrival, FF
 =============  ===========  ===========  ===========
-link 0         433 ps       332 ps       239 ps
-link 1         433 ps       331 ps       238 ps
-link 2         434 ps       331 ps       238 ps
-link 3         433 ps       331 ps       238 ps
-link 4         430 ps       325 ps       232 ps
-link 5         427 ps       323 ps       230 ps
-link 6         426 ps       322 ps       230 ps
-link 7         428 ps       325 ps       233 ps
-``out_*``      441 ps       334 ps       236 ps
-``ahb_*``      170 ps       123 ps       84 ps
+link 0         432 ps       334 ps       241 ps
+link 1         435 ps       335 ps       242 ps
+link 2         435 ps       335 ps       242 ps
+link 3         435 ps       335 ps       242 ps
+link 4         430 ps       332 ps       240 ps
+link 5         435 ps       335 ps       241 ps
+link 6         435 ps       335 ps       241 ps
+link 7         434 ps       334 ps       241 ps
+``out_*``      444 ps       336 ps       238 ps
+``ahb_*``      172 ps       125 ps       85 ps
 =============  ===========  ===========  ===========
 
 Arrivals are the mean over each group's port registers, counted from the
 ``clk`` pin (``hclk`` for the AHB ports). The registers of a link lie within
-14 ps of each other at SS. The window is set by the worst register of each
+13 ps of each other at SS. The window is set by the worst register of each
 group, so one window holds for all eight links:
 
 ============  ===================  ===================
 ports         launch may part by   capture may part by
 ============  ===================  ===================
-``ing_*``     -16.8 to +13.0 ps    -79.0 to +33.2 ps
-``out_*``     -35.4 to +142.0 ps   -147.8 to +86.5 ps
-``ahb_*``     -9.4 to +597.2 ps    -575.4 to +52.0 ps
+``ing_*``     -1.7 to +16.5 ps     -53.1 to +36.0 ps
+``out_*``     -18.4 to +171.7 ps   -141.9 to +75.5 ps
+``ahb_*``     -6.0 to +647.8 ps    -608.7 to +45.1 ps
 ============  ===================  ===================
 
 A positive figure means a later neighbor clock. Each link receiver must
-launch within 13 ps after and 17 ps before its link's arrival above, at the
-corner where it runs, and the trigger link must capture within 148 ps before
-and 87 ps after the output's arrival.
+launch within 16 ps after and 1.7 ps before its link's arrival above, at the
+corner where it runs, and the trigger link must capture within 141 ps before
+and 75 ps after the output's arrival. The ingress window is this narrow
+because the 650 ps input budget leaves 350 ps, of which the clock paths' 5%
+derate takes some 45 ps at SS and the hold buffers of the port paths most of
+the rest.
 
 Resets and bring-up
 -------------------

@@ -10,90 +10,88 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![routed top level, eight slices around the band](doc/images/cfe_top_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `8e480c5`;
-one change since, with its reason from the top's gate-level runs (commit
-`b974594`), holds the slice's assertions until the first reset and leaves
-the synthesized netlist unchanged. Both levels are routed from it to GDS
-(slice S10, top T14). The slice's whole sign-off S12 ends SIGNOFF PASS.
-The top's whole sign-off T15 on T14 reached every check: 27 pass, among them
-timing in both modes at every corner, clocks, routing, LVS, the gate-level
-runs, coverage and mutants. It fails on DRC in the power grid's via stacks
-and M9 width, and on the levels check, since a rebuild had rewritten the
-slice's GDS time stamps after S12; both stand in `signoff/pending`. The late
-change as an ECO has not been started.
+The design is **not signed off**. The slice is: its whole sign-off S18 ends
+SIGNOFF PASS on the routed two-lane slice (commit `027f723`). The top is
+routed on it (layout T22, commit `027f723`), with clean routing, flat
+timing met at every corner and mode, and the project's own checks passing,
+but no whole run of the top has been made on T22, so the top stays open with
+the items in `signoff/pending`. The late change is specified, modelled and
+tested on the patched RTL (`eco/`); its layout ECO has not been started.
+
+The RTL was frozen at commit `8e480c5` with four significance lanes. The
+size trial that the statement of work asks for (`runs/slice_10_size_trial.rst`)
+gave 35,115 cells at two lanes, 36,041 at three and 36,555 at four, so the
+slice now has two lanes (commit `88da2ed`), the freeze it is built from.
 
 ## Targets and results
 
 Each figure names the run that made it. The run table and records are in
-`runs/`.
+`runs/`. S18 is the slice's whole sign-off, T22 the top's layout, "flat" the
+flat timing across both levels of T22 (`make flat-timing`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +46.6 ps, top +5.9 ps, flat +11.3 ps | S12, T15, flat timing of T14 |
-| hold at FF | met | slice +10.5 ps, top +12.1 ps, flat +11.1 ps | the same runs |
-| event time at 10% occupancy | 300 + 1024 / L = 556 cycles (L = 4) | 505.1 cycles | testbench run `workload` (bench check of S12) |
-| slice size | 26,000 cells estimated; the size check allows 78,000 (1.5 times its 52,000) | 36,539 cells, buffers and ties aside | size check of S11 and S12 |
-| top's own logic | 14,000 cells estimated; the size check allows 42,000 (1.5 times its 28,000) | 40,956 cells, buffers and ties aside | top synthesis of T8 (unchanged since), size checks of T9 and T13 |
-| macros | 80 | 80 | T14 |
-| SLVT share | at most 25% | slice 0%, top 19.6% | S10 and T14 (`make own-vt`) |
-| slice utilization at start | 52% | 51.95% (179.712 x 113.4 um) | slice floorplan of S10 |
-| channels between slices | at most 12 um | 9.936 um | T14 (`make own-channels`) |
-| ingress, pin to first flop | 350 ps | inputs land in flops with no logic in front; worst ingress input setup +11.3 ps flat | flat timing of T14 |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps, top +13.3 ps (layout's own timing), flat +16.5 ps | S18, T22, flat |
+| hold at FF | met | slice +9.9 ps, top +6.0 ps, flat +1.7 ps | S18, T22, flat |
+| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles | testbench run `workload` (bench check of S18) |
+| slice size | 26,000 cells estimated; the size check allows 78,000 | 35,105 cells, buffers and ties aside; causes by unit in the physical plan | S18, size trial |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,040 cells synthesized, slices and buffers aside | top synthesis of T22 |
+| macros | 80 | 80 | T22 |
+| SLVT share | at most 25% | slice 0%, top 13.2% | S15 layout, T22 (`make own-vt`) |
+| slice outline | 52% starting utilization, at most 20,380 um2 | 51.88%, 175.392 x 113.4 um = 19,889 um2 | S18 (goal check) |
+| channels between slices | at most 12 um | 9.936 um | T22 (`make own-channels`) |
+| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; worst ingress input setup +16.5 ps flat | flat |
 | growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | testbench |
-| clock balance across the slice ports | 50 ps (physical plan) | 13.0 ps at SS, 6.3 ps at FF | flat timing of T14 |
-| static IR drop, slice | 1.0% | 0.68% fed over the slice's M6 pins; 0.92% on VDD and 0.89% on VSS fed at the top's landing points | S12; IR check of the slice alone (`runs/slice_09_landing_points.rst`) |
-| static IR drop, top | 2.0% | 1.69% on VDD, 1.86% on VSS, fed at 126 bumps of each net at 43.2 um, slices at 64.13 mW | power and IR run of T14 (`runs/top_10_signoff_T14.rst`) |
-| slice clock slew and port skew | 60 ps, 5% or 30 ps | 33.2 ps slew at TT, 10.6 ps port skew at SS | S12 |
-| coverage of lines and branches | 90% | slice 99.0% of lines, 98.4% of branches; top bench 98.9% and 97.2% | S12, T15 |
-| drawn mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20 (hung runs count as caught); slice 26 of 30 and 15 of 20 | T15, S12 |
-| late change as an ECO | at most 3% of slice cells moved | not started | |
+| clock balance across the slice ports | 50 ps (physical plan) | 18.4 ps at SS, 7.9 ps at FF | flat |
+| static IR drop, slice | 1.0% | 0.96% fed at the top's landings (two stacks each) | S18 |
+| static IR drop, top | 2.0% | not measured on T22 (see open items) | |
+| slice clock slew and port skew | 60 ps, 5% or 30 ps | 29.5 ps slew, 6.2 ps port skew | S18 |
+| coverage of lines and branches | 90% | slice 99.2% and 98.6% | S18 |
+| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (S18); top 26 of 30 and 20 of 20 (mutant check on the current testbench, `runs/top_12_mutants.rst`) | S18 |
+| late change as an ECO | at most 3% of slice cells moved | function only: 15 of 15 testbench runs pass on the patched RTL, event time 701.9 cycles | `make eco-bench`, `runs/eco_01_function.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface specification and the review table
-(`doc/`), the bit-exact reference model and its tests (`model/`), the RTL of
-both levels (`rtl/`, frozen), the self-checking testbench with twelve runs
-(`tb/`, `tests/cases/`), constraints by mode, synthesis, floorplan, power
-grid, scan, placement, clock trees, routing and GDS of both levels, the
-equivalence of the placed slice with its RTL, flat timing across both levels
-in both modes, and the own checks of scan shift, reset from X, Vt share and
-channels (`make signoff`, physical plan, Checks).
+Closed: the specification with the late change's seed rule, the interface
+specification and the review table (`doc/`), the bit-exact reference model
+with the seed rule as an option (`model/`), the RTL of both levels (`rtl/`,
+frozen at two lanes), the self-checking testbench with twelve runs (`tb/`,
+`tests/cases/`), constraints by mode, synthesis, floorplan, power grid,
+scan, placement, clock trees, routing and GDS of both levels, the slice's
+whole sign-off (S18), flat timing across both levels at SS, TT and FF in both
+modes, and the own checks of scan shift, reset from X, Vt share and channels
+on T22.
 
 Open:
 
-- The top's whole sign-off T15 fails on DRC, all in the power grid (462 of
-  2,310 windows): 1,614 M7 pads of the M6-to-M9 via stacks wider than the
-  0.64 um that M7 allows, 34,908 V6 cuts of those stacks closer than 45 nm,
-  and 6 places where a channel strap joins a 2.4 um M9 strap beyond M9's
-  2.0 um. The grid needs M9 straps of 2.0 um at most, stacks with fewer
-  columns and a wider cut pitch, and then new layout, IR and whole runs.
-- The levels check of T15 fails: the slice's GDS in T14 is a rebuild with
-  new time stamps that S12 did not judge. GDS files are now written without
-  time stamps; the slice needs a whole run on such a file.
-- The top's IR drop passes with little margin (1.69% and 1.86% against
-  2.0% in T13 and again on T14), and only with the chip feeding it at the bump plan of the
-  physical plan (126 bumps of each net at 43.2 um). The die's east and west
-  margins keep M6 straps without M9 above them (PDN-0178); outside the band
-  they hold 22 buffers, fed through the band.
-- Surviving mutants, each a weakness of the testbench that stays listed: the
-  accumulator's clock-gate enable held open (its registers are read only
-  while a valid bit that also opens the gate is set, so it seems equivalent),
-  the output unit's label-valid register without reset (cleared anyway within
-  the minimum reset), the ingress start limit at a lag of one event (the same
-  as a run-bit crossing one cycle later), the core reset synchronizer one
-  stage short (one cycle earlier inside the specified 8-cycle window), and
-  the grower's bank select for a third waiting seed candidate (no event
-  reaches that order yet). The slice's own draw leaves nine survivors, listed
-  in `runs/slice_08_signoff_guard.rst`.
-- One known difference from a flat clustering of the sector, stated in the
-  specification (boundary merge): a boundary cell claimed by a seedless
-  provisional cluster is lost with it.
-- The slice's IR figure at the top's landing points (0.92%) comes from an IR
-  check of the slice alone; its last whole run S12 was fed over the whole M6
-  pins (0.68%).
-- CI takes 42 to 46 minutes against the 20 it aims at, most of it in the
-  mutant check (`runs/ci_03_clean_clone.rst`).
-- The late change as an ECO.
+- The top has no whole sign-off on T22. Its grid was rebuilt within the
+  kit's widths after T15's DRC failure (M9 straps of 1.7 um every 5.4 um,
+  two-column stacks with 0.628 um M7 pads, two stacks at each landing over
+  the slices, narrow stacks taken out; `runs/top_11_grid_widths.rst`). A
+  trial of the kit's M6 to M9 rules on the grid alone shows only the classes
+  that T15 did not count; the sign-off's own DRC and IR on T22 had not ended
+  when this was written. Both stand in `signoff/pending` with the levels
+  check.
+- Hold at FF is thin on the ingress in the flat timing (+1.7 ps), and the
+  ingress window that the link receivers must meet is -1.7 to +16.5 ps
+  (integration notes); the 350 ps after the input budget is mostly taken by
+  the clock paths' derate and the hold buffers of the port paths.
+- The west margin's VDD M6 straps have no M9 above them and are fed through
+  the band (physical plan, power grid).
+- Surviving mutants, each argued in `runs/top_12_mutants.rst`: at the top the
+  accumulator's clock-gate enable and the label-valid register without reset
+  (both proved equivalent there), the ingress start limit at a lag of one
+  event and the reset synchronizer one stage short (argued equivalent); in the
+  slice's draw seven, among them `tbl_ready` held at 1, for which no test
+  exists, since the specification leaves that outcome undefined.
+- One known difference from a flat clustering, stated in the specification
+  (boundary merge): 0.93 counts of energy lost per event on average at 10%
+  occupancy, 8 of 979 events affected (`model/flat_difference.py`).
+- The late change's layout ECO, its sign-off configurations and the hand-off
+  views of the ECO design.
+- CI ran in 29 minutes on a clean clone while two sign-off runs went on
+  beside it (`runs/ci_04_clean_clone.rst`), against the 20 it aims at; most
+  of it is the top's mutant check.
 
 The sign-off command's open items are listed in `signoff/pending`.
 
@@ -106,7 +104,9 @@ The test command, which CI runs on every landing:
 It runs the model's and the scripts' tests, the lock, design, bench and
 coverage checks of the sign-off command at both levels and the mutant check at
 the top, the slice through placement with its constraint, floorplan and
-equivalence checks, and the early constraint checks of both levels.
+equivalence checks, and the early constraint checks of both levels, in four
+groups side by side. `make eco-bench` runs every testbench run on a copy of
+the RTL and testbench with the late change's patches applied.
 `make signoff` rebuilds both levels to GDS, runs the project's own checks
 (flat timing, scan shift, reset from X, Vt share, channels) and the whole
 sign-off of each level.
@@ -131,6 +131,7 @@ Verilator, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`.
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated test cases and the floorplan check's faulty input |
 | `flow/` | constraints, layout scripts and settings by level |
+| `eco/` | the late change as patches to a copy of the RTL and testbench, and their make include |
 | `tools/` | tool-specific scripts and notes |
 | `signoff/` | sign-off configuration of each level and the open items |
 | `runs/` | run table and run records |
