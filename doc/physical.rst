@@ -267,8 +267,12 @@ Where an M9 strap crosses an M6 supply strap of its net, a via stack joins
 them. Each stack has two columns of bar cuts (0.288 um long) 0.34 um apart
 and four rows 0.08 um apart on V6, so that its M7 pad is 0.628 um across,
 within the 0.64 um that M7 allows, and its cuts keep the 45 nm that V6 and V7
-need. Over a slice the stacks are the landing points, 5.4 um apart along
-every M6 strap, so that no strap end lies more than 5.4 um from one. Mirroring about the horizontal axis keeps the x positions, so
+need. Over a slice each landing has two such stacks, 0.55 um either side of
+the strap's centre, joined by an M8 bar to the strap's M8-to-M9 vias, since
+one stack feeds only 0.63 um of the slice's M6 strap and the slice's drop at
+its accumulator memory needs more (1.03% with one stack, 0.96% with two, in
+the slice's IR check). The landings are 5.4 um apart along every M6 strap, so
+that no strap end lies more than 5.4 um from one. Mirroring about the horizontal axis keeps the x positions, so
 the landing points are the same in both rows. The slice's own IR check is
 fed at these landing points: ``flow/landings.py`` writes them
 (``signoff/cfe_slice.landings.toml``), for each net at the column of slices
