@@ -278,7 +278,7 @@ fed at these landing points: ``flow/landings.py`` writes them
 (``signoff/cfe_slice.landings.toml``), for each net at the column of slices
 whose strap ends lie farthest from a crossing, since the slice pitch is no
 whole number of M9 pitches, and feeds each crossing over the width of its
-stack. The top may drop 2.0% of each rail.
+stacks. The top may drop 2.0% of each rail.
 
 A channel between two slices (9.9 um) is wider than a strap and its pitch
 (7.1 um), so it always holds a whole M9 strap of each net, and the grid
