@@ -44,7 +44,7 @@ flat timing across both levels of T22 (`make flat-timing`).
 | growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | testbench |
 | clock balance across the slice ports | 50 ps (physical plan) | 18.4 ps at SS, 7.9 ps at FF | flat |
 | static IR drop, slice | 1.0% | 0.96% fed at the top's landings (two stacks each) | S18 |
-| static IR drop, top | 2.0% | not measured on T22 (see open items) | |
+| static IR drop, top | 2.0% | 1.73% (12.1 mV) worst rail, fed at the bump plan, slices at 64.47 mW; with the slice's 0.96% within 3% | `--only power,ir` on T22 |
 | slice clock slew and port skew | 60 ps, 5% or 30 ps | 29.5 ps slew, 6.2 ps port skew | S18 |
 | coverage of lines and branches | 90% | slice 99.2% and 98.6% | S18 |
 | drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (S18); top 26 of 30 and 20 of 20 (mutant check on the current testbench, `runs/top_12_mutants.rst`) | S18 |
@@ -69,9 +69,9 @@ Open:
   two-column stacks with 0.628 um M7 pads, two stacks at each landing over
   the slices, narrow stacks taken out; `runs/top_11_grid_widths.rst`). A
   trial of the kit's M6 to M9 rules on the grid alone shows only the classes
-  that T15 did not count; the sign-off's own DRC and IR on T22 had not ended
-  when this was written. Both stand in `signoff/pending` with the levels
-  check.
+  that T15 did not count, and the sign-off's IR check passes on T22 (1.73%,
+  `--only power,ir`); its DRC on T22 had not ended when this was written and
+  stands in `signoff/pending` with the levels check.
 - Hold at FF is thin on the ingress in the flat timing (+1.7 ps), and the
   ingress window that the link receivers must meet is -1.7 to +16.5 ps
   (integration notes); the 350 ps after the input budget is mostly taken by
@@ -89,7 +89,7 @@ Open:
   occupancy, 8 of 979 events affected (`model/flat_difference.py`).
 - The late change's layout ECO, its sign-off configurations and the hand-off
   views of the ECO design.
-- CI ran in 29 minutes on a clean clone while two sign-off runs went on
+- CI ran in 22 minutes on a clean clone while two sign-off runs went on
   beside it (`runs/ci_04_clean_clone.rst`), against the 20 it aims at; most
   of it is the top's mutant check.
 
