@@ -60,3 +60,9 @@ proc route_violations {report} {
   close $file
   return $count
 }
+
+# the new netlist's logic on the routed database; cells that still serve keep their places and wires,
+# and the number of nets with other pins is returned
+proc take_netlist {file} {
+  update_netlist $file
+}
