@@ -1,5 +1,4 @@
 include tools/tools.mk
-include eco/eco.mk
 
 SLICE := build/cfe_slice
 TOP := build/cfe_top
@@ -115,17 +114,20 @@ $(2)/route.hash: $(2)/groute.odb FORCE
 	$$(call stamp,$$@,$(2)/groute.odb flow/scripts/droute.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/route.odb: $(2)/route.hash
 	$$(call layout,$(1),$(2),flow/scripts/droute.tcl) > $(2)/droute.log 2>&1
+endef
 
-# ECO on the routed database for the last misses, then fill and the final database
-$(2)/eco.hash: $(2)/route.odb FORCE
-	$$(call stamp,$$@,$(2)/route.odb flow/scripts/eco.tcl $(call STAGE_SCRIPTS,$(1)))
+# timing ECO on the routed database for the last misses, then fill, the final database and the GDS;
+# the top's also read the slice's abstract, views and GDS, from the folder that $(5) names
+define finish
+$(2)/eco.hash: $(2)/route.odb $(3) FORCE
+	$$(call stamp,$$@,$(2)/route.odb $(3) flow/scripts/eco.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/eco.odb: $(2)/eco.hash
-	$$(call layout,$(1),$(2),flow/scripts/eco.tcl) > $(2)/eco.log 2>&1
+	SLICE=$(5) $$(call layout,$(1),$(2),flow/scripts/eco.tcl) > $(2)/eco.log 2>&1
 
 $(2)/final.hash: $(2)/eco.odb FORCE
 	$$(call stamp,$$@,$(2)/eco.odb flow/scripts/final.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/final.odb: $(2)/final.hash
-	$$(call layout,$(1),$(2),flow/scripts/final.tcl) > $(2)/final.log 2>&1
+	SLICE=$(5) $$(call layout,$(1),$(2),flow/scripts/final.tcl) > $(2)/final.log 2>&1
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
 	@:
 
@@ -139,7 +141,7 @@ $(2)/final.gds: $(2)/final.odb $(2)/final.def $(4) flow/scripts/pins.py
 	klayout -zz -rd input=$(2)/merged.gds -rd output=$$@ -rd top=$(1) -r flow/scripts/pins.py >> $(2)/gds.log 2>&1
 
 $(2)/final.png: $(2)/final.def
-	DESIGN=$(1) BUILD=$(2) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $(2)/picture_final.log 2>&1
+	SLICE=$(5) DESIGN=$(1) BUILD=$(2) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl > $(2)/picture_final.log 2>&1
 endef
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -147,7 +149,9 @@ PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L 
 PLATFORM_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(eval $(call stages,cfe_slice,$(SLICE)))
-$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/final.gds))
+$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef))
+$(eval $(call finish,cfe_slice,$(SLICE),,,$(SLICE)))
+$(eval $(call finish,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/final.gds,$(SLICE)))
 
 # timing views and abstract of a routed level for the one above, one corner a session
 define views
@@ -155,27 +159,30 @@ $(2)/views.hash: $(2)/final.odb FORCE
 	$$(call stamp,$$@,$(2)/final.odb flow/scripts/views.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/views/$(1).lef: $(2)/views.hash
 	mkdir -p $(2)/views
-	$$(call layout,$(1),$(2),flow/scripts/views.tcl,slow SS) > $(2)/views_SS.log 2>&1
-	$$(call layout,$(1),$(2),flow/scripts/views.tcl,typical TT) > $(2)/views_TT.log 2>&1
-	$$(call layout,$(1),$(2),flow/scripts/views.tcl,fast FF) > $(2)/views_FF.log 2>&1
+	SLICE=$(3) $$(call layout,$(1),$(2),flow/scripts/views.tcl,slow SS) > $(2)/views_SS.log 2>&1
+	SLICE=$(3) $$(call layout,$(1),$(2),flow/scripts/views.tcl,typical TT) > $(2)/views_TT.log 2>&1
+	SLICE=$(3) $$(call layout,$(1),$(2),flow/scripts/views.tcl,fast FF) > $(2)/views_FF.log 2>&1
 $(2)/views/$(1)_SS.lib $(2)/views/$(1)_TT.lib $(2)/views/$(1)_FF.lib $(2)/views/$(1).sdc: $(2)/views/$(1).lef
 endef
-$(eval $(call views,cfe_slice,$(SLICE)))
-$(eval $(call views,cfe_top,$(TOP)))
+$(eval $(call views,cfe_slice,$(SLICE),$(SLICE)))
+$(eval $(call views,cfe_top,$(TOP),$(SLICE)))
 
-# hand-off: layout, abstract, timing views, netlist, parasitics and constraints of each level
+# hand-off: layout, abstract, timing views, netlist, parasitics and constraints of each level, and at the
+# top the flat timing reports across both levels; $(3) is the hand-off folder
 define handoff
-$(2)/handoff/$(1).gds: $(2)/final.gds $(2)/views/$(1).lef
-	rm -rf $(2)/handoff && mkdir -p $(2)/handoff
-	cp $(2)/final.gds $(2)/handoff/$(1).gds
-	cp $(2)/views/$(1).lef $(2)/views/$(1)_SS.lib $(2)/views/$(1)_TT.lib $(2)/views/$(1)_FF.lib $(2)/views/$(1).sdc $(2)/handoff/
-	cp $(2)/final.v $(2)/handoff/$(1).v
-	cp $(2)/final.spef $(2)/handoff/$(1).spef
-	cd $(2)/handoff && sha256sum * > SHA256SUMS
+$(3)/$(1).gds: $(2)/final.gds $(2)/views/$(1).lef $(4)
+	rm -rf $(3) && mkdir -p $(3)
+	cp $(2)/final.gds $(3)/$(1).gds
+	cp $(2)/views/$(1).lef $(2)/views/$(1)_SS.lib $(2)/views/$(1)_TT.lib $(2)/views/$(1)_FF.lib $(2)/views/$(1).sdc $(3)/
+	cp $(2)/final.v $(3)/$(1).v
+	cp $(2)/final.spef $(3)/$(1).spef
+	$(if $(4),mkdir -p $(3)/flat && cp $(2)/reports/flat.txt $(2)/reports/flat_*.txt $(3)/flat/)
+	cd $(3) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 endef
-$(eval $(call handoff,cfe_slice,$(SLICE)))
-$(eval $(call handoff,cfe_top,$(TOP)))
-handoff: $(SLICE)/handoff/cfe_slice.gds $(TOP)/handoff/cfe_top.gds
+$(eval $(call handoff,cfe_slice,$(SLICE),build/handoff/closed/cfe_slice))
+$(eval $(call handoff,cfe_top,$(TOP),build/handoff/closed/cfe_top,$(TOP)/reports/flat.txt))
+handoff: build/handoff/closed/cfe_slice/cfe_slice.gds build/handoff/closed/cfe_top/cfe_top.gds \
+  build/handoff/eco/cfe_slice/cfe_slice.gds build/handoff/eco/cfe_top/cfe_top.gds
 
 doc/images/%_routed.png: build/%/final.png
 	mkdir -p doc/images
@@ -191,9 +198,12 @@ signoff-top: $(TOP)/final.gds $(SLICE)/final.gds
 	signoff run signoff/cfe_top.toml --out build/signoff/cfe_top -j $(SIGNOFF_THREADS) > build/signoff/cfe_top.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/cfe_top.log; exit $$status
 
-# the project's own checks, then the whole sign-off of each level; the top runs even where the slice fails
+# the project's own checks, then the whole sign-off of each level, for the closed design and then the ECO,
+# and the hand-off views of both; every step runs even where an earlier one fails
+SIGNOFF_STEPS = ci-flow equivalence-slice scan-check flat-timing flat-timing-bad own-checks signoff-slice signoff-top \
+  eco-bench equivalence-eco scan-check-eco flat-timing-eco own-checks-eco signoff-slice-eco signoff-top-eco handoff
 signoff:
-	status=0; for target in ci-flow equivalence-slice scan-check flat-timing flat-timing-bad own-checks signoff-slice signoff-top; do \
+	status=0; for target in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
@@ -202,14 +212,22 @@ scan-check: $(SLICE)/final.odb $(TOP)/final.odb
 	python3 flow/check_scan.py cfe_slice $(SLICE) > $(SLICE)/reports/scan_check.txt; status=$$?; cat $(SLICE)/reports/scan_check.txt; exit $$status
 	python3 flow/check_scan.py cfe_top $(TOP) > $(TOP)/reports/scan_check.txt; status=$$?; cat $(TOP)/reports/scan_check.txt; exit $$status
 
-# flat timing across both levels, one corner and mode a session
+# flat timing across both levels, one corner and mode a session; $(2) is the top's folder and $(3) the
+# slice's. flat.txt keeps the verdicts, failed ones too, and the check passes on a pass from every run.
 FLAT_RUNS = SS_func SS_shift TT_func FF_func FF_shift
-flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
-	status=0; for run in $(FLAT_RUNS); do \
-	  code=$${run%_*}; mode=$${run#*_}; corner=$$(case $$code in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
-	  FLAT_MODE=$$mode $(call layout,cfe_top,$(TOP),flow/scripts/flat.tcl,$$corner $$code) > $(TOP)/flat_$$run.log 2>&1 || status=1; \
-	  grep -h "^FLAT" $(TOP)/flat_$$run.log || { echo "FLAT FAIL $$run: no verdict"; status=1; }; \
-	done; exit $$status
+define flat
+$(2)/reports/flat.txt: $(3)/final.odb $(3)/final.spef $(2)/final.odb flow/scripts/flat.tcl
+	for run in $(FLAT_RUNS); do \
+	  code=$$$${run%_*}; mode=$$$${run#*_}; corner=$$$$(case $$$$code in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
+	  SLICE=$(3) FLAT_MODE=$$$$mode $$(call layout,cfe_top,$(2),flow/scripts/flat.tcl,$$$$corner $$$$code) > $(2)/flat_$$$$run.log 2>&1; \
+	  grep -h "^FLAT" $(2)/flat_$$$$run.log || echo "FLAT FAIL $$$$run: no verdict"; \
+	done > $$@.new
+	mv $$@.new $$@
+$(1): $(2)/reports/flat.txt
+	cat $$<
+	test $$$$(grep -c '^FLAT PASS' $$<) -eq $(words $(FLAT_RUNS)) && ! grep -q '^FLAT FAIL' $$<
+endef
+$(eval $(call flat,flat-timing,$(TOP),$(SLICE)))
 
 # the flat check on constraints that cannot be met must fail
 flat-timing-bad: $(SLICE)/final.odb $(TOP)/final.odb
@@ -272,3 +290,5 @@ $(TOP)/early/synth.hash: FORCE
 	$(call stamp,$@,$(TOP_FILES) flow/constraints/cfe_top.sdc $(SYNTHESIS_INPUTS),$(TOP_FILES))
 $(TOP)/early/synth.v: $(TOP)/early/synth.hash
 	$(call synthesize,cfe_top,$(TOP)/early,flow/constraints/cfe_top.sdc,$(TOP_FILES),cfe_slice) > $(TOP)/early/synth.log 2>&1
+
+include eco/eco.mk

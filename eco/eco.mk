@@ -1,4 +1,4 @@
-# testbench runs of the ECO design, on patched copies of the RTL and the testbench
+# the ECO design: the seed rule changed on the closed slice's routed database, and the top over it
 
 # keep the default goal of the Makefile that includes this file, wherever the include stands
 eco_default_goal := $(.DEFAULT_GOAL)
@@ -6,21 +6,34 @@ eco_default_goal := $(.DEFAULT_GOAL)
 ECO ?= build/eco
 ECO_PATCHES ?= eco/seed_rule.patch eco/bench.patch
 ECO_CASES := tests/cases/eco_seed
+ECO_TREE := $(ECO)/design
+ECO_SLICE := $(ECO)/cfe_slice
+ECO_TOP := $(ECO)/cfe_top
+ECO_SLICE_FILES = $(SLICE_FILES:%=$(ECO_TREE)/%)
+ECO_SOURCES := $(sort $(shell find rtl tb tests/cases -type f 2>/dev/null))
 
-.PHONY: eco-bench
+.PHONY: eco-bench eco-slice-change eco-top-change flat-timing-eco scan-check-eco own-checks-eco \
+        equivalence-eco signoff-slice-eco signoff-top-eco
+
+# patched copy of the RTL, the testbench and the cases; the frozen design's files stay as they are
+$(ECO)/design.hash: FORCE
+	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES))
+$(ECO_TREE)/patched: $(ECO)/design.hash
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/tests
+	cp -r rtl tb $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	touch $@
 
 # The cases folder is given to every run, the earlier ones included, since their expected
 # output follows the seed rule. A run passes when the simulator exits 0 and its last line is
 # BENCH PASS. The workload's event time must meet 300 + 1024 / L cycles.
-eco-bench:
-	rm -rf $(ECO)/src $(ECO)/logs
-	mkdir -p $(ECO)/src/tests $(ECO)/logs
-	cp -r rtl tb $(ECO)/src/
-	cp -r tests/cases $(ECO)/src/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO)/src < $$patch || exit 1; done
-	cd $(ECO)/src && { ls rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; cat tb/bench.f; } > files.f
-	cd $(ECO)/src && cat tb/runs.txt tb/runs_eco.txt > runs.txt
-	cd $(ECO)/src && status=0; \
+eco-bench: $(ECO_TREE)/patched
+	rm -rf $(ECO)/logs
+	mkdir -p $(ECO)/logs
+	cd $(ECO_TREE) && { ls rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; cat tb/bench.f; } > files.f
+	cd $(ECO_TREE) && cat tb/runs.txt tb/runs_eco.txt > runs.txt
+	cd $(ECO_TREE) && status=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+test=//; s/ .*//'); \
 	    log=../logs/run.$$name.log; \
@@ -43,5 +56,74 @@ eco-bench:
 	    awk "BEGIN { exit !($$cycles <= $$budget) }" || status=1; \
 	  fi; \
 	  exit $$status
+
+# synthesis of the patched slice by the closed slice's script
+$(ECO_SLICE)/synth.hash: $(ECO_TREE)/patched FORCE
+	$(call stamp,$@,$(ECO_SLICE_FILES) flow/constraints/cfe_slice.sdc $(SYNTHESIS_INPUTS),$(SLICE_FILES))
+$(ECO_SLICE)/synth.v: $(ECO_SLICE)/synth.hash
+	$(call synthesize,cfe_slice,$(ECO_SLICE),flow/constraints/cfe_slice.sdc,$(ECO_SLICE_FILES)) > $(ECO_SLICE)/synth.log 2>&1
+
+# The change on the closed slice's routed database. The new netlist takes the closed chains first, so
+# that only the changed logic differs; its cells alone are placed and routed.
+$(ECO_SLICE)/change.hash: $(SLICE)/final.odb $(ECO_SLICE)/synth.v FORCE
+	$(call stamp,$@,$(SLICE)/final.odb $(SLICE)/final.v $(ECO_SLICE)/synth.v flow/scan_netlist.py flow/scripts/change.tcl $(call STAGE_SCRIPTS,cfe_slice))
+$(ECO_SLICE)/route.odb: $(ECO_SLICE)/change.hash
+	mkdir -p $(ECO_SLICE)/reports
+	cp $(SLICE)/reports/scan_chains.txt $(ECO_SLICE)/reports/
+	python3 flow/scan_netlist.py $(SLICE)/final.v $(ECO_SLICE)/synth.v $(ECO_SLICE)/scan.v > $(ECO_SLICE)/change.log 2>&1
+	CLOSED=$(SLICE) NETLIST=$(ECO_SLICE)/scan.v $(call layout,cfe_slice,$(ECO_SLICE),flow/scripts/change.tcl) >> $(ECO_SLICE)/change.log 2>&1
+	cat $(ECO_SLICE)/reports/change_summary.txt
+
+$(eval $(call finish,cfe_slice,$(ECO_SLICE),,,$(SLICE)))
+$(eval $(call views,cfe_slice,$(ECO_SLICE),$(SLICE)))
+
+# the top's closed layout over the changed slice's abstract, views and GDS; its netlist is unchanged
+$(ECO_TOP)/change.hash: $(TOP)/final.def $(ECO_SLICE)/views/cfe_slice.lef FORCE
+	$(call stamp,$@,$(TOP)/final.def $(ECO_SLICE)/views/cfe_slice.lef flow/scripts/change.tcl $(call STAGE_SCRIPTS,cfe_top))
+$(ECO_TOP)/route.odb: $(ECO_TOP)/change.hash
+	mkdir -p $(ECO_TOP)/reports
+	cp $(TOP)/reports/scan_chains.txt $(ECO_TOP)/reports/
+	SLICE=$(ECO_SLICE) CLOSED=$(TOP) $(call layout,cfe_top,$(ECO_TOP),flow/scripts/change.tcl) > $(ECO_TOP)/change.log 2>&1
+
+$(eval $(call finish,cfe_top,$(ECO_TOP),$(ECO_SLICE)/views/cfe_slice.lef,$(ECO_SLICE)/final.gds,$(ECO_SLICE)))
+$(eval $(call views,cfe_top,$(ECO_TOP),$(ECO_SLICE)))
+
+eco-slice-change: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/cfe_slice.lef
+eco-top-change: $(ECO_TOP)/final.gds $(ECO_TOP)/views/cfe_top.lef
+
+# checks of the ECO design, as for the closed one
+$(eval $(call flat,flat-timing-eco,$(ECO_TOP),$(ECO_SLICE)))
+
+scan-check-eco: $(ECO_SLICE)/final.odb $(ECO_TOP)/final.odb
+	python3 flow/check_scan.py cfe_slice $(ECO_SLICE) > $(ECO_SLICE)/reports/scan_check.txt; status=$$?; cat $(ECO_SLICE)/reports/scan_check.txt; exit $$status
+	python3 flow/check_scan.py cfe_top $(ECO_TOP) > $(ECO_TOP)/reports/scan_check.txt; status=$$?; cat $(ECO_TOP)/reports/scan_check.txt; exit $$status
+
+own-checks-eco: $(ECO_SLICE)/final.v $(ECO_TOP)/final.v $(SIMULATION_INPUTS)
+	mkdir -p $(ECO)/own_checks
+	status=0; \
+	  python3 flow/check_shift.py cfe_slice --build $(ECO) > $(ECO)/own_checks/shift_cfe_slice.txt || status=1; \
+	  python3 flow/check_shift.py cfe_top --build $(ECO) > $(ECO)/own_checks/shift_cfe_top.txt || status=1; \
+	  python3 flow/check_reset.py cfe_slice netlist --build $(ECO) > $(ECO)/own_checks/reset_cfe_slice.txt || status=1; \
+	  python3 flow/check_vt.py $(ECO_SLICE)/final.def > $(ECO)/own_checks/vt_cfe_slice.txt || status=1; \
+	  python3 flow/check_vt.py $(ECO_TOP)/final.def > $(ECO)/own_checks/vt_cfe_top.txt || status=1; \
+	  python3 flow/check_floorplan.py cfe_top $(ECO_TOP) --def $(ECO_TOP)/final.def --slice-lef $(ECO_SLICE)/views/cfe_slice.lef \
+	    > $(ECO)/own_checks/floorplan_cfe_top.txt || status=1; \
+	  cat $(ECO)/own_checks/*.txt; exit $$status
+
+# the ECO netlist against the patched RTL
+equivalence-eco: $(ECO_SLICE)/final.v $(ECO_TREE)/patched
+	$(call equivalence,cfe_slice,$(ECO_SLICE)/equivalence,$(ECO_SLICE)/final.v,$(ECO_SLICE_FILES),$(ECO_SLICE)/stages)
+
+signoff-slice-eco: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/cfe_slice.lef $(ECO_TREE)/patched
+	mkdir -p build/signoff
+	signoff run signoff/cfe_slice_eco.toml --out build/signoff/cfe_slice_eco -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice_eco.log 2>&1; \
+	  status=$$?; tail -3 build/signoff/cfe_slice_eco.log; exit $$status
+signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_SLICE)/final.gds $(ECO_TREE)/patched
+	mkdir -p build/signoff
+	signoff run signoff/cfe_top_eco.toml --out build/signoff/cfe_top_eco -j $(SIGNOFF_THREADS) > build/signoff/cfe_top_eco.log 2>&1; \
+	  status=$$?; tail -3 build/signoff/cfe_top_eco.log; exit $$status
+
+$(eval $(call handoff,cfe_slice,$(ECO_SLICE),build/handoff/eco/cfe_slice))
+$(eval $(call handoff,cfe_top,$(ECO_TOP),build/handoff/eco/cfe_top,$(ECO_TOP)/reports/flat.txt))
 
 .DEFAULT_GOAL := $(eco_default_goal)

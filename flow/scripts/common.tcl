@@ -14,8 +14,10 @@ foreach tag {R L SL} {
 foreach memory $memory_masters {
   read_lef $platform/lef/$memory.lef
 }
+# the slice's views come from the closed slice, or from the changed one for the top's ECO
+set slice [expr {[info exists ::env(SLICE)] && $::env(SLICE) ne "" ? $::env(SLICE) : "build/cfe_slice"}]
 if {$design eq "cfe_top"} {
-  read_lef build/cfe_slice/views/cfe_slice.lef
+  read_lef $slice/views/cfe_slice.lef
 }
 
 # setup at SS, hold at FF; a view of the block is written with one corner a session
@@ -33,7 +35,7 @@ foreach {corner code} $corners {
     read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
   }
   if {$design eq "cfe_top"} {
-    read_liberty -corner $corner build/cfe_slice/views/cfe_slice_$code.lib
+    read_liberty -corner $corner $slice/views/cfe_slice_$code.lib
   }
 }
 
@@ -45,6 +47,9 @@ proc clock_tree_limits {slew skew} { return {} }
 proc extraction_options {} { return {} }
 
 proc abstract_options {} { list -bloat_occupied_layers }
+
+# a functional change on a routed database; plain OpenROAD has no command for it
+proc take_netlist {file} { error "no netlist update without the tool's hooks (LAYOUT_HOOKS)" }
 
 # overflowed gcell edges, and of these the ones short of real tracks, from the congestion report
 proc route_overflow {log report} {
@@ -82,12 +87,13 @@ if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # the layout reads the constraints with scan_en free, the timing views in functional mode
-proc load_design {stage {mode flow}} {
+proc load_design {stage {mode flow} {file ""}} {
   global build design
   set ::SIGNOFF_MODE $mode
   # behind the tree the port budgets count from the registers' mean clock arrival
   set ::clock_tree_built [expr {$stage ni {scan global place}}]
-  read_db $build/$stage.odb
+  if {$file eq ""} { set file $build/$stage.odb }
+  if {[file extension $file] eq ".def"} { read_def $file } else { read_db $file }
   read_sdc flow/constraints/$design.sdc
   source $::platform/setRC.tcl
   # the platform leaves M8 and M9 without resistance; values from the extraction rules

@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 lassign $::env(CORNERS) corner code
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "flow/constraints/cfe_top.sdc"}]
-set slice build/cfe_slice
+set slice [expr {[info exists ::env(SLICE)] && $::env(SLICE) ne "" ? $::env(SLICE) : "build/cfe_slice"}]
 set tag [expr {[info exists ::env(FLAT_TAG)] ? $::env(FLAT_TAG) : "${code}_$mode"}]
 
 # both levels as netlists, the slices with their own parasitics

@@ -9,8 +9,9 @@ foreach tag {R L SL} {
 foreach memory {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   read_lef $platform/lef/$memory.lef
 }
+set slice [expr {[info exists ::env(SLICE)] && $::env(SLICE) ne "" ? $::env(SLICE) : "build/cfe_slice"}]
 if {$design eq "cfe_top"} {
-  read_lef build/cfe_slice/views/cfe_slice.lef
+  read_lef $slice/views/cfe_slice.lef
 }
 read_def $build/$stage.def
 

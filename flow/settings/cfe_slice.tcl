@@ -40,3 +40,5 @@ set allow_slvt_after_tree 0
 # global route
 set routing_adjustment 0.20
 set eco_hold_margin 5
+# an ECO that costs setup is repaired back to this margin; the closed slice meets it without a round
+set eco_setup_margin 20
