@@ -1,0 +1,68 @@
+{
+  "top": "cfe_slice",
+  "files": [
+    "build/eco/design/rtl/common/*.sv",
+    "build/eco/design/rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cfe_top_tb",
+    "files": [
+      "build/eco/design/rtl/top/*.sv",
+      "build/eco/design/tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload +cases=tests/cases/eco_seed",
+      "+test=full,accum +cases=tests/cases/eco_seed",
+      "+test=empty,edges +cases=tests/cases/eco_seed",
+      "+test=framing +cases=tests/cases/eco_seed",
+      "+test=growth,bmerge_limits +cases=tests/cases/eco_seed",
+      "+test=backpressure +cases=tests/cases/eco_seed",
+      "+test=tables +cases=tests/cases/eco_seed",
+      "+test=reset_core +cases=tests/cases/eco_seed",
+      "+test=reset_bus +cases=tests/cases/eco_seed",
+      "+test=reset_both +cases=tests/cases/eco_seed",
+      "+test=directed +cases=tests/cases/eco_seed",
+      "+test=seed_grown,seed_negative,seed_edge +cases=tests/cases/eco_seed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cfe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/cfe_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "event_cycles_over_budget",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

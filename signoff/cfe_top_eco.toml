@@ -1,0 +1,77 @@
+# the ECO design of the top over the changed slice: the locked limits, and the bump feed points for the
+# IR-drop check that flow/bumps.py writes
+include = ["signoff/cfe_top.limits.toml", "signoff/cfe_top.bumps.toml"]
+design = "designs/cfe_top_eco.json"
+# eight slices and the band: every tool gets three times its usual time
+patience = 3
+
+[files]
+synth = "build/cfe_top/synth.v"
+def = "build/eco/cfe_top/final.def"
+gds = "build/eco/cfe_top/final.gds"
+
+# the closed top: its logic, outline and pins stay, and only the slice's views change under it
+[frozen]
+start = "build/cfe_top/final.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "the late change is inside the slice; the top's netlist is the closed one, and timing repair may only size and buffer"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "cfe_slice"
+lef = "build/eco/cfe_slice/views/cfe_slice.lef"
+gds = "build/eco/cfe_slice/final.gds"
+lib = { slow = "build/eco/cfe_slice/views/cfe_slice_SS.lib", typical = "build/eco/cfe_slice/views/cfe_slice_TT.lib", fast = "build/eco/cfe_slice/views/cfe_slice_FF.lib" }
+report = "build/signoff/cfe_slice_eco/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/cfe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/cfe_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and chains 8 and 9 are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin; u_reset synchronizes it in the clk domain and band registers carry it on"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.core_ack", "u_bridge.run", "idle", "u_reset.center_ready_q[2]"]
+reason = "the bridge's request and acknowledge, the run bit, the idle flag and the core reset status cross between clk and hclk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_data", "u_bridge.hold_address", "u_bridge.hold_run", "u_bridge.hold_table"]
+reason = "held in hclk while the request is high; the clk side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_ok"]
+reason = "held in clk while the acknowledge is high; the hclk side reads it only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the bridge tells a transfer by HTRANS[1] alone: BUSY is taken as IDLE and SEQ as NONSEQ, which an AHB-Lite slave may do"
