@@ -82,6 +82,40 @@ because the 650 ps input budget leaves 350 ps, of which the clock paths' 5%
 derate takes some 45 ps at SS and the hold buffers of the port paths most of
 the rest.
 
+Slice budgets
+-------------
+
+One master of ``cfe_slice`` serves all eight placements, the south row
+mirrored, so one set of port budgets holds at every placement. Inputs and
+outputs in functional mode have 525 ps of external delay each, counted from the
+mean clock arrival at the slice's registers, with a BUFx4 driver and 4 fF of
+load; in shift mode 2.0 ns. The derivation is in the physical plan (Port
+budgets). Every slice output comes from a register.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels, for the closed design and
+for the ECO design, each into its own folder under ``build/handoff``
+(``closed/cfe_slice``, ``closed/cfe_top``, ``eco/cfe_slice``,
+``eco/cfe_top``). Every folder has a ``SHA256SUMS`` file over its contents.
+
+=====================  ===============================================================
+file                   contents
+=====================  ===============================================================
+``NAME.gds``           layout, with the cells, memories and, at the top, the slices merged
+``NAME.lef``           abstract, real shapes within 1.5 um of the edge, the rest blocked
+``NAME_SS.lib``        timing model at SS; also ``_TT`` and ``_FF``, each written alone
+``NAME.v``             routed netlist
+``NAME.spef``          extracted parasitics, one set of rules for every corner
+``NAME.sdc``           constraints of the functional mode, as the timing views read them
+``flat/``              top only: flat timing across both levels, SS, TT and FF, both modes
+=====================  ===============================================================
+
+The memories have one Liberty view each, which every corner reads. Timing into
+and out of the memories at SS and FF, and the memories' share of power (3 mW
+each, as specified), are therefore estimates.
+
 Resets and bring-up
 -------------------
 
@@ -113,3 +147,13 @@ M9 straps (126 VDD and 119 VSS bumps), VDD and VSS in a checkerboard, the
 points listed in ``signoff/cfe_top.bumps.toml``. The top lands on each slice's
 M6 straps through via stacks 5.4 um apart, the feed of the slice's own IR
 check (``signoff/cfe_slice.landings.toml``).
+
+Known difference from a flat clustering
+---------------------------------------
+
+A boundary cell that a dropped seedless provisional cluster claimed is lost,
+even where a seeded cluster across the slice edge touches it, which would own
+it in a flat clustering of the sector. The reference model measures this at
+10% occupancy: 0.93 counts of energy per event on average, in 8 of 979
+events (specification, Difference from a flat clustering). The ECO design
+seeds only cells of positive energy and keeps this behaviour.

@@ -78,6 +78,22 @@ T22  two stacks a landing over     groute        +7.4       0          +6.4     
 T22  the slices                     final         +13.3      0          +6.0     45        0      10,135    55,859
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
+ECO design
+----------
+
+E1 is the late change on the slice S15, E2 the top T22 over E1's views. E1's
+first row is the change itself (the new cells placed and routed), the second
+the timing ECO round behind it, the third the final database.
+
+===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
+run  change                         stage         WNS (ps)   TNS (ps)   hold     overflow  DRC    area um2  cells
+===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
+E1   seed rule on the routed S15    change        -19.3      --         +10.2    --        0      --        38,426
+E1   (72 nets, 29 cells in, 4 out)  ECO round     +22.4      0          +10.2    --        0      --        38,508
+E1                                  final         +22.3      0          +10.3    --        0      6,080     38,508
+E2   T22 over E1's views            final         +13.3      0          +6.0     --        0      10,135    55,859
+===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
+
 Whole sign-off runs
 -------------------
 
@@ -106,6 +122,8 @@ S16    slice S15         SIGNOFF FAIL                     ir (VSS 1.022%, one st
 S17    slice S15         stopped after its IR check       ir (VDD 1.032%, one stack a landing on the
                                                           5.4 um grid)
 S18    slice S15         SIGNOFF PASS                     none (28 passed), two stacks a landing
+T22w   top T22           killed after 12 minutes          none failed; the machine ran out of memory
+                                                          with a build and a layout trial beside it
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

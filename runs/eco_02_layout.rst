@@ -1,0 +1,84 @@
+ECO: seed rule on the closed slice's routed database (E1, E2)
+=============================================================
+
+The late change was taken into the closed slice S15 by the stage
+``flow/scripts/change.tcl`` (``make eco-slice-change``), on a clean checkout's
+build of commit ``34902b3``. That build first made the closed slice and top
+again from synthesis: their final DEFs, netlists and GDS came out
+bit-identical to S15 and T22 (slice GDS ``24e82953``, top DEF ``7693014a``),
+at four threads where S15 and T22 had been built with eight.
+
+Netlist update
+--------------
+
+The patched RTL was synthesized by the closed slice's script, and the router's
+netlist update took it into the closed final database. Given the synthesized
+netlist as it was, the update paired every register by name but changed all
+of them back to plain flops, since the new netlist has no scan::
+
+  [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 0 go, 7848 change their kind, ...
+  [INFO ECO-0023] Of 42801 cells 8945 go and 7881 come; 0 pins of cells that stay change nets; 16064 nets have other pins.
+
+``flow/scan_netlist.py`` now gives the new netlist the closed scan flops and
+chain connections first (each scan input traced back through the layout's
+buffers to its flop or port). With it, only the changed logic differs::
+
+  [INFO ECO-0020] Of 32239 inputs of registers, blocks and output ports 2 get another signal. 21 gates of the new netlist come, ...
+  [INFO ECO-0023] Of 42801 cells 4 go and 29 come; 0 pins of cells that stay change nets; 72 nets have other pins.
+
+The two inputs are bit 0 of ``class_code`` in each lane, which is the bit
+that tells a seed (3) from growth (2).
+
+Placement, routing and timing
+-----------------------------
+
+Every cell of the closed database was held in place while the 29 new cells
+were legalized, and only the changed nets were routed again (0 router
+violations). Setup then missed on the new seed condition, whose gates came
+unsized from synthesis::
+
+  Startpoint: u_lanes.product_part[0][1][0]$_DFF_P_
+  Endpoint: u_lanes.class_code[0][0]$_DFF_P_
+    52.3 1101.9 ^ _53916__eco4974/Y (AND5x1_ASAP7_75t_L)
+    45.5 1147.4 ^ _53917__eco4969/Y (AND4x1_ASAP7_75t_R)
+        -19.3   slack (VIOLATED)
+
+The timing ECO stage that follows repaired it. With the slice's ECO setup
+margin at 0 it stopped at +10.8 ps; the margin is now 20 ps (the closed
+slice meets that without a round, so its layout is unchanged), which gave
++22.4 ps.
+
+==================================  ==========  ==========
+figure                              S15         E1
+==================================  ==========  ==========
+setup at SS, flow                   +38.7 ps    +22.3 ps
+hold at FF, flow                    +10.3 ps    +10.3 ps
+cells (fill and taps aside)         38,401      38,508
+cells added, removed, moved         --          111, 4, 0
+router violations                   0           0
+setup at SS, sign-off (slack)       +41.7 ps    +29.2 ps
+hold at FF, sign-off (slack)        +9.9 ps     +9.9 ps
+==================================  ==========  ==========
+
+The sign-off figures of E1 come from ``--only frozen,placement,macros,goals,slack``
+on ``signoff/cfe_slice_eco.toml``: frozen passes (ports, pins, pin order,
+outline and placement of every cell but the changed gates, 0 cells moved) and
+the goal of at most 3% moved passes at 0%. E1's abstract is identical to
+S15's, so the top E2 is T22's layout over E1's views; its timing ECO stage
+found nothing to repair (setup +13.3 ps against its 12 ps margin, hold
++6.0 ps), and the top's frozen check passes with 0 changes.
+
+Checks of the ECO design
+------------------------
+
+==================================================  ===========================================
+check                                               result
+==================================================  ===========================================
+equivalence of E1's netlist with the patched RTL    EQUIVALENT (``make equivalence-eco``)
+bench of the ECO design, twelve grouped runs         pass, event time 701.9 cycles (``--only bench``)
+flat timing, SS, TT, FF, both modes                 pass: setup +16.9 ps at SS, hold +1.5 ps at FF
+scan chains and scan enable tree                    pass at both levels (``make scan-check-eco``)
+scan shift, reset from X, Vt, channels              pass (``make own-checks-eco``)
+==================================================  ===========================================
+
+The whole sign-off runs of E1 and E2 are in the run table.
