@@ -24,15 +24,43 @@ puts $file "before_setup_wns_ps [format %.1f $setup_before]"
 puts $file "before_hold_wns_ps [format %.1f $hold_before]"
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build/reports/eco_hold_before.txt
 
+# input ports that meet logic with no buffer of their own; timing repair can take a port's buffer out
+set unbuffered {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk hclk}} { continue }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {$loads eq ""} { continue }
+  foreach pin $loads {
+    if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend unbuffered $port
+      break
+    }
+  }
+}
+puts $file "unbuffered_inputs [llength $unbuffered]"
+
 # a round: unchanged cells held in place, hold and then setup repaired inside an incremental global route,
 # and only the touched nets routed again; hold is repaired only where it misses, since every hold repair
 # also pads ends that meet it, which costs the input ports' setup
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $unbuffered ne ""} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held [$inst getName] }
   }
   global_route -start_incremental
+
+  # each such port gets a buffer beside its pin again, kept from later repairs
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach port $unbuffered {
+    set name [get_full_name $port]
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $place \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "port buffer on $name"
+  }
 
   # Hold repair before routing padded some input port paths beyond what the routed tree needs, and
   # that padding costs their setup at SS. Hold buffers with a single load come out of such a path,
