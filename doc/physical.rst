@@ -395,11 +395,31 @@ stage repairs the last misses of setup at SS or hold at FF (hold with 5 ps in
 hand) before the rows are filled. Every corner is timed with the one SPEF of
 the extraction, since ASAP7 has one set of rules.
 
+Late change
+-----------
+
+The change of the seed rule is made on the closed slice's final database, so
+that one master still serves all eight placements. The patched RTL is
+synthesized by the closed script, and the new netlist first takes the closed
+database's scan flops and chains, so that it differs from the routed netlist
+only in the changed logic. The router's netlist update then brings that logic
+in and keeps every cell whose signal still serves. Every cell of the closed
+database is held in place while the new cells are legalized into the gaps
+that the removed fill leaves, and only the changed nets are routed again. The
+timing ECO stage follows with a setup margin of 20 ps, then fill, GDS and
+views as for the closed slice.
+
+The outline, pins and memories do not move, and at most 3% of the slice's
+standard cells may (the ECO's sign-off configuration holds both). The
+slice's abstract stays the same when no wire near the edge changes, and the
+top is then its closed layout over the changed slice's views and GDS, with its
+own timing ECO stage in case the views cost slack.
+
 Hand-off
 --------
 
-``make handoff`` writes the views of each level into its own ``handoff``
-folder under the build tree.
+``make handoff`` writes the views of each level, for the closed design and
+the ECO design, into folders under ``build/handoff``.
 
 =====================  ===================================================
 file                   content
@@ -410,6 +430,8 @@ file                   content
 ``LEVEL.v``            routed netlist
 ``LEVEL.spef``         parasitics of the routed level
 ``LEVEL.sdc``          constraints of the functional mode as timed
+``flat/``              top only: flat timing reports across both levels
+``SHA256SUMS``         checksums of the files above
 =====================  ===================================================
 
 Each timing view is written in a session with its own corner alone, from the
