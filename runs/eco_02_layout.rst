@@ -64,7 +64,8 @@ The sign-off figures of E1 come from ``--only frozen,placement,macros,goals,slac
 on ``signoff/cfe_slice_eco.toml``: frozen passes (ports, pins, pin order,
 outline and placement of every cell but the changed gates, 0 cells moved) and
 the goal of at most 3% moved passes at 0%. E1's abstract is identical to
-S15's, so the top E2 is T22's layout over E1's views; its timing ECO stage
+S15's, so the top E2 is the closed top's layout over E1's views (T22 at
+first, T24 since, ``runs/top_13_port_buffer.rst``); its timing ECO stage
 found nothing to repair (setup +13.3 ps against its 12 ps margin, hold
 +6.0 ps), and the top's frozen check passes with 0 changes.
 

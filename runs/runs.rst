@@ -76,12 +76,13 @@ T20  M9 1.7 um at 5.4, hold margin  groute        +4.7       0          +4.0    
 T20  4 ps, ECO hold-chain trim      final         +13.0      0          +8.2     60        0      10,200    56,947
 T22  two stacks a landing over     groute        +7.4       0          +6.4     45        --     10,135    55,859
 T22  the slices                     final         +13.3      0          +6.0     45        0      10,135    55,859
+T24  hresetn port buffer (ECO)     final         +13.3      0          +6.0     45        0      10,135    55,860
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
 ----------
 
-E1 is the late change on the slice S15, E2 the top T22 over E1's views. E1's
+E1 is the late change on the slice S15, E2 the top T24 over E1's views. E1's
 first row is the change itself (the new cells placed and routed), the second
 the timing ECO round behind it, the third the final database.
 
@@ -91,7 +92,7 @@ run  change                         stage         WNS (ps)   TNS (ps)   hold    
 E1   seed rule on the routed S15    change        -19.3      --         +10.2    --        0      --        38,426
 E1   (72 nets, 29 cells in, 4 out)  ECO round     +22.4      0          +10.2    --        0      --        38,508
 E1                                  final         +22.3      0          +10.3    --        0      6,080     38,508
-E2   T22 over E1's views            final         +13.3      0          +6.0     --        0      10,135    55,859
+E2   T24 over E1's views            final         +13.3      0          +6.0     --        0      10,135    55,860
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs
@@ -124,6 +125,8 @@ S17    slice S15         stopped after its IR check       ir (VDD 1.032%, one st
 S18    slice S15         SIGNOFF PASS                     none (28 passed), two stacks a landing
 T22w   top T22           killed after 12 minutes          none failed; the machine ran out of memory
                                                           with a build and a layout trial beside it
+T23    top T22           stopped after 30 minutes         electrical (hresetn meets logic with no port
+                                                          buffer); 13 checks passed by then
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
