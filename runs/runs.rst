@@ -127,6 +127,10 @@ T22w   top T22           killed after 12 minutes          none failed; the machi
                                                           with a build and a layout trial beside it
 T23    top T22           stopped after 30 minutes         electrical (hresetn meets logic with no port
                                                           buffer); 13 checks passed by then
+T24w   top T24           SIGNOFF FAIL on the two pending  none: every item of the 29 checks passed, with
+                         rows alone                       DRC at 0 and levels on S18; the rows
+                                                          cfe_top:drc:* and cfe_top:levels:* had nothing
+                                                          left under them and are removed
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

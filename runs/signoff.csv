@@ -13,19 +13,19 @@ cfe_slice,setup_slack_ns,0.04165
 cfe_slice,synth_cells,35105
 cfe_slice,timed_endpoints,32780
 cfe_slice,wire_length_um,261596
-cfe_top,bench_event_cycles,505.1
-cfe_top,bench_lanes,4
-cfe_top,cell_area_um2,10827.2
-cfe_top,core_area_um2,227328
-cfe_top,die_area_um2,227974
-cfe_top,event_cycles_over_budget,-50.9
+cfe_top,bench_event_cycles,701.9
+cfe_top,bench_lanes,2
+cfe_top,cell_area_um2,10135.4
+cfe_top,core_area_um2,222159
+cfe_top,die_area_um2,222805
+cfe_top,event_cycles_over_budget,-110.1
 cfe_top,excepted_endpoints,436
 cfe_top,exceptions,7
-cfe_top,hold_slack_ns,0.012142
+cfe_top,hold_slack_ns,0.003348
 cfe_top,max_delays_ns,1
 cfe_top,period_ns,1
-cfe_top,power_mw,523.802
-cfe_top,setup_slack_ns,0.005919
-cfe_top,synth_cells,40959
+cfe_top,power_mw,525.683
+cfe_top,setup_slack_ns,0.016768
+cfe_top,synth_cells,41118
 cfe_top,timed_endpoints,69428
-cfe_top,wire_length_um,741777
+cfe_top,wire_length_um,716168
