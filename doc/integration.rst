@@ -43,8 +43,10 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of the routed
-layout T22 (``make flat-timing``, functional mode) and change with every new
-layout of the top.
+layout T24 (``make flat-timing``, functional mode), whose clock tree is T22's,
+and change with every new layout of the top. The ECO design's arrivals are
+the same within 0.3 ps, and its ingress launch window is -1.5 to +16.9 ps
+(``make flat-timing-eco``).
 
 =============  ===========  ===========  ===========
 ports          arrival, SS  arrival, TT  arrival, FF
@@ -111,6 +113,17 @@ file                   contents
 ``NAME.sdc``           constraints of the functional mode, as the timing views read them
 ``flat/``              top only: flat timing across both levels, SS, TT and FF, both modes
 =====================  ===============================================================
+
+=============  ==================  ==================  ==============================
+design         slice               top                 whole sign-off runs
+=============  ==================  ==================  ==============================
+closed         layout S15          layout T24          S18 (slice), T24w (top)
+ECO            layout E1           layout E2           ES1 (slice), ET1 (top)
+=============  ==================  ==================  ==============================
+
+The layouts are described in the run table. Every view is rebuilt by make
+from the committed files, and a build from a clean checkout gave the same
+layouts bit for bit.
 
 The memories have one Liberty view each, which every corner reads. Timing into
 and out of the memories at SS and FF, and the memories' share of power (3 mW

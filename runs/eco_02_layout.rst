@@ -82,4 +82,32 @@ scan chains and scan enable tree                    pass at both levels (``make 
 scan shift, reset from X, Vt, channels              pass (``make own-checks-eco``)
 ==================================================  ===========================================
 
-The whole sign-off runs of E1 and E2 are in the run table.
+Whole run ES1
+-------------
+
+ES1 (``--record``, ``-j 12``, 31 minutes, on the clean checkout's build of
+commit ``b3bf451``) ended ``SIGNOFF PASS cfe_slice_eco: 29 passed``. Its
+frozen check found 111 cells added, 4 removed, 0 resized and 0 moved, and the
+goal of at most 3% moved passed at 0%. Setup +29.2 ps, hold +9.9 ps, IR drop
+0.96% at the top's landings, 64.47 mW, coverage 99.2% and 98.6%, mutants 28
+of 30 and 15 of 20 in control, DRC 0, LVS clean, equivalence and the RTL
+check of the netlist against the patched RTL pass (57 of 24,333 compare
+points of the rtl check rest on random cycles, in the lanes' product
+registers).
+
+Hand-off
+--------
+
+``make handoff`` on that build wrote the four folders (743 MB). The GDS and
+abstracts, by the first digits of their SHA-256 sums:
+
+======================  ==================  ==================
+level                   GDS                 LEF
+======================  ==================  ==================
+closed ``cfe_slice``    ``24e8295363e3``    ``4ad36ea8fd20``
+closed ``cfe_top``      ``44679debe5bf``    ``81b44e868de0``
+ECO ``cfe_slice``       ``3d80bb91be0f``    ``4ad36ea8fd20``
+ECO ``cfe_top``         ``538437e8874c``    ``b5f301ce33a7``
+======================  ==================  ==================
+
+The slice's abstract is the same for both designs.

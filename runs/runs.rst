@@ -131,6 +131,8 @@ T24w   top T24           SIGNOFF FAIL on the two pending  none: every item of th
                          rows alone                       DRC at 0 and levels on S18; the rows
                                                           cfe_top:drc:* and cfe_top:levels:* had nothing
                                                           left under them and are removed
+ES1    ECO slice E1      SIGNOFF PASS                     none (29 passed); frozen 0 cells moved, goal
+                                                          at 0% of 3%
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

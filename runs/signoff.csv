@@ -13,6 +13,21 @@ cfe_slice,setup_slack_ns,0.04165
 cfe_slice,synth_cells,35105
 cfe_slice,timed_endpoints,32780
 cfe_slice,wire_length_um,261596
+cfe_slice_eco,bench_event_cycles,701.9
+cfe_slice_eco,bench_lanes,2
+cfe_slice_eco,cell_area_um2,6080.34
+cfe_slice_eco,core_area_um2,19889.5
+cfe_slice_eco,die_area_um2,19889.5
+cfe_slice_eco,excepted_endpoints,0
+cfe_slice_eco,exceptions,1
+cfe_slice_eco,hold_slack_ns,0.009937
+cfe_slice_eco,moved_cells_pct,0
+cfe_slice_eco,period_ns,1
+cfe_slice_eco,power_mw,64.4728
+cfe_slice_eco,setup_slack_ns,0.029218
+cfe_slice_eco,synth_cells,34940
+cfe_slice_eco,timed_endpoints,32780
+cfe_slice_eco,wire_length_um,261794
 cfe_top,bench_event_cycles,701.9
 cfe_top,bench_lanes,2
 cfe_top,cell_area_um2,10135.4

@@ -10,13 +10,25 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![routed top level, eight slices around the band](doc/images/cfe_top_routed.png)
 
-The design is **not signed off**. The slice is: its whole sign-off S18 ends
-SIGNOFF PASS on the routed two-lane slice (commit `027f723`). The top is
-routed on it (layout T22, commit `027f723`), with clean routing, flat
-timing met at every corner and mode, and the project's own checks passing,
-but no whole run of the top has been made on T22, so the top stays open with
-the items in `signoff/pending`. The late change is specified, modelled and
-tested on the patched RTL (`eco/`); its layout ECO has not been started.
+The closed design is signed off at the slice and, item by item, at the top.
+The slice's whole sign-off S18 ends SIGNOFF PASS (layout S15, commit
+`027f723`). The top's whole run T24w (layout T24, commit `b3bf451`) passed
+every item of its 29 checks, DRC and levels included, and ended SIGNOFF FAIL
+only on the two rows of open items that nothing failed under any more; the
+rows are removed, and no whole run has been made since. Flat timing across
+both levels and the project's own checks pass on T24.
+
+The late change (a seed also needs positive energy) is applied as an ECO on
+the closed slice's routed database, one master for all eight placements,
+with 0 standard cells moved and the outline, pins and memories unchanged
+(layouts E1 and E2). The ECO slice's whole sign-off ES1 ends SIGNOFF PASS with 29
+checks (commit `b3bf451`'s build). The ECO top's whole run ET1 was still
+running when this was written, and its result is not part of this commit.
+
+A build from a clean checkout gives the same layouts bit for bit (the slice
+and top of commit `d235386` against S15 and T22, and again at `34902b3`).
+`make signoff` has not yet run from a clean checkout from end to end: its
+steps were run one by one on such a build, as listed in the run table.
 
 The RTL was frozen at commit `8e480c5` with four significance lanes. The
 size trial that the statement of work asks for (`runs/slice_10_size_trial.rst`)
@@ -25,30 +37,34 @@ slice now has two lanes (commit `88da2ed`), the freeze it is built from.
 
 ## Targets and results
 
-Each figure names the run that made it. The run table and records are in
-`runs/`. S18 is the slice's whole sign-off, T22 the top's layout, "flat" the
-flat timing across both levels of T22 (`make flat-timing`).
+Each figure names the run that made it; the run table and records are in
+`runs/`. S18 and T24w are the whole sign-offs of the closed slice and top,
+ES1 and ET1 those of the ECO slice and top, "flat" the flat timing across
+both levels (`make flat-timing` on T24, `make flat-timing-eco` on E2).
 
-| target | specification | measured | run |
+| target | specification | closed design | ECO design |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps, top +13.3 ps (layout's own timing), flat +16.5 ps | S18, T22, flat |
-| hold at FF | met | slice +9.9 ps, top +6.0 ps, flat +1.7 ps | S18, T22, flat |
-| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles | testbench run `workload` (bench check of S18) |
-| slice size | 26,000 cells estimated; the size check allows 78,000 | 35,105 cells, buffers and ties aside; causes by unit in the physical plan | S18, size trial |
-| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,040 cells synthesized, slices and buffers aside | top synthesis of T22 |
-| macros | 80 | 80 | T22 |
-| SLVT share | at most 25% | slice 0%, top 13.2% | S15 layout, T22 (`make own-vt`) |
-| slice outline | 52% starting utilization, at most 20,380 um2 | 51.88%, 175.392 x 113.4 um = 19,889 um2 | S18 (goal check) |
-| channels between slices | at most 12 um | 9.936 um | T22 (`make own-channels`) |
-| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; worst ingress input setup +16.5 ps flat | flat |
-| growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | testbench |
-| clock balance across the slice ports | 50 ps (physical plan) | 18.4 ps at SS, 7.9 ps at FF | flat |
-| static IR drop, slice | 1.0% | 0.96% fed at the top's landings (two stacks each) | S18 |
-| static IR drop, top | 2.0% | 1.73% (12.1 mV) worst rail, fed at the bump plan, slices at 64.47 mW; with the slice's 0.96% within 3% | `--only power,ir` on T22 |
-| slice clock slew and port skew | 60 ps, 5% or 30 ps | 29.5 ps slew, 6.2 ps port skew | S18 |
-| coverage of lines and branches | 90% | slice 99.2% and 98.6% | S18 |
-| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (S18); top 26 of 30 and 20 of 20 (mutant check on the current testbench, `runs/top_12_mutants.rst`) | S18 |
-| late change as an ECO | at most 3% of slice cells moved | function only: 15 of 15 testbench runs pass on the patched RTL, event time 701.9 cycles | `make eco-bench`, `runs/eco_01_function.rst` |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps (S18), top +16.8 ps (T24w), flat +16.5 ps | slice +29.2 ps (ES1), top not yet judged (ET1), flat +16.9 ps |
+| hold, worst corner | met | slice +9.9 ps (S18), top +3.3 ps (T24w), flat +1.7 ps at FF | slice +9.9 ps (ES1), top not yet judged (ET1), flat +1.5 ps at FF |
+| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of S18, T24w) | 701.9 cycles (bench of ES1; `make eco-bench`) |
+| slice size | 26,000 cells estimated; the size check allows 78,000 | 35,105 cells, buffers and ties aside; causes by unit in the physical plan (S18) | 38,508 placed cells, 111 added and 4 removed by the ECO (E1) |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,118 cells synthesized, slices and buffers aside (T24w) | unchanged: 0 changes in the frozen logic check on E2 |
+| macros | 80 | 80 | 80, none moved |
+| SLVT share | at most 25% | slice 0%, top 13.2% (`make own-checks`) | slice 0%, top 13.2% (`make own-checks-eco`) |
+| slice outline | 52% starting utilization, at most 20,380 um2 | 51.88%, 175.392 x 113.4 um = 19,889 um2 (S18) | unchanged (frozen outline, pins, pin order) |
+| ECO: slice cells moved | at most 3%, one master | -- | 0 of 38,401 (frozen check and goal, E1) |
+| channels between slices | at most 12 um | 9.936 um (T24) | 9.936 um (E2) |
+| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; worst ingress setup +16.5 ps | +16.9 ps |
+| growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | the same |
+| clock balance across the slice ports | 50 ps (physical plan) | 18.4 ps at SS, 7.9 ps at FF (flat) | 18.4 ps, 8.0 ps |
+| static IR drop, slice | 1.0% | 0.96% fed at the top's landings (S18) | 0.96% (ES1) |
+| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.47 mW (T24w); with the slice's 0.96% within 3% | not yet judged (ET1) |
+| power at TT | -- | slice 64.47 mW (S18), top with slices 525.7 mW (T24w) | slice 64.47 mW (ES1) |
+| clock slew and port skew | 60 ps, 5% or 30 ps | slice 29.5 ps and 6.2 ps (S18), top 36.2 ps and 9.7 ps (T24w) | slice 29.5 ps and 5.9 ps (ES1) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean at both levels (S18, T24w) | slice 0 violations, LVS clean (ES1); top not yet judged (ET1) |
+| coverage of lines and branches | 90% | slice 99.2% and 98.6% (S18), top 99.0% and 97.4% (T24w) | slice 99.2% and 98.6% (ES1) |
+| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (S18); top 26 of 30 and 20 of 20 (T24w) | slice 28 of 30 and 15 of 20 (ES1) |
+| equivalence with the RTL | proved | slice netlist (`make equivalence-slice`, S18 equiv) | ECO netlist with the patched RTL: EQUIVALENT (`make equivalence-eco`, ES1 equiv) |
 
 ## What is closed and what is open
 
@@ -58,24 +74,27 @@ with the seed rule as an option (`model/`), the RTL of both levels (`rtl/`,
 frozen at two lanes), the self-checking testbench with twelve runs (`tb/`,
 `tests/cases/`), constraints by mode, synthesis, floorplan, power grid,
 scan, placement, clock trees, routing and GDS of both levels, the slice's
-whole sign-off (S18), flat timing across both levels at SS, TT and FF in both
-modes, and the own checks of scan shift, reset from X, Vt share and channels
-on T22.
+whole sign-off (S18) and the top's (T24w, every item passing), the late change
+as a scripted ECO with its sign-off configurations, flat timing across both
+levels of both designs at SS, TT and FF in both modes, the own checks of scan
+shift, reset from X, Vt share and channels on both designs, and the hand-off
+views built by `make handoff`.
 
 Open:
 
-- The top has no whole sign-off on T22. Its grid was rebuilt within the
-  kit's widths after T15's DRC failure (M9 straps of 1.7 um every 5.4 um,
-  two-column stacks with 0.628 um M7 pads, two stacks at each landing over
-  the slices, narrow stacks taken out; `runs/top_11_grid_widths.rst`). A
-  trial of the kit's M6 to M9 rules on the grid alone shows only the classes
-  that T15 did not count, and the sign-off's IR check passes on T22 (1.73%,
-  `--only power,ir`); its DRC on T22 had not ended when this was written and
-  stands in `signoff/pending` with the levels check.
-- Hold at FF is thin on the ingress in the flat timing (+1.7 ps), and the
-  ingress window that the link receivers must meet is -1.7 to +16.5 ps
-  (integration notes); the 350 ps after the input budget is mostly taken by
-  the clock paths' derate and the hold buffers of the port paths.
+- The ECO top's whole run ET1 (`signoff/cfe_top_eco.toml`) had not ended
+  when this was written. Its frozen check (0 changes), flat timing and own
+  checks pass.
+- `make signoff` from a clean checkout has not run from end to end, and no
+  whole run of the top has been made since its two pending rows were removed.
+  `signoff run --release` has not been run on either ECO configuration, since a
+  release run compares with the record and the ECO's record was written this
+  session; release 1.0 is therefore not made (see Release).
+- Hold at FF is thin on the ingress in the flat timing (+1.7 ps, +1.5 ps in
+  the ECO design), and the ingress window that the link receivers must meet is
+  -1.7 to +16.5 ps (integration notes); the 350 ps after the input budget is
+  mostly taken by the clock paths' derate and the hold buffers of the port
+  paths.
 - The west margin's VDD M6 straps have no M9 above them and are fed through
   the band (physical plan, power grid).
 - Surviving mutants, each argued in `runs/top_12_mutants.rst`: at the top the
@@ -87,13 +106,18 @@ Open:
 - One known difference from a flat clustering, stated in the specification
   (boundary merge): 0.93 counts of energy lost per event on average at 10%
   occupancy, 8 of 979 events affected (`model/flat_difference.py`).
-- The late change's layout ECO, its sign-off configurations and the hand-off
-  views of the ECO design.
 - CI ran in 22 minutes on a clean clone while two sign-off runs went on
   beside it (`runs/ci_04_clean_clone.rst`), against the 20 it aims at; most
   of it is the top's mutant check.
 
-The sign-off command's open items are listed in `signoff/pending`.
+## Release
+
+Release 1.0 is not made. It needs one `make signoff` from a clean checkout
+with both designs at SIGNOFF PASS and `signoff run --release` on
+`signoff/cfe_slice_eco.toml` and `signoff/cfe_top_eco.toml`. The figures above
+come from commits `027f723` (S18) and `b3bf451` (T24w, ES1, ET1); the
+runs of the ECO design read a build of `b3bf451`, whose build inputs are those
+of the later commits.
 
 ## Use
 
@@ -105,16 +129,30 @@ It runs the model's and the scripts' tests, the lock, design, bench and
 coverage checks of the sign-off command at both levels and the mutant check at
 the top, the slice through placement with its constraint, floorplan and
 equivalence checks, and the early constraint checks of both levels, in four
-groups side by side. `make eco-bench` runs every testbench run on a copy of
-the RTL and testbench with the late change's patches applied.
-`make signoff` rebuilds both levels to GDS, runs the project's own checks
-(flat timing, scan shift, reset from X, Vt share, channels) and the whole
-sign-off of each level.
-Other targets: `make synth-slice place-slice views-slice synth-top place-top
-pictures`. `flow/bumps.py` and `flow/landings.py` write the feed points of
+groups side by side.
+
+`make signoff` rebuilds both levels of the closed design to GDS, runs the
+project's own checks (flat timing, scan shift, reset from X, Vt share,
+channels) and the whole sign-off of each level, then does the same for the ECO
+design, and writes the hand-off views of both. Its steps are also targets of
+their own:
+
+| target | what it does |
+|---|---|
+| `make gds-slice gds-top views-slice views-top` | the closed levels to GDS and their views |
+| `make flat-timing scan-check own-checks` | the own checks of the closed design |
+| `make signoff-slice signoff-top` | the whole sign-off of each closed level |
+| `make eco-bench` | every testbench run on a copy of the RTL and testbench with the late change's patches |
+| `make eco-slice-change eco-top-change` | the late change on the closed slice's routed database, and the top over it |
+| `make equivalence-eco flat-timing-eco scan-check-eco own-checks-eco` | the own checks of the ECO design |
+| `make signoff-slice-eco signoff-top-eco` | the whole sign-off of each ECO level |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level of both designs, with checksums and the flat timing reports, in `build/handoff` |
+
+`flow/bumps.py` and `flow/landings.py` write the feed points of
 the top's and the slice's IR-drop checks (`signoff/cfe_top.bumps.toml`,
 `signoff/cfe_slice.landings.toml`); the tests compare the committed files with
-their output.
+their output. The runs of a level take the machine alone: a whole sign-off of
+the top ran out of memory beside a build.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst` (with
@@ -133,5 +171,6 @@ Verilator, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`.
 | `flow/` | constraints, layout scripts and settings by level |
 | `eco/` | the late change as patches to a copy of the RTL and testbench, and their make include |
 | `tools/` | tool-specific scripts and notes |
-| `signoff/` | sign-off configuration of each level and the open items |
+| `signoff/` | sign-off configuration of each level of the closed and the ECO design |
+| `designs/` | design descriptions of the slice and of the ECO design's two levels |
 | `runs/` | run table and run records |
