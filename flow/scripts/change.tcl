@@ -4,6 +4,9 @@ set closed $::env(CLOSED)
 # the closed database: the slice as routed, the top from its DEF over the changed slice's abstract
 if {$design eq "cfe_top"} {
   load_design final flow $closed/final.def
+  # a DEF carries no supply rules, and fill placed later would stay unconnected without them
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 } else {
   load_design final flow $closed/final.odb
 }
