@@ -95,6 +95,25 @@ check of the netlist against the patched RTL pass (57 of 24,333 compare
 points of the rtl check rest on random cycles, in the lanes' product
 registers).
 
+Whole run ET1
+-------------
+
+ET1 (``--record``, ``-j 12``, 101 minutes, same build) passed 29 checks,
+among them DRC (0 violations), LVS, IR (1.73%), slack (setup +16.8 ps, hold
++3.3 ps), levels on ES1, frozen (0 changes against the closed top) and
+mutants, and failed one::
+
+  FAIL  grid         6 of 7 items passed, 333 s
+          fail pins: 372926 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_10014/VDD, ...
+
+The change stage reads the closed top from its DEF, which carries no supply
+rules, so the fill that the final stage placed again stayed unconnected. The
+stage now adds the rules after reading a DEF. E2 rebuilt with it is the closed
+top T24's DEF byte for byte, and ``--only grid`` then passed 7 of 7. Since the
+frozen check refuses a start that equals the final layout, the ECO top's
+configuration has no [frozen] table any more. No whole run of the ECO top has
+been made on the rebuilt E2.
+
 Hand-off
 --------
 

@@ -133,6 +133,9 @@ T24w   top T24           SIGNOFF FAIL on the two pending  none: every item of th
                                                           left under them and are removed
 ES1    ECO slice E1      SIGNOFF PASS                     none (29 passed); frozen 0 cells moved, goal
                                                           at 0% of 3%
+ET1    ECO top E2        SIGNOFF FAIL                     grid (372,926 supply pins of the fill on no
+                                                          net: the DEF read by the change stage carries
+                                                          no supply rules); 29 checks passed, DRC 0
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

@@ -44,3 +44,19 @@ cfe_top,setup_slack_ns,0.016768
 cfe_top,synth_cells,41118
 cfe_top,timed_endpoints,69428
 cfe_top,wire_length_um,716168
+cfe_top_eco,bench_event_cycles,701.9
+cfe_top_eco,bench_lanes,2
+cfe_top_eco,cell_area_um2,10135.4
+cfe_top_eco,core_area_um2,222159
+cfe_top_eco,die_area_um2,222805
+cfe_top_eco,event_cycles_over_budget,-110.1
+cfe_top_eco,excepted_endpoints,436
+cfe_top_eco,exceptions,7
+cfe_top_eco,hold_slack_ns,0.003348
+cfe_top_eco,max_delays_ns,1
+cfe_top_eco,period_ns,1
+cfe_top_eco,power_mw,525.709
+cfe_top_eco,setup_slack_ns,0.016768
+cfe_top_eco,synth_cells,41118
+cfe_top_eco,timed_endpoints,69428
+cfe_top_eco,wire_length_um,716168

@@ -22,8 +22,11 @@ The late change (a seed also needs positive energy) is applied as an ECO on
 the closed slice's routed database, one master for all eight placements,
 with 0 standard cells moved and the outline, pins and memories unchanged
 (layouts E1 and E2). The ECO slice's whole sign-off ES1 ends SIGNOFF PASS with 29
-checks (commit `b3bf451`'s build). The ECO top's whole run ET1 was still
-running when this was written, and its result is not part of this commit.
+checks (commit `b3bf451`'s build). The ECO top's whole run ET1 passed 29
+checks (DRC 0, IR 1.73%, setup +16.8 ps, hold +3.3 ps) and failed the grid
+check on the fill's supply pins, which the change stage had left unconnected;
+with that fixed, E2 is the closed top's DEF byte for byte and `--only grid`
+passes, but no whole run has been made on it.
 
 A build from a clean checkout gives the same layouts bit for bit (the slice
 and top of commit `d235386` against S15 and T22, and again at `34902b3`).
@@ -44,11 +47,11 @@ both levels (`make flat-timing` on T24, `make flat-timing-eco` on E2).
 
 | target | specification | closed design | ECO design |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps (S18), top +16.8 ps (T24w), flat +16.5 ps | slice +29.2 ps (ES1), top not yet judged (ET1), flat +16.9 ps |
-| hold, worst corner | met | slice +9.9 ps (S18), top +3.3 ps (T24w), flat +1.7 ps at FF | slice +9.9 ps (ES1), top not yet judged (ET1), flat +1.5 ps at FF |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps (S18), top +16.8 ps (T24w), flat +16.5 ps | slice +29.2 ps (ES1), top +16.8 ps (ET1), flat +16.9 ps |
+| hold, worst corner | met | slice +9.9 ps (S18), top +3.3 ps (T24w), flat +1.7 ps at FF | slice +9.9 ps (ES1), top +3.3 ps (ET1), flat +1.5 ps at FF |
 | event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of S18, T24w) | 701.9 cycles (bench of ES1; `make eco-bench`) |
 | slice size | 26,000 cells estimated; the size check allows 78,000 | 35,105 cells, buffers and ties aside; causes by unit in the physical plan (S18) | 38,508 placed cells, 111 added and 4 removed by the ECO (E1) |
-| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,118 cells synthesized, slices and buffers aside (T24w) | unchanged: 0 changes in the frozen logic check on E2 |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,118 cells synthesized, slices and buffers aside (T24w) | unchanged: E2's DEF is T24's byte for byte |
 | macros | 80 | 80 | 80, none moved |
 | SLVT share | at most 25% | slice 0%, top 13.2% (`make own-checks`) | slice 0%, top 13.2% (`make own-checks-eco`) |
 | slice outline | 52% starting utilization, at most 20,380 um2 | 51.88%, 175.392 x 113.4 um = 19,889 um2 (S18) | unchanged (frozen outline, pins, pin order) |
@@ -58,10 +61,10 @@ both levels (`make flat-timing` on T24, `make flat-timing-eco` on E2).
 | growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | the same |
 | clock balance across the slice ports | 50 ps (physical plan) | 18.4 ps at SS, 7.9 ps at FF (flat) | 18.4 ps, 8.0 ps |
 | static IR drop, slice | 1.0% | 0.96% fed at the top's landings (S18) | 0.96% (ES1) |
-| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.47 mW (T24w); with the slice's 0.96% within 3% | not yet judged (ET1) |
+| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.47 mW (T24w); with the slice's 0.96% within 3% | 1.73% (ET1) |
 | power at TT | -- | slice 64.47 mW (S18), top with slices 525.7 mW (T24w) | slice 64.47 mW (ES1) |
 | clock slew and port skew | 60 ps, 5% or 30 ps | slice 29.5 ps and 6.2 ps (S18), top 36.2 ps and 9.7 ps (T24w) | slice 29.5 ps and 5.9 ps (ES1) |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean at both levels (S18, T24w) | slice 0 violations, LVS clean (ES1); top not yet judged (ET1) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean at both levels (S18, T24w) | 0 violations, LVS clean at both levels (ES1, ET1) |
 | coverage of lines and branches | 90% | slice 99.2% and 98.6% (S18), top 99.0% and 97.4% (T24w) | slice 99.2% and 98.6% (ES1) |
 | drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (S18); top 26 of 30 and 20 of 20 (T24w) | slice 28 of 30 and 15 of 20 (ES1) |
 | equivalence with the RTL | proved | slice netlist (`make equivalence-slice`, S18 equiv) | ECO netlist with the patched RTL: EQUIVALENT (`make equivalence-eco`, ES1 equiv) |
@@ -82,9 +85,10 @@ views built by `make handoff`.
 
 Open:
 
-- The ECO top's whole run ET1 (`signoff/cfe_top_eco.toml`) had not ended
-  when this was written. Its frozen check (0 changes), flat timing and own
-  checks pass.
+- The ECO top is not signed off: its whole run ET1 failed the grid check
+  (fill supply pins left unconnected by the change stage). The fix passes
+  `--only grid`, and E2 is now the closed top's DEF byte for byte, but no
+  whole run has been made on it.
 - `make signoff` from a clean checkout has not run from end to end, and no
   whole run of the top has been made since its two pending rows were removed.
   `signoff run --release` has not been run on either ECO configuration, since a
