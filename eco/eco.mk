@@ -114,13 +114,16 @@ own-checks-eco: $(ECO_SLICE)/final.v $(ECO_TOP)/final.v $(SIMULATION_INPUTS)
 equivalence-eco: $(ECO_SLICE)/final.v $(ECO_TREE)/patched
 	$(call equivalence,cfe_slice,$(ECO_SLICE)/equivalence,$(ECO_SLICE)/final.v,$(ECO_SLICE_FILES),$(ECO_SLICE)/stages)
 
+# The ECO design is the release: its levels are signed off under the release bars, where an open item
+# fails (--release, which cannot be combined with --record or --only).
+ECO_SIGNOFF_FLAGS ?= --release
 signoff-slice-eco: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/cfe_slice.lef $(ECO_TREE)/patched
 	mkdir -p build/signoff
-	signoff run signoff/cfe_slice_eco.toml --out build/signoff/cfe_slice_eco -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice_eco.log 2>&1; \
+	signoff run signoff/cfe_slice_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/cfe_slice_eco -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice_eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/cfe_slice_eco.log; exit $$status
 signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_SLICE)/final.gds $(ECO_TREE)/patched
 	mkdir -p build/signoff
-	signoff run signoff/cfe_top_eco.toml --out build/signoff/cfe_top_eco -j $(SIGNOFF_THREADS) > build/signoff/cfe_top_eco.log 2>&1; \
+	signoff run signoff/cfe_top_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/cfe_top_eco -j $(SIGNOFF_THREADS) > build/signoff/cfe_top_eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/cfe_top_eco.log; exit $$status
 
 $(eval $(call handoff,cfe_slice,$(ECO_SLICE),build/handoff/eco/cfe_slice))
