@@ -117,13 +117,14 @@ file                   contents
 =============  ==================  ==================  ==============================
 design         slice               top                 whole sign-off runs
 =============  ==================  ==================  ==============================
-closed         layout S15          layout T24          S18 (slice), T24w (top)
-ECO            layout E1           layout E2           ES1 (slice), ET1 (top)
+closed         layout S15          layout T24          R1-S (slice), R1-T (top)
+ECO            layout E1           layout E2           R1-ES (slice), R1-ET (top)
 =============  ==================  ==================  ==============================
 
 The layouts are described in the run table. Every view is rebuilt by make
-from the committed files, and a build from a clean checkout gave the same
-layouts bit for bit.
+from the committed files: the run R1 (``make signoff`` from a clean checkout,
+release 1.0) rebuilt all four layouts bit for bit and signed off each level
+from that build.
 
 The memories have one Liberty view each, which every corner reads. Timing into
 and out of the memories at SS and FF, and the memories' share of power (3 mW

@@ -111,8 +111,9 @@ rules, so the fill that the final stage placed again stayed unconnected. The
 stage now adds the rules after reading a DEF. E2 rebuilt with it is the closed
 top T24's DEF byte for byte, and ``--only grid`` then passed 7 of 7. Since the
 frozen check refuses a start that equals the final layout, the ECO top's
-configuration has no [frozen] table any more. No whole run of the ECO top has
-been made on the rebuilt E2.
+configuration has no [frozen] table any more. The first whole run of the ECO
+top on the rebuilt E2 is R1-ET of the release run R1, which passed
+(``runs/release_01_make_signoff.rst``).
 
 Hand-off
 --------

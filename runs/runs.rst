@@ -74,9 +74,9 @@ T19                                 groute        +0.1       0          +10.0   
 T19                                 final         +2.2       0          +12.0    38        0      10,412    60,178
 T20  M9 1.7 um at 5.4, hold margin  groute        +4.7       0          +4.0     60        --     10,180    56,655
 T20  4 ps, ECO hold-chain trim      final         +13.0      0          +8.2     60        0      10,200    56,947
-T22  two stacks a landing over     groute        +7.4       0          +6.4     45        --     10,135    55,859
+T22  two stacks a landing over      groute        +7.4       0          +6.4     45        --     10,135    55,859
 T22  the slices                     final         +13.3      0          +6.0     45        0      10,135    55,859
-T24  hresetn port buffer (ECO)     final         +13.3      0          +6.0     45        0      10,135    55,860
+T24  hresetn port buffer (ECO)      final         +13.3      0          +6.0     45        0      10,135    55,860
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
@@ -136,6 +136,12 @@ ES1    ECO slice E1      SIGNOFF PASS                     none (29 passed); froz
 ET1    ECO top E2        SIGNOFF FAIL                     grid (372,926 supply pins of the fill on no
                                                           net: the DEF read by the change stage carries
                                                           no supply rules); 29 checks passed, DRC 0
+R1-S   slice S15         SIGNOFF PASS                     none (29 passed); ``make signoff`` from a
+                                                          clean checkout of ``63f503b``, layouts
+                                                          rebuilt bit for bit
+R1-T   top T24           SIGNOFF PASS                     none (30 passed), levels on R1-S
+R1-ES  ECO slice E1      SIGNOFF PASS, release bars       none (30 passed); 0 cells moved
+R1-ET  ECO top E2        SIGNOFF PASS, release bars       none (30 passed), levels on R1-ES
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

@@ -10,28 +10,18 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![routed top level, eight slices around the band](doc/images/cfe_top_routed.png)
 
-The closed design is signed off at the slice and, item by item, at the top.
-The slice's whole sign-off S18 ends SIGNOFF PASS (layout S15, commit
-`027f723`). The top's whole run T24w (layout T24, commit `b3bf451`) passed
-every item of its 29 checks, DRC and levels included, and ended SIGNOFF FAIL
-only on the two rows of open items that nothing failed under any more; the
-rows are removed, and no whole run has been made since. Flat timing across
-both levels and the project's own checks pass on T24.
+Both designs are signed off at both levels. One `make signoff` from a clean
+checkout of commit `63f503b` (run R1, `runs/release_01_make_signoff.rst`)
+rebuilt the closed design and the ECO design bit for bit as the layouts S15,
+T24, E1 and E2, passed every own check, and ended SIGNOFF PASS at the closed
+slice (R1-S) and top (R1-T), and under the release bars at the ECO slice
+(R1-ES) and top (R1-ET). That is release 1.0 (see Release).
 
 The late change (a seed also needs positive energy) is applied as an ECO on
 the closed slice's routed database, one master for all eight placements,
 with 0 standard cells moved and the outline, pins and memories unchanged
-(layouts E1 and E2). The ECO slice's whole sign-off ES1 ends SIGNOFF PASS with 29
-checks (commit `b3bf451`'s build). The ECO top's whole run ET1 passed 29
-checks (DRC 0, IR 1.73%, setup +16.8 ps, hold +3.3 ps) and failed the grid
-check on the fill's supply pins, which the change stage had left unconnected;
-with that fixed, E2 is the closed top's DEF byte for byte and `--only grid`
-passes, but no whole run has been made on it.
-
-A build from a clean checkout gives the same layouts bit for bit (the slice
-and top of commit `d235386` against S15 and T22, and again at `34902b3`).
-`make signoff` has not yet run from a clean checkout from end to end: its
-steps were run one by one on such a build, as listed in the run table.
+(layouts E1 and E2). The ECO top's DEF is the closed top's byte for byte;
+only the slice under it changed.
 
 The RTL was frozen at commit `8e480c5` with four significance lanes. The
 size trial that the statement of work asks for (`runs/slice_10_size_trial.rst`)
@@ -41,33 +31,35 @@ slice now has two lanes (commit `88da2ed`), the freeze it is built from.
 ## Targets and results
 
 Each figure names the run that made it; the run table and records are in
-`runs/`. S18 and T24w are the whole sign-offs of the closed slice and top,
-ES1 and ET1 those of the ECO slice and top, "flat" the flat timing across
-both levels (`make flat-timing` on T24, `make flat-timing-eco` on E2).
+`runs/`. R1-S and R1-T are the whole sign-offs of the closed slice and top in
+the release run R1, R1-ES and R1-ET those of the ECO slice and top under the
+release bars, "flat" the flat timing across both levels (`make flat-timing`
+on T24, `make flat-timing-eco` on E2, both in R1). The earlier whole runs S18,
+T24w, ES1 and ET1 gave the same figures.
 
 | target | specification | closed design | ECO design |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps (S18), top +16.8 ps (T24w), flat +16.5 ps | slice +29.2 ps (ES1), top +16.8 ps (ET1), flat +16.9 ps |
-| hold, worst corner | met | slice +9.9 ps (S18), top +3.3 ps (T24w), flat +1.7 ps at FF | slice +9.9 ps (ES1), top +3.3 ps (ET1), flat +1.5 ps at FF |
-| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of S18, T24w) | 701.9 cycles (bench of ES1; `make eco-bench`) |
-| slice size | 26,000 cells estimated; the size check allows 78,000 | 35,105 cells, buffers and ties aside; causes by unit in the physical plan (S18) | 38,508 placed cells, 111 added and 4 removed by the ECO (E1) |
-| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,118 cells synthesized, slices and buffers aside (T24w) | unchanged: E2's DEF is T24's byte for byte |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +41.7 ps (R1-S), top +16.8 ps (R1-T), flat +16.5 ps | slice +29.2 ps (R1-ES), top +16.8 ps (R1-ET), flat +16.9 ps |
+| hold, worst corner | met | slice +9.9 ps (R1-S), top +3.3 ps (R1-T), flat +1.7 ps at FF | slice +9.9 ps (R1-ES), top +3.3 ps (R1-ET), flat +1.5 ps at FF |
+| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of R1-S, R1-T) | 701.9 cycles (bench of R1-ES; `make eco-bench`) |
+| slice size | 26,000 cells estimated; the size check allows 78,000 | 35,105 cells, buffers and ties aside; causes by unit in the physical plan (R1-S) | 38,508 placed cells, 111 added and 4 removed by the ECO (R1-ES) |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,118 cells synthesized, slices and buffers aside (R1-T) | unchanged: E2's DEF is T24's byte for byte |
 | macros | 80 | 80 | 80, none moved |
 | SLVT share | at most 25% | slice 0%, top 13.2% (`make own-checks`) | slice 0%, top 13.2% (`make own-checks-eco`) |
-| slice outline | 52% starting utilization, at most 20,380 um2 | 51.88%, 175.392 x 113.4 um = 19,889 um2 (S18) | unchanged (frozen outline, pins, pin order) |
-| ECO: slice cells moved | at most 3%, one master | -- | 0 of 38,401 (frozen check and goal, E1) |
+| slice outline | 52% starting utilization, at most 20,380 um2 | 51.88%, 175.392 x 113.4 um = 19,889 um2 (R1-S) | unchanged (frozen outline, pins, pin order) |
+| ECO: slice cells moved | at most 3%, one master | -- | 0 of 38,401 (frozen check and goal, R1-ES) |
 | channels between slices | at most 12 um | 9.936 um (T24) | 9.936 um (E2) |
 | ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; worst ingress setup +16.5 ps | +16.9 ps |
 | growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run | the same |
 | clock balance across the slice ports | 50 ps (physical plan) | 18.4 ps at SS, 7.9 ps at FF (flat) | 18.4 ps, 8.0 ps |
-| static IR drop, slice | 1.0% | 0.96% fed at the top's landings (S18) | 0.96% (ES1) |
-| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.47 mW (T24w); with the slice's 0.96% within 3% | 1.73% (ET1) |
-| power at TT | -- | slice 64.47 mW (S18), top with slices 525.7 mW (T24w) | slice 64.47 mW (ES1) |
-| clock slew and port skew | 60 ps, 5% or 30 ps | slice 29.5 ps and 6.2 ps (S18), top 36.2 ps and 9.7 ps (T24w) | slice 29.5 ps and 5.9 ps (ES1) |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean at both levels (S18, T24w) | 0 violations, LVS clean at both levels (ES1, ET1) |
-| coverage of lines and branches | 90% | slice 99.2% and 98.6% (S18), top 99.0% and 97.4% (T24w) | slice 99.2% and 98.6% (ES1) |
-| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (S18); top 26 of 30 and 20 of 20 (T24w) | slice 28 of 30 and 15 of 20 (ES1) |
-| equivalence with the RTL | proved | slice netlist (`make equivalence-slice`, S18 equiv) | ECO netlist with the patched RTL: EQUIVALENT (`make equivalence-eco`, ES1 equiv) |
+| static IR drop, slice | 1.0% | 0.96% fed at the top's landings (R1-S) | 0.96% (R1-ES) |
+| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.47 mW (R1-T); with the slice's 0.96% within 3% | 1.73% (R1-ET) |
+| power at TT | -- | slice 64.47 mW (R1-S), top with slices 525.7 mW (R1-T) | slice 64.47 mW (R1-ES), top with slices 525.7 mW (R1-ET) |
+| clock slew and port skew | 60 ps, 5% or 30 ps | slice 29.5 ps and 6.2 ps (R1-S), top 36.2 ps and 9.7 ps (R1-T) | slice 29.5 ps and 5.9 ps (R1-ES) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean at both levels (R1-S, R1-T) | 0 violations, LVS clean at both levels (R1-ES, R1-ET) |
+| coverage of lines and branches | 90% | slice 99.2% and 98.6% (R1-S), top 99.0% and 97.4% (R1-T) | slice 99.2% and 98.6% (R1-ES) |
+| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (R1-S); top 26 of 30 and 20 of 20 (R1-T) | slice 28 of 30 and 15 of 20 (R1-ES) |
+| equivalence with the RTL | proved | slice netlist (`make equivalence-slice` in R1, R1-S equiv) | ECO netlist with the patched RTL: EQUIVALENT (`make equivalence-eco` in R1, R1-ES equiv) |
 
 ## What is closed and what is open
 
@@ -76,29 +68,20 @@ specification and the review table (`doc/`), the bit-exact reference model
 with the seed rule as an option (`model/`), the RTL of both levels (`rtl/`,
 frozen at two lanes), the self-checking testbench with twelve runs (`tb/`,
 `tests/cases/`), constraints by mode, synthesis, floorplan, power grid,
-scan, placement, clock trees, routing and GDS of both levels, the slice's
-whole sign-off (S18) and the top's (T24w, every item passing), the late change
+scan, placement, clock trees, routing and GDS of both levels, the late change
 as a scripted ECO with its sign-off configurations, flat timing across both
 levels of both designs at SS, TT and FF in both modes, the own checks of scan
-shift, reset from X, Vt share and channels on both designs, and the hand-off
-views built by `make handoff`.
+shift, reset from X, Vt share and channels on both designs, the hand-off views
+built by `make handoff`, and the whole sign-off of every level of both designs
+from one clean build (R1).
 
-Open:
+Open, each with its cause:
 
-- The ECO top is not signed off: its whole run ET1 failed the grid check
-  (fill supply pins left unconnected by the change stage). The fix passes
-  `--only grid`, and E2 is now the closed top's DEF byte for byte, but no
-  whole run has been made on it.
-- `make signoff` from a clean checkout has not run from end to end, and no
-  whole run of the top has been made since its two pending rows were removed.
-  `signoff run --release` has not been run on either ECO configuration, since a
-  release run compares with the record and the ECO's record was written this
-  session; release 1.0 is therefore not made (see Release).
 - Hold at FF is thin on the ingress in the flat timing (+1.7 ps, +1.5 ps in
-  the ECO design), and the ingress window that the link receivers must meet is
-  -1.7 to +16.5 ps (integration notes); the 350 ps after the input budget is
-  mostly taken by the clock paths' derate and the hold buffers of the port
-  paths.
+  the ECO design, R1), and the ingress window that the link receivers must
+  meet is -1.7 to +16.5 ps (integration notes); the 350 ps after the input
+  budget is mostly taken by the clock paths' derate and the hold buffers of
+  the port paths.
 - The west margin's VDD M6 straps have no M9 above them and are fed through
   the band (physical plan, power grid).
 - Surviving mutants, each argued in `runs/top_12_mutants.rst`: at the top the
@@ -106,22 +89,28 @@ Open:
   (both proved equivalent there), the ingress start limit at a lag of one
   event and the reset synchronizer one stage short (argued equivalent); in the
   slice's draw seven, among them `tbl_ready` held at 1, for which no test
-  exists, since the specification leaves that outcome undefined.
+  exists, since the specification leaves that outcome undefined. The ECO
+  slice's draw (R1-ES) holds the same seven survivors under other numbers.
 - One known difference from a flat clustering, stated in the specification
   (boundary merge): 0.93 counts of energy lost per event on average at 10%
   occupancy, 8 of 979 events affected (`model/flat_difference.py`).
-- CI ran in 22 minutes on a clean clone while two sign-off runs went on
-  beside it (`runs/ci_04_clean_clone.rst`), against the 20 it aims at; most
-  of it is the top's mutant check.
+- CI took 1,201 s on the landing of commit `c096386`, a second over the 20
+  minutes it aims at; most of it is the top's mutant check.
 
 ## Release
 
-Release 1.0 is not made. It needs one `make signoff` from a clean checkout
-with both designs at SIGNOFF PASS and `signoff run --release` on
-`signoff/cfe_slice_eco.toml` and `signoff/cfe_top_eco.toml`. The figures above
-come from commits `027f723` (S18) and `b3bf451` (T24w, ES1, ET1); the
-runs of the ECO design read a build of `b3bf451`, whose build inputs are those
-of the later commits.
+Release 1.0 is commit `63f503b`. Run R1 (`runs/release_01_make_signoff.rst`)
+is one `make signoff SIGNOFF_THREADS=12 THREADS=8` on a fresh checkout of that
+commit with an empty build folder: every layout equals the one of the earlier
+runs bit for bit, every own check passed, the closed slice and top ended
+SIGNOFF PASS, and the ECO slice and top, run with `--release`, ended
+SIGNOFF PASS with 30 checks each. The figures in the table above come from
+R1. The commits after `63f503b` change only the README, the run records and
+the integration notes.
+
+Signed off: both levels of the closed design (R1-S, R1-T) and of the ECO
+design under the release bars (R1-ES, R1-ET). Open: the items listed above,
+none of which the sign-off counts as failed.
 
 ## Use
 
@@ -138,7 +127,8 @@ groups side by side.
 `make signoff` rebuilds both levels of the closed design to GDS, runs the
 project's own checks (flat timing, scan shift, reset from X, Vt share,
 channels) and the whole sign-off of each level, then does the same for the ECO
-design, and writes the hand-off views of both. Its steps are also targets of
+design, whose levels it signs off under the release bars (`--release`), and
+writes the hand-off views of both. Its steps are also targets of
 their own:
 
 | target | what it does |
@@ -149,7 +139,7 @@ their own:
 | `make eco-bench` | every testbench run on a copy of the RTL and testbench with the late change's patches |
 | `make eco-slice-change eco-top-change` | the late change on the closed slice's routed database, and the top over it |
 | `make equivalence-eco flat-timing-eco scan-check-eco own-checks-eco` | the own checks of the ECO design |
-| `make signoff-slice-eco signoff-top-eco` | the whole sign-off of each ECO level |
+| `make signoff-slice-eco signoff-top-eco` | the whole sign-off of each ECO level, under the release bars |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level of both designs, with checksums and the flat timing reports, in `build/handoff` |
 
 `flow/bumps.py` and `flow/landings.py` write the feed points of
