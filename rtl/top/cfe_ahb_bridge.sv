@@ -18,6 +18,7 @@ module cfe_ahb_bridge #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_idle,
+  input  logic        tables_open,
   input  logic        core_reset,
   output logic        run,
 
@@ -259,7 +260,7 @@ module cfe_ahb_bridge #(
 
   assign result_ok = core_ok;
   assign table_select = hold_address[14] ? 8'hFF : 8'd1 << hold_address[13:11];
-  assign table_take = core_state == CORE_IDLE && request_sync && hold_table && !run && core_idle;
+  assign table_take = core_state == CORE_IDLE && request_sync && hold_table && !run && tables_open;
 
   // the slices take the word from a copy, since a bus reset may start a new transfer
   // before every slice has it

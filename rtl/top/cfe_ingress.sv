@@ -13,6 +13,7 @@ module cfe_ingress (
 
   input  logic         slices_ready,
   input  logic         run,
+  input  logic         idle,
 
   output logic [511:0] cin_data,
   output logic [7:0]   cin_valid,
@@ -25,7 +26,8 @@ module cfe_ingress (
   output logic [7:0]   info_long,
   input  logic [7:0]   info_pop,
 
-  output logic         quiet
+  output logic         quiet,
+  output logic         tables_open
 );
 
   logic       run_q;
@@ -36,6 +38,8 @@ module cfe_ingress (
   logic       leader_start;
   logic [2:0] start_ok [8];
   logic [7:0] link_quiet;
+  logic       closed;
+  logic [3:0] closed_age;
 
   logic [64:0] band_data [8];
   logic [7:0]  band_valid;
@@ -57,9 +61,9 @@ module cfe_ingress (
         lag_next[k] = lag[k] - 3'd1;
       end
       // allowed with none, one or two starts of the link's own not yet counted
-      start_ok[k][0] = run_q || lag_next[k] != 3'd0;
-      start_ok[k][1] = run_q || lag_next[k] > 3'd1;
-      start_ok[k][2] = run_q || lag_next[k] > 3'd2;
+      start_ok[k][0] = run_q || (!closed && lag_next[k] != 3'd0);
+      start_ok[k][1] = run_q || (!closed && lag_next[k] > 3'd1);
+      start_ok[k][2] = run_q || (!closed && lag_next[k] > 3'd2);
     end
   end
 
@@ -75,10 +79,26 @@ module cfe_ingress (
       run_q <= run;
       first_q <= first;
       for (int k = 0; k < 8; k++) begin
-        lag[k] <= lag_next[k];
+        lag[k] <= closed ? 3'd0 : lag_next[k];
       end
     end
   end
+
+  // Once the core is idle with run clear the ingress closes: a link that still owes an event
+  // gives it up, and no link starts one until run is set again. Table words go out only after
+  // the close has held for four cycles, since ready is decided two cycles ahead of a start and
+  // a start reaches the idle flag one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed <= 1'b0;
+      closed_age <= 4'd0;
+    end else begin
+      closed <= !run_q && (closed || idle);
+      closed_age <= {closed_age[2:0], closed && !run_q};
+    end
+  end
+
+  assign tables_open = closed_age[3] && idle;
 
   for (genvar k = 0; k < 8; k++) begin : link
     cfe_link_framer u_framer (

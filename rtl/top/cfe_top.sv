@@ -44,6 +44,7 @@ module cfe_top (
   logic         run;
   logic         idle;
   logic         ingress_quiet;
+  logic         tables_open;
   logic         merge_quiet;
   logic         sorter_busy;
   logic         egress_busy;
@@ -117,6 +118,7 @@ module cfe_top (
     .ing_ready    (ing_ready),
     .slices_ready (slices_ready_west),
     .run          (run),
+    .idle         (idle),
     .cin_data     (cin_data),
     .cin_valid    (cin_valid),
     .cin_last     (cin_last),
@@ -126,7 +128,8 @@ module cfe_top (
     .info_short   (info_short),
     .info_long    (info_long),
     .info_pop     (info_pop),
-    .quiet        (ingress_quiet)
+    .quiet        (ingress_quiet),
+    .tables_open  (tables_open)
   );
 
   // slice chains: chain c runs through chain c of slices 0 to 3, chain 4 + c
@@ -447,6 +450,7 @@ module cfe_top (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .core_idle     (idle),
+    .tables_open   (tables_open),
     .core_reset    (!slices_ready_center),
     .run           (run),
     .tbl_addr      (tbl_addr),
