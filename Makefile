@@ -3,13 +3,14 @@ include tools/tools.mk
 SLICE := build/cfe_slice
 TOP := build/cfe_top
 SIGNOFF_THREADS ?= 4
+PYTHON_EXE ?= python3
 SLICE_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_FILES ?= $(sort $(wildcard rtl/common/*.sv)) rtl/slice/cfe_slice.sv $(sort $(wildcard rtl/top/*.sv))
 STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc $(LAYOUT_INPUTS)
 
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
-        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed \
+        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed pictures-spares \
         ci-flow equivalence-slice early ci-tests ci-slice-function ci-top-function ci-layout FORCE
 
 # every landing: model and script tests, the function checks and coverage of both levels (coverage
@@ -52,6 +53,7 @@ gds-top: $(TOP)/final.gds
 eco-top: $(TOP)/eco.odb
 views-top: $(TOP)/views/cfe_top.lef
 pictures: $(SLICE)/place.png $(TOP)/place.png
+pictures-spares: doc/images/cfe_slice_spares.png doc/images/cfe_top_spares.png
 pictures-routed: doc/images/cfe_slice_routed.png doc/images/cfe_top_routed.png
 
 # a stage runs again when the content of its inputs changes: each .hash holds a sum over them,
@@ -91,7 +93,7 @@ $(2)/scan.odb: $(2)/scan.hash
 	$$(call layout,$(1),$(2),flow/scripts/scan.tcl) > $(2)/scan.log 2>&1
 
 $(2)/place.hash: $(2)/scan.odb FORCE
-	$$(call stamp,$$@,$(2)/scan.odb flow/scripts/place.tcl $(call STAGE_SCRIPTS,$(1)))
+	$$(call stamp,$$@,$(2)/scan.odb flow/scripts/place.tcl flow/scripts/spares.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/place.odb: $(2)/place.hash
 	$$(call layout,$(1),$(2),flow/scripts/place.tcl) > $(2)/place.log 2>&1
 
@@ -187,6 +189,14 @@ handoff: build/handoff/closed/cfe_slice/cfe_slice.gds build/handoff/closed/cfe_t
 doc/images/%_routed.png: build/%/final.png
 	mkdir -p doc/images
 	cp $< $@
+
+# placed levels with their spare islands marked; the slice's abstract gives the top its slices
+doc/images/cfe_slice_spares.png: $(SLICE)/place.odb flow/spares_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/spares_picture.py $(SLICE)/place.def $@ --marker 3 --width 1200 $(PLATFORM_LEFS:%=--lef %)
+doc/images/cfe_top_spares.png: $(TOP)/place.odb $(SLICE)/views/cfe_slice.lef flow/spares_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/spares_picture.py $(TOP)/place.def $@ --marker 8 --width 1600 $(PLATFORM_LEFS:%=--lef %) --lef $(SLICE)/views/cfe_slice.lef
 
 # whole sign-off of each level, one after the other; the slice first, since the top reads its run
 signoff-slice: $(SLICE)/final.gds $(SLICE)/views/cfe_slice.lef

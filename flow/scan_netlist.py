@@ -81,6 +81,7 @@ def main():
     parser.add_argument("new", help="synthesized netlist of the changed RTL")
     parser.add_argument("output")
     parser.add_argument("--enable", default="scan_en")
+    parser.add_argument("--clock", default="clk")
     arguments = parser.parse_args()
 
     routed_text = open(arguments.routed).read()
@@ -169,14 +170,24 @@ def main():
             position = end
     pieces.append(new_text[position:])
     text = "".join(pieces)
-    if added:
-        extra = "".join(f"  wire {inverter}_y;\n  INVx1_ASAP7_75t_R {inverter} (.A({feed}), .Y({inverter}_y));\n"
-                        for inverter, feed in added)
+    extra = "".join(f"  wire {inverter}_y;\n  INVx1_ASAP7_75t_R {inverter} (.A({feed}), .Y({inverter}_y));\n"
+                    for inverter, feed in added)
+
+    # spare cells come over from the routed netlist, their flops on the clock port in place of the
+    # tree's net, so that the update keeps them where they stand
+    spares = sorted(name for name in routed if name.startswith("spare_"))
+    for net in sorted({net for name in spares for net in routed[name][1].values() if net.startswith("spare_")}):
+        extra += f"  wire {net};\n"
+    for name in spares:
+        master, pins, _, _ = routed[name]
+        pins = {pin: (arguments.clock if pin == "CLK" else net) for pin, net in pins.items()}
+        extra += instance_text(master, name, pins) + "\n"
+    if extra:
         text = text.replace("\nendmodule", "\n" + extra + "endmodule", 1)
     with open(arguments.output, "w") as file:
         file.write(text)
     print(f"scan flops {len(new_flops)}, scan outputs {len(replaced) - len(new_flops & routed_flops)}, "
-          f"inverters added {len(added)}")
+          f"inverters added {len(added)}, spare cells {len(spares)}")
 
 
 if __name__ == "__main__":

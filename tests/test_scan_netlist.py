@@ -33,6 +33,17 @@ ROUTED = """module block(clk, d, scan_en, scan_in, scan_out);
     .SI(na));
   BUFx2_ASAP7_75t_R output1 (.A(qb),
     .Y(scan_out[0]));
+  wire spare_0_low0;
+  wire clknet_0_clk;
+  BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk),
+    .Y(clknet_0_clk));
+  TIELOx1_ASAP7_75t_R spare_0_tie0 (.L(spare_0_low0));
+  NAND2xp5_ASAP7_75t_R spare_0_nand2xp5_0 (.A(spare_0_low0),
+    .B(spare_0_low0),
+    .Y());
+  DFFHQNx1_ASAP7_75t_R spare_0_dffhqnx1_0 (.CLK(clknet_0_clk),
+    .D(spare_0_low0),
+    .QN());
 endmodule
 """
 
@@ -87,7 +98,12 @@ def test_chains_follow_the_routed_netlist(tmp_path):
     assert ".SI(eco_scan_0_y)" in text
     assert ".Y(scan_out[0]),\n    .A(_02_)" in text
     assert "TIELOx1_ASAP7_75t_L _10_" in text
-    assert result.stdout.strip() == "scan flops 2, scan outputs 1, inverters added 1"
+    # the spare island keeps its cells and tie net, its flop on the clock port
+    assert "wire spare_0_low0;" in text
+    assert "TIELOx1_ASAP7_75t_R spare_0_tie0 (\n    .L(spare_0_low0)\n  );" in text
+    assert "DFFHQNx1_ASAP7_75t_R spare_0_dffhqnx1_0 (\n    .CLK(clk)," in text
+    assert "clknet_0_clk" not in text
+    assert result.stdout.strip() == "scan flops 2, scan outputs 1, inverters added 1, spare cells 3"
 
 
 def test_a_flop_without_a_scan_flop_fails(tmp_path):

@@ -125,6 +125,8 @@ foreach {chain walk} $plan {
 close $report
 write_db $build/global.odb
 
+source flow/scripts/spares.tcl
+
 # every port that switches gets a buffer of its own; repair left a few inputs straight on logic
 buffer_ports -inputs -outputs
 

@@ -24,6 +24,13 @@ set scan_chains 4
 # placement
 set place_density 0.70
 set tap_distance 20
+# spare cells: per island, two ties for the inputs, and the kit's AOI22 with an inverter in place
+# of a MUX2, which the kit lacks
+set spare_mix {NAND2xp5 2 NOR2xp33 2 INVx1 2 AOI21xp5 1 OAI21xp5 1 AOI22xp5 1 BUFx2 1 DFFHQNx1 1 TIEHIx1 1}
+set spare_ties 2
+# islands: a 5 by 4 grid over the cells, and more in the units most likely to change
+set spare_grid {5 4}
+set spare_units {u_grower 4 u_xbar 3 u_merge 3}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -48,6 +48,13 @@ set scan_chains 10
 # placement
 set place_density 0.60
 set tap_distance 20
+# spare cells: per island, two ties for the inputs, and the kit's AOI22 with an inverter in place
+# of a MUX2, which the kit lacks
+set spare_mix {NAND2xp5 2 NOR2xp33 2 INVx1 2 AOI21xp5 1 OAI21xp5 1 AOI22xp5 1 BUFx2 1 DFFHQNx1 1 TIEHIx1 1}
+set spare_ties 2
+# islands: a 8 by 3 grid over the cells, and more in the units most likely to change
+set spare_grid {8 3}
+set spare_units {u_bridge 3 u_ingress 5 u_bmerge 5}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
