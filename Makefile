@@ -181,10 +181,9 @@ $(3)/$(1).gds: $(2)/final.gds $(2)/views/$(1).lef $(4)
 	$(if $(4),mkdir -p $(3)/flat && cp $(2)/reports/flat.txt $(2)/reports/flat_*.txt $(3)/flat/)
 	cd $(3) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 endef
-$(eval $(call handoff,cfe_slice,$(SLICE),build/handoff/closed/cfe_slice))
-$(eval $(call handoff,cfe_top,$(TOP),build/handoff/closed/cfe_top,$(TOP)/reports/flat.txt))
-handoff: build/handoff/closed/cfe_slice/cfe_slice.gds build/handoff/closed/cfe_top/cfe_top.gds \
-  build/handoff/eco/cfe_slice/cfe_slice.gds build/handoff/eco/cfe_top/cfe_top.gds
+$(eval $(call handoff,cfe_slice,$(SLICE),build/handoff/cfe_slice))
+$(eval $(call handoff,cfe_top,$(TOP),build/handoff/cfe_top,$(TOP)/reports/flat.txt))
+handoff: build/handoff/cfe_slice/cfe_slice.gds build/handoff/cfe_top/cfe_top.gds
 
 doc/images/%_routed.png: build/%/final.png
 	mkdir -p doc/images
@@ -198,20 +197,23 @@ doc/images/cfe_top_spares.png: $(TOP)/place.odb $(SLICE)/views/cfe_slice.lef flo
 	mkdir -p doc/images
 	$(PYTHON_EXE) flow/spares_picture.py $(TOP)/place.def $@ --marker 8 --width 1600 $(PLATFORM_LEFS:%=--lef %) --lef $(SLICE)/views/cfe_slice.lef
 
-# whole sign-off of each level, one after the other; the slice first, since the top reads its run
+# whole sign-off of each level, one after the other; the slice first, since the top reads its run. The
+# design is released from this run, so the release bars hold (--release, which cannot be combined with
+# --record or --only: record figures with SIGNOFF_FLAGS=--record).
+SIGNOFF_FLAGS ?= --release
 signoff-slice: $(SLICE)/final.gds $(SLICE)/views/cfe_slice.lef
 	mkdir -p build/signoff
-	signoff run signoff/cfe_slice.toml --out build/signoff/cfe_slice -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice.log 2>&1; \
+	signoff run signoff/cfe_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/cfe_slice -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/cfe_slice.log; exit $$status
 signoff-top: $(TOP)/final.gds $(SLICE)/final.gds
 	mkdir -p build/signoff
-	signoff run signoff/cfe_top.toml --out build/signoff/cfe_top -j $(SIGNOFF_THREADS) > build/signoff/cfe_top.log 2>&1; \
+	signoff run signoff/cfe_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cfe_top -j $(SIGNOFF_THREADS) > build/signoff/cfe_top.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/cfe_top.log; exit $$status
 
-# the project's own checks, then the whole sign-off of each level, for the closed design and then the ECO,
-# and the hand-off views of both; every step runs even where an earlier one fails
+# the project's own checks, then the whole sign-off of each level and the hand-off views; every step
+# runs even where an earlier one fails. An ECO on this design has targets of its own (eco/eco.mk).
 SIGNOFF_STEPS = ci-flow equivalence-slice scan-check flat-timing flat-timing-bad own-checks signoff-slice signoff-top \
-  eco-bench equivalence-eco scan-check-eco flat-timing-eco own-checks-eco signoff-slice-eco signoff-top-eco handoff
+  handoff
 signoff:
 	status=0; for target in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \

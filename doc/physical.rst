@@ -198,16 +198,16 @@ The slices stand in two rows of four around an east-west band. The north row
 is placed R0 with its port edge on the south, and the south row is mirrored
 (MX) so that its port edge faces the band.
 
-========================  =============  ======================================================
-item                      value          derivation
-========================  =============  ======================================================
-channel between slices    10.0 um        at most 12; 6 um of rows between the keep-outs
-edge margin               6.48 um        rows and pins outside the slices; 2.16 um grid
-core inset, east and west 1.08 um        keeps rows, rails and straps off the M4 and M6 pins
-band                      59.4 um        horizontal tracks, see below; 2.16 um grid
-die width                 4 W + 43.0 um  4 slices, 3 channels, 2 margins, up to 0.432 um
-die height                2 H + 72.4 um  2 slice rows, the band, 2 margins
-========================  =============  ======================================================
+=========================  =============  ======================================================
+item                       value          derivation
+=========================  =============  ======================================================
+channel between slices     10.0 um        at most 12; 6 um of rows between the keep-outs
+edge margin                6.48 um        rows and pins outside the slices; 2.16 um grid
+core inset, east and west  1.08 um        keeps rows, rails and straps off the M4 and M6 pins
+band                       59.4 um        horizontal tracks, see below; 2.16 um grid
+die width                  4 W + 43.0 um  4 slices, 3 channels, 2 margins, up to 0.432 um
+die height                 2 H + 72.4 um  2 slice rows, the band, 2 margins
+=========================  =============  ======================================================
 
 With the frozen slice the die is 744.768 x 299.16 um. The plan's figure of about
 600 x 295 um assumed the 140 um slice.
@@ -394,6 +394,54 @@ After detailed routing the timing is repaired on extracted wires, and an ECO
 stage repairs the last misses of setup at SS or hold at FF (hold with 5 ps in
 hand) before the rows are filled. Every corner is timed with the one SPEF of
 the extraction, since ASAP7 has one set of rules.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a later metal change. They stand in islands
+of 13 cells, each cell of the R flavour, abutted in one row:
+
+====================  ======  ==================================================
+cell                  count   use
+====================  ======  ==================================================
+``NAND2xp5``          2
+``NOR2xp33``          2
+``INVx1``             2
+``AOI21xp5``          1
+``OAI21xp5``          1
+``AOI22xp5``          1       with an inverter, a two-input multiplexer (the
+                              kit has no MUX2)
+``BUFx2``             1
+``DFFHQNx1``          1       clock pin on the level's clock, so the tree
+                              reaches it
+``TIEHIx1``           1       a constant 1 for the change
+``TIELOx1``           2       tie every input of the island low (11 each)
+====================  ======  ==================================================
+
+The islands are placed after the first global placement, before
+legalization, so the legalizer moves the design's cells off them. Each island
+takes the first free span of its width near its point, in the nearest of
+twelve rows, clear of taps, memories with their halo, slices and blockages.
+The points follow the cells. The level's cells are sorted into bands of equal
+count from south to north and each band into columns of equal count, one
+island at the centre of each. More islands go among the cells of the units
+where a logic change is likeliest, spread over each unit's cells from south to
+north. The spare cells and their tie nets are kept from repair, and their
+outputs stay open. The change stage carries them into a new netlist, so they
+stay where they stand.
+
+=====  ==================  =====================================  =======  ===========
+level  grid                more islands                           islands  spare cells
+=====  ==================  =====================================  =======  ===========
+slice  5 columns, 4 bands  grower 4, crossbar 3, merge unit 3     30       390
+top    8 columns, 3 bands  bridge 3, ingress 5, boundary merge 5  37       481
+=====  ==================  =====================================  =======  ===========
+
+Ties aside, that is 390 of the slice's 37,228 placed cells (1.0%) and 481 of
+the top's 48,123 (1.0%) in the placement trials of release 1.1 (the slice
+keeps its outline, pins, pin order and memory places). The pictures
+``doc/images/cfe_slice_spares.png`` and ``doc/images/cfe_top_spares.png``
+(``make pictures-spares``) mark every island in red.
 
 Late change
 -----------

@@ -1,11 +1,13 @@
-# the ECO design: the seed rule changed on the closed slice's routed database, and the top over it
+# an ECO on the released design: a change of the RTL and testbench, as patches in eco/, taken on the
+# closed slice's routed database, and the top over it. With no patch in eco/ the targets rebuild the
+# released design through the change stage, which then finds nothing to change.
 
 # keep the default goal of the Makefile that includes this file, wherever the include stands
 eco_default_goal := $(.DEFAULT_GOAL)
 
 ECO ?= build/eco
-ECO_PATCHES ?= eco/seed_rule.patch eco/bench.patch
-ECO_CASES := tests/cases/eco_seed
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_CASES := tests/cases
 ECO_TREE := $(ECO)/design
 ECO_SLICE := $(ECO)/cfe_slice
 ECO_TOP := $(ECO)/cfe_top
@@ -13,7 +15,7 @@ ECO_SLICE_FILES = $(SLICE_FILES:%=$(ECO_TREE)/%)
 ECO_SOURCES := $(sort $(shell find rtl tb tests/cases -type f 2>/dev/null))
 
 .PHONY: eco-bench eco-slice-change eco-top-change flat-timing-eco scan-check-eco own-checks-eco \
-        equivalence-eco signoff-slice-eco signoff-top-eco
+        equivalence-eco signoff-slice-eco signoff-top-eco handoff-eco signoff-eco
 
 # patched copy of the RTL, the testbench and the cases; the frozen design's files stay as they are
 $(ECO)/design.hash: FORCE
@@ -25,14 +27,13 @@ $(ECO_TREE)/patched: $(ECO)/design.hash
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	touch $@
 
-# The cases folder is given to every run, the earlier ones included, since their expected
-# output follows the seed rule. A run passes when the simulator exits 0 and its last line is
-# BENCH PASS. The workload's event time must meet 300 + 1024 / L cycles.
+# The bench's runs and those that a patch adds in tb/runs_eco.txt. A run passes when the simulator
+# exits 0 and its last line is BENCH PASS. The workload's event time must meet 300 + 1024 / L cycles.
 eco-bench: $(ECO_TREE)/patched
 	rm -rf $(ECO)/logs
 	mkdir -p $(ECO)/logs
 	cd $(ECO_TREE) && { ls rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; cat tb/bench.f; } > files.f
-	cd $(ECO_TREE) && cat tb/runs.txt tb/runs_eco.txt > runs.txt
+	cd $(ECO_TREE) && cat tb/runs.txt $$(ls tb/runs_eco.txt 2>/dev/null) > runs.txt
 	cd $(ECO_TREE) && status=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+test=//; s/ .*//'); \
@@ -128,5 +129,14 @@ signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_SLICE)/final.gds $(ECO_TREE)/patched
 
 $(eval $(call handoff,cfe_slice,$(ECO_SLICE),build/handoff/eco/cfe_slice))
 $(eval $(call handoff,cfe_top,$(ECO_TOP),build/handoff/eco/cfe_top,$(ECO_TOP)/reports/flat.txt))
+handoff-eco: build/handoff/eco/cfe_slice/cfe_slice.gds build/handoff/eco/cfe_top/cfe_top.gds
+
+# the ECO's own checks, its sign-off and hand-off, in the order of make signoff
+ECO_SIGNOFF_STEPS = eco-bench equivalence-eco scan-check-eco flat-timing-eco own-checks-eco signoff-slice-eco \
+  signoff-top-eco handoff-eco
+signoff-eco:
+	status=0; for target in $(ECO_SIGNOFF_STEPS); do \
+	  $(MAKE) $$target || { echo "make signoff-eco: $$target failed"; status=1; }; \
+	done; exit $$status
 
 .DEFAULT_GOAL := $(eco_default_goal)

@@ -62,8 +62,12 @@ hold at FF, sign-off (slack)        +9.9 ps     +9.9 ps
 
 The sign-off figures of E1 come from ``--only frozen,placement,macros,goals,slack``
 on ``signoff/cfe_slice_eco.toml``: frozen passes (ports, pins, pin order,
-outline and placement of every cell but the changed gates, 0 cells moved) and
-the goal of at most 3% moved passes at 0%. E1's abstract is identical to
+outline and placement, 0 cells moved) and the goal of at most 3% moved passes
+at 0%. The [frozen] table of this run excepted every synthesized and remapped
+gate (``_*_``, ``remap*``), so its 0 moved covered registers, memories,
+buffers and the clock tree only. Run EF1 (``runs/eco_03_frozen_check.rst``)
+repeated the check with only the four removed gates excepted, and every other
+cell of the closed slice was in its closed place. E1's abstract is identical to
 S15's, so the top E2 is the closed top's layout over E1's views (T22 at
 first, T24 since, ``runs/top_13_port_buffer.rst``); its timing ECO stage
 found nothing to repair (setup +13.3 ps against its 12 ps margin, hold

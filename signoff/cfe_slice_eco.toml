@@ -11,10 +11,10 @@ gds = "build/eco/cfe_slice/final.gds"
 [frozen]
 start = "build/cfe_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# gates of the changed logic, as synthesized (_N_) or remapped by timing repair (remapN); memories,
-# registers, the clock tree and the buffers stay
-except = ["_*_", "remap*"]
-reason = "the seed rule changes on the closed slice's routed database; the top and its grid are built on this outline and these pins, and the memories keep their places"
+# the cells that the change removes, each by name (none while no change is pending); every other
+# cell of the closed slice, spare cells included, keeps its place
+except = []
+reason = "a change is taken on the closed slice's routed database; the top and its grid are built on this outline and these pins, and the memories keep their places"
 
 # at most 3% of the slice's standard cells move (requirements, late change)
 [[goal]]
