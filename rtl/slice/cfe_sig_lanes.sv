@@ -296,7 +296,8 @@ module cfe_sig_lanes #(
     for (int j = 0; j < LANES; j++) begin
       logic [30:0] product;
       product = {10'b0, product_part[j][0]} + {5'b0, product_part[j][1], 5'b0} + {product_part[j][2], 10'b0};
-      if (product > 31'd16384) begin
+      // this is the late change of the specification (a seed also needs positive energy)
+      if (product > 31'd16384 && !product_energy[j][15]) begin
         class_code[j] <= 2'd3;
       end else if (product > 31'd8192) begin
         class_code[j] <= 2'd2;
