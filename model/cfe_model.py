@@ -105,7 +105,8 @@ def energy_value(raw):
     return to_signed(raw, 16)
 
 
-def classify(energy, recip, positive_seeds=False):
+# positive_seeds=False gives the seed rule of release 1.0, on the absolute energy
+def classify(energy, recip, positive_seeds=True):
     product = abs(energy) * recip
     if product > SEED_THRESHOLD and (energy > 0 or not positive_seeds):
         return SEED
@@ -249,7 +250,7 @@ class SliceResult:
         return words
 
 
-def run_slice(energies, recips, edges, neighbors, framing=False, positive_seeds=False):
+def run_slice(energies, recips, edges, neighbors, framing=False, positive_seeds=True):
     classes = [classify(energies[i], recips[i], positive_seeds) for i in range(CELLS)]
     label = [-1] * CELLS
     flags = FRAMING if framing else 0
@@ -367,7 +368,7 @@ def run_slice(energies, recips, edges, neighbors, framing=False, positive_seeds=
     return result
 
 
-def slice_event(energies, recips, edges, neighbors, positive_seeds=False):
+def slice_event(energies, recips, edges, neighbors, positive_seeds=True):
     """One slice event: (boundary words, record words), status word last."""
     result = run_slice([energy_value(e) for e in energies], recips, edges, neighbors,
                        positive_seeds=positive_seeds)
@@ -629,7 +630,7 @@ def newest_tag(tags):
 class Sector:
     """The top level with its state kept across calls (tables, links, flags)."""
 
-    def __init__(self, positive_seeds=False):
+    def __init__(self, positive_seeds=True):
         self.positive_seeds = positive_seeds
         self.tables = [SliceTables() for _ in range(SLICES)]
         self.framers = [LinkFramer() for _ in range(SLICES)]
@@ -675,7 +676,7 @@ class Sector:
         return out
 
 
-def sector_run(tables, link_streams, positive_seeds=False):
+def sector_run(tables, link_streams, positive_seeds=True):
     """Table writes (select, address, data) and eight link streams of
     (data, last, tag) to the output stream of (data, last)."""
     sector = Sector(positive_seeds)
@@ -694,7 +695,7 @@ def sector_adjacency():
     return tuple(adjacency)
 
 
-def flat_clusters(energies, recips, positive_seeds=False):
+def flat_clusters(energies, recips, positive_seeds=True):
     """Seeded clusters of the sector, as sets of sector indexes.
 
     energies and recips are indexed by sector index. There are no queue or

@@ -34,7 +34,7 @@ def stream_events(streams):
     return events
 
 
-def lost_cells(event, energies, recips, positive_seeds=False):
+def lost_cells(event, energies, recips, positive_seeds=True):
     """Cells of seeded flat clusters that no cluster of the design holds, split
     into boundary cells of a dropped provisional cluster and all others."""
     held = set()
@@ -74,7 +74,7 @@ class Figures:
         self.affected = []
         self.others = 0
 
-    def add(self, event, energies, recips, positive_seeds=False):
+    def add(self, event, energies, recips, positive_seeds=True):
         if flagged(event):
             self.flagged += 1
             return
@@ -115,7 +115,7 @@ class Figures:
         return lines
 
 
-def measure(name, writes, events, positive_seeds=False):
+def measure(name, writes, events, positive_seeds=True):
     sector = m.Sector(positive_seeds)
     sector.write_tables(writes)
     sector.run(ev.link_streams(events))
@@ -126,12 +126,12 @@ def measure(name, writes, events, positive_seeds=False):
     return figures
 
 
-def workload(positive_seeds=False):
+def workload(positive_seeds=True):
     writes, streams = gen.workload()["phases"][0]
     return measure("case workload", writes, stream_events(streams), positive_seeds)
 
 
-def sample(count=SAMPLE_EVENTS, seed=SAMPLE_SEED, positive_seeds=False):
+def sample(count=SAMPLE_EVENTS, seed=SAMPLE_SEED, positive_seeds=True):
     """Events from the workload's generator at 10% occupancy, on its tables."""
     writes, _ = gen.workload()["phases"][0]
     rng = random.Random(seed)
@@ -144,11 +144,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--events", type=int, default=SAMPLE_EVENTS)
     parser.add_argument("--seed", type=int, default=SAMPLE_SEED)
-    parser.add_argument("--positive-seeds", action="store_true",
-                        help="seed rule of the ECO design")
+    parser.add_argument("--absolute-seeds", action="store_true",
+                        help="seed rule of release 1.0, on the absolute energy")
     args = parser.parse_args()
-    for figures in (workload(args.positive_seeds),
-                    sample(args.events, args.seed, args.positive_seeds)):
+    positive_seeds = not args.absolute_seeds
+    for figures in (workload(positive_seeds),
+                    sample(args.events, args.seed, positive_seeds)):
         print("\n".join(figures.lines()))
 
 

@@ -36,10 +36,10 @@ def test_workload_case():
     assert (figures.events, figures.flagged, figures.affected, figures.others) == (40, 0, [], 0)
 
 
-# the figures of the specification, section Boundary merge and Seed rule of the ECO design
+# figures of the specification for the seed rule of record and that of release 1.0
 @pytest.mark.parametrize("positive_seeds, affected, cells, energy, worst", [
-    (False, 8, 9, 913, 211),
     (True, 9, 10, 1039, 211),
+    (False, 8, 9, 913, 211),
 ])
 def test_sample_figures(positive_seeds, affected, cells, energy, worst):
     figures = fd.sample(positive_seeds=positive_seeds)

@@ -1,3 +1,4 @@
+import filecmp
 import os
 import random
 import sys
@@ -11,6 +12,7 @@ import cfe_events as ev  # noqa: E402
 import cfe_model as m  # noqa: E402
 import gen_cases as gen  # noqa: E402
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NEIGHBORS = m.standard_neighbors()
 
 
@@ -102,13 +104,14 @@ def test_corner_cell_touches_three_slices():
 @pytest.mark.parametrize("energy, recip, expected", [
     (4, 4096, m.GROWTH),
     (4, 4097, m.SEED),
-    (-4, 4097, m.SEED),
+    (-4, 4097, m.GROWTH),
     (2, 4096, m.BOUNDARY),
     (2, 4097, m.GROWTH),
     (1, 1, m.BOUNDARY),
     (0, 32767, m.EMPTY),
     (5000, 0, m.EMPTY),
-    (-32768, 1, m.SEED),
+    (-32768, 1, m.GROWTH),
+    (32767, 1, m.SEED),
     (16384, 1, m.GROWTH),
     (8192, 1, m.BOUNDARY),
 ])
@@ -118,8 +121,9 @@ def test_classification_thresholds(energy, recip, expected):
 
 def test_raw_energy_is_twos_complement():
     energies, recips, edges = blank(1)
+    # the rule of release 1.0 seeds this lone negative cell, which then makes a record
     energies[cell(5, 5)] = 0x8000
-    _, records = m.slice_event(energies, recips, edges, NEIGHBORS)
+    _, records = m.slice_event(energies, recips, edges, NEIGHBORS, positive_seeds=False)
     fields = record_fields(records[0])
     assert fields["energy"] == (-32768) & 0x3FFFF
     assert fields["weight"] == 513
@@ -612,7 +616,8 @@ def test_sorter_tie_order_and_cut():
             put(energies, k, 4 * n + 4, 10, 1000)
     for n in range(8):
         put(energies, 0, 4 * n + 2, 20, 2000 if n == 7 else 1000)
-    put(energies, 6, 10, 10, -1000)
+    put(energies, 6, 10, 10, 400)
+    put(energies, 6, 10, 11, -1000)
     event = sector_event(energies, recips)
     words = [w for w, last in event.words if not last]
     keys = [(output_fields(w)["slice"], output_fields(w)["label"]) for w in words]
@@ -749,7 +754,7 @@ def known_difference(event, index, flat_owner):
     return provisional[root] == 1 and index in flat_owner
 
 
-def compare_with_flat(event, energies, recips, positive_seeds=False):
+def compare_with_flat(event, energies, recips, positive_seeds=True):
     classes = [m.classify(energies[i], recips[i], positive_seeds) for i in range(len(energies))]
 
     def core(cells):
@@ -808,6 +813,16 @@ def test_hierarchy_matches_flat_clustering():
 
 
 # case generator
+
+def test_cases_are_current(tmp_path):
+    for name in gen.CASES:
+        folder = gen.generate(name, str(tmp_path))
+        stored = os.path.join(ROOT, "tests", "cases", name)
+        files = sorted(os.listdir(folder))
+        assert files == sorted(os.listdir(stored)), name
+        match, mismatch, errors = filecmp.cmpfiles(stored, folder, files, shallow=False)
+        assert not mismatch and not errors, (name, mismatch, errors)
+
 
 def case_sector(name):
     spec = gen.CASES[name]()

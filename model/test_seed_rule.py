@@ -15,6 +15,9 @@ from test_model import NEIGHBORS, cell, compare_with_flat, put, sector_at  # noq
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+SEED_CASES = ("seed_grown", "seed_negative", "seed_edge")
+
+
 def slice_run(energies, recips=None, edges=None, positive_seeds=True):
     recips = recips or [41] * m.CELLS
     edges = edges or [0] * m.CELLS
@@ -35,7 +38,7 @@ def sector_blank():
 
 # classification
 
-@pytest.mark.parametrize("energy, frozen, eco", [
+@pytest.mark.parametrize("energy, absolute, positive", [
     (1000, m.SEED, m.SEED),
     (400, m.SEED, m.SEED),
     (-400, m.SEED, m.GROWTH),
@@ -45,9 +48,9 @@ def sector_blank():
     (-100, m.BOUNDARY, m.BOUNDARY),
     (0, m.EMPTY, m.EMPTY),
 ])
-def test_classify_seed_rule(energy, frozen, eco):
-    assert m.classify(energy, 41) == frozen
-    assert m.classify(energy, 41, positive_seeds=True) == eco
+def test_classify_seed_rule(energy, absolute, positive):
+    assert m.classify(energy, 41) == positive
+    assert m.classify(energy, 41, positive_seeds=False) == absolute
 
 
 # slice
@@ -59,15 +62,15 @@ def test_negative_cell_is_grown_not_seeded():
     energies[cell(13, 8)] = 1000
     energies[cell(11, 8)] = 300
     energies[cell(12, 20)] = 1000
-    frozen = slice_run(energies, positive_seeds=False)
-    eco = slice_run(energies)
-    assert frozen.cell_root[cell(12, 8)] == 0 and frozen.cell_root[cell(12, 20)] == 1
-    assert eco.cell_root[cell(12, 20)] == 0
-    assert eco.cell_root[cell(12, 8)] == eco.cell_root[cell(13, 8)] == 1
-    assert eco.cell_root[cell(11, 8)] == 1
-    assert eco.classes[cell(12, 8)] == m.GROWTH
-    assert [r.energy for r in eco.records] == [1000, 300]
-    assert [r.provisional for r in eco.records] == [0, 0]
+    absolute = slice_run(energies, positive_seeds=False)
+    result = slice_run(energies)
+    assert absolute.cell_root[cell(12, 8)] == 0 and absolute.cell_root[cell(12, 20)] == 1
+    assert result.cell_root[cell(12, 20)] == 0
+    assert result.cell_root[cell(12, 8)] == result.cell_root[cell(13, 8)] == 1
+    assert result.cell_root[cell(11, 8)] == 1
+    assert result.classes[cell(12, 8)] == m.GROWTH
+    assert [r.energy for r in result.records] == [1000, 300]
+    assert [r.provisional for r in result.records] == [0, 0]
 
 
 def test_negative_cells_push_no_seed():
@@ -75,11 +78,11 @@ def test_negative_cells_push_no_seed():
     spots = [(r, c) for r in range(2, 30, 2) for c in range(2, 30, 2)][:70]
     for n, (r, c) in enumerate(spots):
         energies[cell(r, c)] = -1000 if n % 7 == 3 else 1000
-    frozen = slice_run(energies, positive_seeds=False)
-    eco = slice_run(energies)
-    assert frozen.flags == m.SEED_OVERFLOW and frozen.labels_used == 64
-    assert eco.flags == 0 and eco.labels_used == 60
-    assert all(record.energy == 1000 for record in eco.records)
+    absolute = slice_run(energies, positive_seeds=False)
+    result = slice_run(energies)
+    assert absolute.flags == m.SEED_OVERFLOW and absolute.labels_used == 64
+    assert result.flags == 0 and result.labels_used == 60
+    assert all(record.energy == 1000 for record in result.records)
 
 
 def test_negative_growth_cell_takes_part_in_a_merge():
@@ -91,7 +94,7 @@ def test_negative_growth_cell_takes_part_in_a_merge():
     table = [[] for _ in range(m.CELLS)]
     table[0] = [3]
     table[5] = [3]
-    result = m.run_slice(energies, [41] * m.CELLS, [0] * m.CELLS, table, positive_seeds=True)
+    result = m.run_slice(energies, [41] * m.CELLS, [0] * m.CELLS, table)
     assert result.classes[3] == m.GROWTH
     assert result.labels_used == 2
     assert [(r.label, r.energy) for r in result.records] == [(0, 1000)]
@@ -150,7 +153,7 @@ def test_negative_edge_cell_drops_its_boundary_cell():
     put(energies, 1, 11, 1, 1000)
     event = sector_event(energies, recips)
     assert [c.energy for c in event.merged.clusters] == [1300]
-    flat = m.flat_clusters(energies, recips, positive_seeds=True)
+    flat = m.flat_clusters(energies, recips)
     assert flat == [frozenset({sector_at(0, 11, 31), sector_at(1, 11, 0), sector_at(1, 11, 1)})]
 
 
@@ -175,17 +178,21 @@ def test_negative_cells_across_edge_without_seed_are_dropped():
     assert len(sector_event(energies, recips, positive_seeds=False).merged.clusters) == 1
 
 
-def test_hierarchy_matches_flat_clustering_with_positive_seeds():
-    rng = random.Random(2025)
+def negative_events(seed, count):
+    rng = random.Random(seed)
     recips = ev.noise_recips(rng)
     events = []
-    for _ in range(60):
+    for _ in range(count):
         energies = ev.realistic_event(rng)
         filled = [index for index, energy in enumerate(energies) if energy]
         for index in rng.sample(filled, 60):
             energies[index] = -rng.randint(5, 12) * 4096 // max(1, recips[index])
         events.append(energies)
-    sector = m.Sector(positive_seeds=True)
+    return recips, events
+
+
+def flat_problems(recips, events, sector_rule, flat_rule):
+    sector = m.Sector(positive_seeds=sector_rule)
     sector.write_tables(ev.table_writes(recips, NEIGHBORS))
     sector.run(ev.link_streams(events))
     compared = 0
@@ -195,16 +202,30 @@ def test_hierarchy_matches_flat_clustering_with_positive_seeds():
         if (status >> 20) & 0xFF or (status >> 31) & 3:
             continue
         compared += 1
-        found, _ = compare_with_flat(event, energies, recips, positive_seeds=True)
+        found, _ = compare_with_flat(event, energies, recips, positive_seeds=flat_rule)
         problems.extend("event %d: %s" % (event.tag, p) for p in found)
+    return compared, problems
+
+
+@pytest.mark.parametrize("positive_seeds", [True, False])
+def test_hierarchy_matches_flat_clustering_with_negative_cells(positive_seeds):
+    recips, events = negative_events(2025, 60)
+    compared, problems = flat_problems(recips, events, positive_seeds, positive_seeds)
     assert compared >= 40, compared
     assert not problems, problems
 
 
-# cases of the ECO design
+def test_flat_comparison_sees_the_other_rule():
+    # a sector of one rule against a flat clustering of the other must differ
+    recips, events = negative_events(2025, 10)
+    _, problems = flat_problems(recips, events, False, True)
+    assert problems
 
-def eco_sectors(name):
-    spec = gen.ECO_CASES[name]()
+
+# cases of the seed rule
+
+def rule_sectors(name):
+    spec = gen.CASES[name]()
     sectors = []
     for rule in (False, True):
         sector = m.Sector(positive_seeds=rule)
@@ -219,30 +240,30 @@ def found(event):
     return (event.words[-1][0] >> 9) & 0x7FF
 
 
-@pytest.mark.parametrize("name", sorted(gen.ECO_CASES))
-def test_eco_case_differs_from_frozen_rule_in_every_event(name):
-    frozen, eco = eco_sectors(name)
-    assert len(frozen.events) == len(eco.events)
-    for before, after in zip(frozen.events, eco.events):
+@pytest.mark.parametrize("name", SEED_CASES)
+def test_seed_case_differs_from_absolute_rule_in_every_event(name):
+    absolute, positive = rule_sectors(name)
+    assert len(absolute.events) == len(positive.events)
+    for before, after in zip(absolute.events, positive.events):
         assert before.words != after.words, (name, after.tag)
 
 
-def test_eco_cases_do_what_they_say():
-    _, grown = eco_sectors("seed_grown")
+def test_seed_cases_do_what_they_say():
+    _, grown = rule_sectors("seed_grown")
     assert [found(e) for e in grown.events] == [2, 2, 60]
     assert all(result.flags == 0 for result in grown.events[2].slices)
     assert grown.events[0].slices[2].cell_root[cell(12, 8)] == 1
-    _, negative = eco_sectors("seed_negative")
+    _, negative = rule_sectors("seed_negative")
     assert [e.words for e in negative.events] == [[(0, 1)], [(1, 1)]]
-    _, edge = eco_sectors("seed_edge")
+    _, edge = rule_sectors("seed_edge")
     assert [found(e) for e in edge.events] == [0, 2, 1, 2, 0]
     assert sorted(edge.events[3].merged.node_cluster.items())[1:] == [((0, 1), (0, 1)),
                                                                       ((1, 0), (0, 1))]
 
 
 def test_eco_cases_are_current(tmp_path):
-    for name in list(gen.CASES) + list(gen.ECO_CASES):
-        folder = gen.generate_positive_seeds(name, str(tmp_path))
+    for name in gen.CASES:
+        folder = gen.generate_eco(name, str(tmp_path))
         stored = os.path.join(ROOT, "tests", "cases", gen.ECO_FOLDER, name)
         files = sorted(os.listdir(folder))
         assert files == sorted(os.listdir(stored)), name
