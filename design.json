@@ -41,17 +41,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=full",
+      "+test=full,accum",
       "+test=empty,edges",
       "+test=framing",
-      "+test=accum",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=directed"
+      "+test=directed",
+      "+test=seed_grown,seed_negative,seed_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1102,7 +1102,7 @@ module cfe_top_tb;
     read_expect(ADDR_CTRL, 32'h1, "CTRL after set");
     table_write(4'd0, 11'h005, 64'hFFFF_FFFF_FFFF_FFFF, RESP_ERROR, "table write with run set and idle");
 
-    // writes while events flow: all-ones noise words would make every cell a seed
+    // writes while events flow: all-ones noise words would make every positive cell a seed
     start_streams(10);
     core_cycles(1200);
     for (int i = 0; i < 8; i++) begin
