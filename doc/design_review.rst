@@ -133,9 +133,10 @@ was worked against the design as it now stands.
        the classes swapped, the boundary cell is claimed by a seedless
        provisional cluster at the growth cell and lost with it. That case
        stays a listed difference from a flat clustering (specification,
-       Boundary merge). The workload loses no such cell, and 8 of 979 further
-       events at 10% occupancy lose 9 cells, 0.93 counts an event on average
-       and at worst 211 counts, 0.077% of that event's clustered energy.
+       Boundary merge). The workload loses no such cell. Under the seed rule
+       of release 1.1, 9 of 979 further events at 10% occupancy lose 10
+       cells, 1.06 counts an event on average and at worst 211 counts, 0.077%
+       of that event's clustered energy.
      - Case ``edges`` with both orders of the two classes. The model's
        measurement of the difference (``model/flat_difference.py``), with its
        figures checked by a model test.

@@ -105,20 +105,21 @@ Significance and class
 For each cell the lanes form the product ``p = |E| * recip`` (31 bits) and
 set the class:
 
-=============  ===================  ==================================
+=============  ===================  ==========================================
 class          code                 condition
-=============  ===================  ==================================
-seed           3                    ``p > 16384`` (significance above 4)
-growth         2                    ``p > 8192`` (above 2)
+=============  ===================  ==========================================
+seed           3                    ``p > 16384`` (significance above 4) and
+                                    ``E > 0``
+growth         2                    ``p > 8192`` (above 2), not a seed
 boundary       1                    ``p > 0`` (above 0)
 empty          0                    otherwise
-=============  ===================  ==================================
+=============  ===================  ==========================================
 
-Every comparison is on the absolute energy. The ECO design adds the sign of
-the energy to the seed condition (see Seed rule of the ECO design). The
-parameter ``LANES`` (2 to 4, 2 in the shipped design) sets how many cells are
-classified in each cycle, and the significance phase of an event takes
-``1024 / LANES`` cycles.
+A seed needs positive energy, while growth and boundary are decided on the
+absolute energy alone. A cell with negative energy and a significance above 4
+is therefore growth (see Seed rule of release 1.1). The parameter ``LANES``
+(2 to 4, 2 in the shipped design) sets how many cells are classified in each
+cycle, and the significance phase of an event takes ``1024 / LANES`` cycles.
 
 Clustering in a slice
 ---------------------
@@ -387,25 +388,26 @@ own it in a flat clustering of the sector. The reference model counts these
 cells separately when it compares the two.
 
 The difference stays, since the loss is small at 10% occupancy. The model's
-measurement (``model/flat_difference.py``) ran the 40 events of case
-``workload`` and 1,000 further events of the same generator at 10% occupancy
-on the workload's tables (seed 1101). A cell counts as lost when a seeded
-cluster of the flat clustering holds it and the top drops the provisional
-cluster that claimed it. Events that set a slice or merge flag are left out,
-because the flat clustering has no queue or store limits. Energies are in
-counts of the cell energy, and the clustered energy of an event is the sum
-over its clusters before the top-16 cut.
+measurement (``model/flat_difference.py``, rerun for release 1.1 with the
+model's default rule) ran the 40 events of case ``workload`` and 1,000 further
+events of the same generator at 10% occupancy on the workload's tables (seed
+1101). A cell counts as lost when a seeded cluster of the flat clustering
+holds it and the top drops the provisional cluster that claimed it. Events
+that set a slice or merge flag are left out, because the flat clustering has
+no queue or store limits. Energies are in counts of the cell energy, and the
+clustered energy of an event is the sum over its clusters before the top-16
+cut.
 
 =====================================  ==========  =================================
 figure                                 workload    further events
 =====================================  ==========  =================================
 events compared                        40          979 (21 flagged)
-events that lose boundary cells        0           8
-boundary cells lost                    0           9, one or two an event
-energy lost per event, mean            0           0.93 counts, 114 over the 8
+events that lose boundary cells        0           9
+boundary cells lost                    0           10, one or two an event
+energy lost per event, mean            0           1.06 counts, 115 over the 9
 energy lost in the worst event         0           211 counts, 0.077% of its
                                                    clustered energy
-share of clustered energy, mean        --          0.037% over the 8 events
+share of clustered energy, mean        --          0.039% over the 9 events
 =====================================  ==========  =================================
 
 No other cell of a flat cluster was missing in these events.
@@ -506,33 +508,29 @@ started and then waits for a new request. The core keeps running.
 Both resets may come together, in any order and from any state. Each clears
 every pipeline and handshake that it owns within its minimum length.
 
-Seed rule of the ECO design
----------------------------
+Seed rule of release 1.1
+------------------------
 
-The ECO design changes one rule of the significance phase: a seed also needs
-positive energy. Growth and boundary keep the absolute significance.
-
-=============  ====  =============================================
-class          code  condition
-=============  ====  =============================================
-seed           3     ``p > 16384`` and ``E > 0``
-growth         2     ``p > 8192``, and the cell is not a seed
-boundary       1     ``p > 0``, and the cell is not growth or seed
-empty          0     otherwise
-=============  ====  =============================================
+Release 1.0 took the seed condition on the absolute energy, like growth and
+boundary, so a negative cell above 4 was a seed. The late change of the
+specification (a seed also needs positive energy) was carried by release 1.0
+as an ECO on the routed slice. Release 1.1 takes it into the RTL, and it is
+the rule of Significance and class.
 
 The lanes carry the sign of the energy next to the product and take it into
 the seed comparison in the same cycle, so the rule adds no pipeline stage and
 the slice budget is unchanged.
 
-A cell with negative energy and a significance above 4 is therefore growth.
-It pushes no seed and takes no place in the seed queue, so it never opens a
-cluster in step 2, and the seed-overflow flag counts positive seeds only. A
-cluster that reaches the cell claims it like any growth cell. Its energy goes
-into that label's accumulator, it is pushed into the frontier and grows the
-cluster further, and a pop that finds it owned by another label requests a
-merge. An event whose only cells above 4 are negative has no cluster and ends
-with its status word alone.
+Negative cells above 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+A negative cell above 4 pushes no seed and takes no place in the seed queue,
+so it never opens a cluster in step 2, and the seed-overflow flag counts
+positive seeds only. A cluster that reaches the cell claims it like any growth
+cell. Its energy goes into that label's accumulator, it is pushed into the
+frontier and grows the cluster further, and a pop that finds it owned by
+another label requests a merge. An event whose only cells above 4 are
+negative has no cluster and ends with its status word alone.
 
 Provisional clusters and the boundary merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,7 +540,7 @@ in step 3, as every unclaimed growth-class edge cell does. The cluster grows
 through the growth cells around it and claims the boundary cells next to
 them, and every boundary label of the cluster carries the provisional bit. The
 boundary label of a negative cell above 4 carries class growth in any
-cluster, where the frozen rule gave class seed.
+cluster, where release 1.0 gave class seed.
 
 The boundary merge itself is unchanged. Such a label joins nodes across the
 edge like any label of class growth, and a boundary-only provisional cell can
@@ -551,13 +549,19 @@ nodes has no real seed and is dropped with every cell that its nodes claimed.
 Two negative cells above 4 that touch across an edge with no seed near them
 form such a group, which still takes a slot of the group table.
 
+Flat clustering under both rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Each negative edge cell above 4 that no seed reaches is a seedless
 provisional cluster at a growth cell, the case of the difference from a flat
-clustering (see Boundary merge). With the ECO rule, the measurement of that
-section finds 9 of the 979 further events losing boundary cells, 10 cells and
-1,039 counts in all (1.06 counts an event), the worst event again losing 211
-counts. The workload still loses none.
+clustering (see Boundary merge). The figures of that section are for the
+rule of release 1.1. The same measurement with the rule of release 1.0
+(``model/flat_difference.py --absolute-seeds``, rerun with the release 1.1
+model) finds 8 of the 979 further events losing boundary cells, 9 cells and
+913 counts in all (0.93 counts an event). The worst event loses 211 counts
+under both rules, and the workload loses none.
 
-The reference model implements both rules. Its option ``positive_seeds``,
-off by default, selects the rule of the ECO design, and the cases of the ECO
-design are generated with it.
+The reference model implements both rules. Its option ``positive_seeds`` is
+on by default and gives the rule of release 1.1. With ``positive_seeds=False``
+it gives the rule of release 1.0, and the case generator writes cases under
+that rule with ``--absolute-seeds``.
