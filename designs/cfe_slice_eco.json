@@ -29,18 +29,18 @@
     ],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload +cases=tests/cases/eco_seed",
-      "+test=full,accum +cases=tests/cases/eco_seed",
-      "+test=empty,edges +cases=tests/cases/eco_seed",
-      "+test=framing +cases=tests/cases/eco_seed",
-      "+test=growth,bmerge_limits +cases=tests/cases/eco_seed",
-      "+test=backpressure +cases=tests/cases/eco_seed",
-      "+test=tables +cases=tests/cases/eco_seed",
-      "+test=reset_core +cases=tests/cases/eco_seed",
-      "+test=reset_bus +cases=tests/cases/eco_seed",
-      "+test=reset_both +cases=tests/cases/eco_seed",
-      "+test=directed +cases=tests/cases/eco_seed",
-      "+test=seed_grown,seed_negative,seed_edge +cases=tests/cases/eco_seed"
+      "+test=workload",
+      "+test=full,accum",
+      "+test=empty,edges",
+      "+test=framing",
+      "+test=growth,bmerge_limits",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=reset_both",
+      "+test=directed",
+      "+test=seed_grown,seed_negative,seed_edge"
     ]
   },
   "spec": "doc/specification.rst",

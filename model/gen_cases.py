@@ -1071,31 +1071,18 @@ def generate(name, out_root, positive_seeds=True, folder=None, note=""):
     return folder
 
 
-# copies of every case for the ECO design of release 1.0
-
-ECO_FOLDER = "eco_seed"
-ECO_NOTE = "Seed rule of the ECO design: a seed also needs positive energy."
 ABSOLUTE_NOTE = "Seed rule of release 1.0: every cell above four times noise is a seed."
-
-
-def generate_eco(name, out_root):
-    return generate(name, out_root, folder=os.path.join(ECO_FOLDER, name), note=ECO_NOTE)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    rule = parser.add_mutually_exclusive_group()
-    rule.add_argument("--absolute-seeds", action="store_true",
-                      help="seed rule of release 1.0, on the absolute energy")
-    rule.add_argument("--eco", action="store_true",
-                      help="the ECO design's copies, written to OUT/%s" % ECO_FOLDER)
+    parser.add_argument("--absolute-seeds", action="store_true",
+                        help="seed rule of release 1.0, on the absolute energy")
     args = parser.parse_args()
     for name in args.cases:
-        if args.eco:
-            folder = generate_eco(name, args.out)
-        elif args.absolute_seeds:
+        if args.absolute_seeds:
             folder = generate(name, args.out, positive_seeds=False, note=ABSOLUTE_NOTE)
         else:
             folder = generate(name, args.out)

@@ -260,12 +260,3 @@ def test_seed_cases_do_what_they_say():
     assert sorted(edge.events[3].merged.node_cluster.items())[1:] == [((0, 1), (0, 1)),
                                                                       ((1, 0), (0, 1))]
 
-
-def test_eco_cases_are_current(tmp_path):
-    for name in gen.CASES:
-        folder = gen.generate_eco(name, str(tmp_path))
-        stored = os.path.join(ROOT, "tests", "cases", gen.ECO_FOLDER, name)
-        files = sorted(os.listdir(folder))
-        assert files == sorted(os.listdir(stored)), name
-        match, mismatch, errors = filecmp.cmpfiles(stored, folder, files, shallow=False)
-        assert not mismatch and not errors, (name, mismatch, errors)
