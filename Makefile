@@ -73,7 +73,8 @@ $(TOP)/synth.hash: $(SLICE)/views/cfe_slice_SS.lib FORCE
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call synthesize,cfe_top,$(TOP),flow/constraints/cfe_top.sdc,$(TOP_FILES),cfe_slice,$(SLICE)/views/cfe_slice_SS.lib) > $(TOP)/synth.log 2>&1
 
-# layout stages of one level: floorplan, power grid, scan flops, placement
+# layout stages of one level: floorplan, power grid, scan flops, placement; the top's placement also reads
+# the slice's chain lengths
 define stages
 $(2)/floorplan.hash: $(2)/synth.v $(3) FORCE
 	$$(call stamp,$$@,$(2)/synth.v $(3) flow/scripts/floorplan.tcl $(call STAGE_SCRIPTS,$(1)))
@@ -91,7 +92,7 @@ $(2)/scan.odb: $(2)/scan.hash
 	$$(call layout,$(1),$(2),flow/scripts/scan.tcl) > $(2)/scan.log 2>&1
 
 $(2)/place.hash: $(2)/scan.odb FORCE
-	$$(call stamp,$$@,$(2)/scan.odb flow/scripts/place.tcl $(call STAGE_SCRIPTS,$(1)))
+	$$(call stamp,$$@,$(2)/scan.odb $(4) flow/scripts/place.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/place.odb: $(2)/place.hash
 	$$(call layout,$(1),$(2),flow/scripts/place.tcl) > $(2)/place.log 2>&1
 
@@ -149,7 +150,7 @@ PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L 
 PLATFORM_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(eval $(call stages,cfe_slice,$(SLICE)))
-$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef))
+$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/reports/scan_chains.txt))
 $(eval $(call finish,cfe_slice,$(SLICE),,,$(SLICE)))
 $(eval $(call finish,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/final.gds,$(SLICE)))
 

@@ -26,6 +26,11 @@ proc serpentine {entries direction} {
   return $walk
 }
 
+# the band is long and low, so its segments walk columns of 5 um instead of rows
+proc lane {entries direction} {
+  serpentine [lmap entry $entries { lassign $entry inst x y; list $inst $y $x }] $direction
+}
+
 proc scan_order {flops chains} {
   set sorted [lsort -real -index 1 [lmap inst $flops {
     lassign [$inst getLocation] x y
@@ -42,12 +47,16 @@ proc scan_order {flops chains} {
   return $order
 }
 
-proc stitch {chain flops} {
+proc stitch {chain flops {block_pin ""}} {
   set block $::block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
+  }
+  if {$block_pin ne ""} {
+    $block_pin connect $net
+    return
   }
   # the RTL ties the scan output low: a port buffer takes the end of the chain in place of the tie,
   # or else the port joins the last flop's net
@@ -94,7 +103,23 @@ proc clock_source {inst} {
   return ""
 }
 
+# the slice pin that a net reaches through buffers and inverter pairs alone, and those cells
+proc slice_pin {net} {
+  set buffers {}
+  while {true} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} { return [list "" $buffers] }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isBlock]} { return [list [lindex $loads 0] $buffers] }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return [list "" $buffers] }
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
 set flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]
+set slice_pins {}
+set through {}
 if {$design eq "cfe_slice"} {
   set plan {}
   set chain 0
@@ -103,24 +128,93 @@ if {$design eq "cfe_slice"} {
     incr chain
   }
 } else {
-  # the slices carry chains 0 to 7; the top's own clk registers form chain 8 and its hclk registers chain 9
   set domains [dict create clk {} hclk {}]
   foreach inst $flops {
     set source [clock_source $inst]
     if {![dict exists $domains $source]} { error "scan: [$inst getName] is clocked from '$source'" }
     dict lappend domains $source $inst
   }
-  set plan [list 8 [lindex [scan_order [dict get $domains clk] 1] 0] 9 [lindex [scan_order [dict get $domains hclk] 1] 0]]
+
+  # slice chains as the slice stitched them
+  set slice_flops {}
+  set file [open $slice/reports/scan_chains.txt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^chain (\d+) flops (\d+) } $line -> chain count]} { dict set slice_flops $chain $count }
+  }
+  close $file
+
+  # chains 0 to 7 run through the slices from the first slice pin behind their port. Timing-driven
+  # placement buffers the port's long wire to that pin; the buffers come out, since a segment will
+  # drive the pin from nearby.
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    lassign [slice_pin $port_net] pin buffers
+    if {$pin eq ""} { error "scan: scan_in\[$chain\] reaches no slice" }
+    set nets [lmap buffer $buffers { [$buffer findITerm Y] getNet }]
+    $pin connect $port_net
+    foreach buffer $buffers { odb::dbInst_destroy $buffer }
+    foreach net $nets { odb::dbNet_destroy $net }
+    dict set slice_pins $chain $pin
+    dict set through $chain 0
+    while {$pin ne ""} {
+      regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> bit
+      dict incr through $chain [dict get $slice_flops $bit]
+      set pin [lindex [slice_pin [[[$pin getInst] findITerm "scan_out\[$bit\]"] getNet]] 0]
+    }
+  }
+
+  # the band's clk registers bring chains 0 to 8 to within one flop of each other: each of chains 0 to 7
+  # takes a segment ahead of its slices for its shortfall, and chain 8 takes the rest
+  set clk [dict get $domains clk]
+  set total [llength $clk]
+  dict for {chain count} $through { incr total $count }
+  set base [expr {$total / 9}]
+  set extra [expr {$total % 9}]
+  set ahead 0
+  dict for {chain count} $through {
+    set size [expr {$base + ($chain < $extra) - $count}]
+    if {$size < 1} { error "scan: the slices alone make chain $chain longer than the mean of chains 0 to 8" }
+    dict set sizes $chain $size
+    incr ahead $size
+  }
+
+  # the segments share the west of the band in lanes, each walked from below the scan ports to the first
+  # slices' pins at the west end; chains 0 to 3 take the northern lanes, beside the north row's pins.
+  # chain 8 runs east through the north half of the rest and back through the south half.
+  set entries [lsort -real -index 1 [lmap inst $clk {
+    lassign [$inst getLocation] x y
+    list $inst $x $y
+  }]]
+  set west [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$ahead - 1}]]]
+  set east [lsort -real -index 2 [lrange $entries $ahead end]]
+  set plan {}
+  set start 0
+  dict for {chain size} $sizes {
+    lappend plan $chain [lane [lrange $west $start [expr {$start + $size - 1}]] decreasing]
+    incr start $size
+  }
+  set half [expr {[llength $east] / 2}]
+  lappend plan 8 [concat [lane [lrange $east $half end] increasing] [lane [lrange $east 0 [expr {$half - 1}]] decreasing]]
+  lappend plan 9 [lindex [scan_order [dict get $domains hclk] 1] 0]
 }
 
-# no chain ends on the first stage of a synchronizer, whose input is then taken as a crossing
+# no chain ends on the first stage of a synchronizer, whose input is then taken as a crossing; nor does a
+# segment ahead of a slice, whose scan input the top sees only as a pin
 set report [open $build/reports/scan_chains.txt w]
 foreach {chain walk} $plan {
   set last [expr {[llength $walk] - 1}]
   while {$last > 0 && [string match {*stage\[0\]*} [[lindex $walk $last] getName]]} { incr last -1 }
   set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
-  stitch $chain $walk
-  puts $report "chain $chain flops [llength $walk] first [[lindex $walk 0] getName] last [[lindex $walk end] getName]"
+  set slices 0
+  if {[dict exists $slice_pins $chain]} {
+    stitch $chain $walk [dict get $slice_pins $chain]
+    set slices [dict get $through $chain]
+  } else {
+    stitch $chain $walk
+  }
+  set line "chain $chain flops [expr {[llength $walk] + $slices}]"
+  if {$design eq "cfe_top"} { append line " band [llength $walk] slices $slices" }
+  puts $report "$line first [[lindex $walk 0] getName] last [[lindex $walk end] getName]"
 }
 close $report
 write_db $build/global.odb
