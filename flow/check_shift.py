@@ -7,7 +7,7 @@ import sys
 
 from simulation import MEMORIES, ROOT, CheckError, cell_models, run
 
-CHAIN_LINE = re.compile(r"^chain (\d+) flops (\d+) first (\S+) last (\S+)$")
+CHAIN_LINE = re.compile(r"^chain (\d+) flops (\d+)(?: band (\d+) slices (\d+))? first (\S+) last (\S+)$")
 RESULT_LINE = re.compile(r"^chain (\d+): .* (PASS|FAIL)$")
 
 
@@ -25,21 +25,29 @@ def read_chains(path):
         chain = int(match.group(1))
         if chain in chains:
             raise CheckError(f"{path}: chain {chain} twice")
-        chains[chain] = {"flops": int(match.group(2)), "first": match.group(3).replace("\\", "")}
+        flops = int(match.group(2))
+        band = int(match.group(3)) if match.group(3) else flops
+        slices = int(match.group(4)) if match.group(4) else 0
+        if band + slices != flops:
+            raise CheckError(f"{path}:{number}: {band} band and {slices} slice flops do not make {flops}")
+        chains[chain] = {"flops": flops, "band": band, "slices": slices, "first": match.group(5).replace("\\", "")}
     return chains
 
 
-def expected_lengths(design, build, slice_chains):
-    """Top chains 0 to 7 run through chain k % 4 of four slices; 8 and 9 hold the top's own flops."""
+def expected_lengths(design, slice_chains, top_chains=None):
+    """Top chains 0 to 7 run through their band segment and then chain k % 4 of four slices; 8 and 9 hold band flops alone."""
     if sorted(slice_chains) != [0, 1, 2, 3]:
         raise CheckError(f"the slice reports chains {sorted(slice_chains)}, 4 planned")
     if design == "cfe_slice":
         return {chain: entry["flops"] for chain, entry in slice_chains.items()}
-    top_chains = read_chains(os.path.join(build, "cfe_top", "reports", "scan_chains.txt"))
-    if sorted(top_chains) != [8, 9]:
-        raise CheckError(f"the top reports chains {sorted(top_chains)}, 8 and 9 planned")
-    lengths = {chain: 4 * slice_chains[chain % 4]["flops"] for chain in range(8)}
-    lengths.update({chain: entry["flops"] for chain, entry in top_chains.items()})
+    if sorted(top_chains) != list(range(10)):
+        raise CheckError(f"the top reports chains {sorted(top_chains)}, 0 to 9 planned")
+    lengths = {}
+    for chain, entry in top_chains.items():
+        slices = 4 * slice_chains[chain % 4]["flops"] if chain < 8 else 0
+        if entry["slices"] != slices:
+            raise CheckError(f"the top counts {entry['slices']} slice flops on chain {chain}, the slices hold {slices}")
+        lengths[chain] = entry["band"] + slices
     return lengths
 
 
@@ -61,26 +69,36 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--slice-netlist", help="slice netlist in place of the routed one")
     parser.add_argument("--slice-chains", help="slice scan_chains.txt in place of the routed one")
-    parser.add_argument("--cut-chain", type=int, help="leave the scan input of this slice chain's first flop open")
+    parser.add_argument("--cut-chain", type=int, help="leave the scan input of this chain's first flop open")
     arguments = parser.parse_args()
     out = arguments.out or os.path.join(arguments.build, "own_checks", arguments.design,
                                         "shift" if arguments.cut_chain is None else f"shift_cut{arguments.cut_chain}")
     slice_netlist = arguments.slice_netlist or os.path.join(arguments.build, "cfe_slice", "final.v")
     slice_chains = read_chains(arguments.slice_chains or os.path.join(arguments.build, "cfe_slice", "reports", "scan_chains.txt"))
-    lengths = expected_lengths(arguments.design, arguments.build, slice_chains)
+    top_netlist = os.path.join(arguments.build, "cfe_top", "final.v")
+    top_chains = None
+    if arguments.design == "cfe_top":
+        top_chains = read_chains(os.path.join(arguments.build, "cfe_top", "reports", "scan_chains.txt"))
+    lengths = expected_lengths(arguments.design, slice_chains, top_chains)
 
+    # at the top the cut falls on the chain's first band flop, ahead of any slice
     if arguments.cut_chain is not None:
-        if arguments.cut_chain not in slice_chains:
-            raise CheckError(f"cut: the slice has no chain {arguments.cut_chain}")
+        chains, netlist = (slice_chains, slice_netlist) if arguments.design == "cfe_slice" else (top_chains, top_netlist)
+        if arguments.cut_chain not in chains:
+            raise CheckError(f"cut: the {arguments.design} has no chain {arguments.cut_chain}")
+        first = chains[arguments.cut_chain]["first"]
         os.makedirs(out, exist_ok=True)
-        copy = os.path.join(out, "cfe_slice_cut.v")
-        cut_link(slice_netlist, slice_chains[arguments.cut_chain]["first"], copy)
-        print(f"scan input of {slice_chains[arguments.cut_chain]['first']} (slice chain {arguments.cut_chain}) left open")
-        slice_netlist = copy
+        copy = os.path.join(out, f"{arguments.design}_cut.v")
+        cut_link(netlist, first, copy)
+        print(f"scan input of {first} ({arguments.design} chain {arguments.cut_chain}) left open")
+        if arguments.design == "cfe_slice":
+            slice_netlist = copy
+        else:
+            top_netlist = copy
 
     files = cell_models(os.path.join(arguments.build, "own_checks", "models")) + MEMORIES + [slice_netlist]
     if arguments.design == "cfe_top":
-        files.append(os.path.join(arguments.build, "cfe_top", "final.v"))
+        files.append(top_netlist)
     tb = "scan_slice_tb" if arguments.design == "cfe_slice" else "scan_top_tb"
     files += [os.path.join(ROOT, "tb", "scan", "scan_chain.sv"), os.path.join(ROOT, "tb", "scan", tb + ".sv")]
 
