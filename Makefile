@@ -247,11 +247,14 @@ own-shift: $(SLICE)/final.v $(TOP)/final.v $(SIMULATION_INPUTS)
 	  python3 flow/check_shift.py cfe_top > $(OWN)/shift_cfe_top.txt || status=1; \
 	  cat $(OWN)/shift_cfe_slice.txt $(OWN)/shift_cfe_top.txt; exit $$status
 
-# the shift check must fail on a copy of the routed slice whose chain 1 is cut at its first flop
-own-shift-cut: $(SLICE)/final.v $(SIMULATION_INPUTS)
+# the shift check must fail on a copy of the routed slice whose chain 1 is cut at its first flop, and on a
+# copy of the routed top whose chain 0 is cut at the first flop of its band segment
+own-shift-cut: $(SLICE)/final.v $(TOP)/final.v $(SIMULATION_INPUTS)
 	mkdir -p $(OWN)
 	python3 flow/check_shift.py cfe_slice --cut-chain 1 > $(OWN)/shift_cut.txt; status=$$?; cat $(OWN)/shift_cut.txt; \
 	  test $$status -eq 1 && grep -q '^chain 1: no output' $(OWN)/shift_cut.txt
+	python3 flow/check_shift.py cfe_top --cut-chain 0 > $(OWN)/shift_cut_top.txt; status=$$?; cat $(OWN)/shift_cut_top.txt; \
+	  test $$status -eq 1 && grep -q '^chain 0: no output' $(OWN)/shift_cut_top.txt
 
 own-reset: $(SLICE)/final.v $(SIMULATION_INPUTS)
 	mkdir -p $(OWN)
