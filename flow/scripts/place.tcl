@@ -26,11 +26,6 @@ proc serpentine {entries direction} {
   return $walk
 }
 
-# the band is long and low, so its segments walk columns of 5 um instead of rows
-proc lane {entries direction} {
-  serpentine [lmap entry $entries { lassign $entry inst x y; list $inst $y $x }] $direction
-}
-
 proc scan_order {flops chains} {
   set sorted [lsort -real -index 1 [lmap inst $flops {
     lassign [$inst getLocation] x y
@@ -178,23 +173,23 @@ if {$design eq "cfe_slice"} {
     incr ahead $size
   }
 
-  # the segments share the west of the band in lanes, each walked from below the scan ports to the first
-  # slices' pins at the west end; chains 0 to 3 take the northern lanes, beside the north row's pins.
-  # chain 8 runs east through the north half of the rest and back through the south half.
+  # the segments share the west of the band in lanes a few rows high, each walked in one sweep from below
+  # the scan ports to the first slices' pins at the west end; chains 0 to 3 take the northern lanes, beside
+  # the north row's pins. chain 8 takes the rest in rows, as a slice chain does its stripe.
   set entries [lsort -real -index 1 [lmap inst $clk {
     lassign [$inst getLocation] x y
     list $inst $x $y
   }]]
   set west [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$ahead - 1}]]]
-  set east [lsort -real -index 2 [lrange $entries $ahead end]]
+  set east [lmap entry [lrange $entries $ahead end] { lindex $entry 0 }]
   set plan {}
   set start 0
   dict for {chain size} $sizes {
-    lappend plan $chain [lane [lrange $west $start [expr {$start + $size - 1}]] decreasing]
+    set lane [lrange $west $start [expr {$start + $size - 1}]]
+    lappend plan $chain [lmap entry [lsort -real -decreasing -index 1 $lane] { lindex $entry 0 }]
     incr start $size
   }
-  set half [expr {[llength $east] / 2}]
-  lappend plan 8 [concat [lane [lrange $east $half end] increasing] [lane [lrange $east 0 [expr {$half - 1}]] decreasing]]
+  lappend plan 8 [lindex [scan_order $east 1] 0]
   lappend plan 9 [lindex [scan_order [dict get $domains hclk] 1] 0]
 }
 
