@@ -374,10 +374,73 @@ placement builds its buffer tree.
 After the first global placement the chains are stitched by location. A slice
 has four chains. Its flops are split into four stripes from west to east, and
 each chain runs north through the west half of its stripe and back south
-through the east half, so both of its ends lie near the south edge. At the top,
-chains 0 to 7 run through the slices as the RTL wires them, chain 8 through the
-top's ``clk`` registers and chain 9 through its ``hclk`` registers. No chain
+through the east half, so both of its ends lie near the south edge. No chain
 ends on the first stage of a synchronizer.
+
+Top chains
+~~~~~~~~~~
+
+The top has ten chains. Chain c (0 to 3) runs through chain c of slices 0 to
+3, and chain 4 + c through chain c of slices 4 to 7, as the RTL wires them.
+The band's ``clk`` registers are shared among chains 0 to 8 so that these
+chains are as equal as the counts allow, because the longest chain sets the
+shift time of every pattern. Chains 0 to 7 each take a segment of band
+registers between their ``scan_in`` port and their first slice, and chain 8
+holds the rest alone, from port to port. Chain 9 holds the ``hclk`` registers
+and is kept apart, so that no chain crosses between the clocks.
+
+With T the number of ``clk`` flops on chains 0 to 8, every chain is given
+floor(T / 9) flops and the first T mod 9 chains one more. The segment of chain
+c (0 to 7) is that length less the flops in its slices, and chain 8 takes the
+remaining band registers. Placement reads the slice chains from the slice's
+chain report and counts them along each chain's netlist, so the sizes follow
+the counts of each build, and it stops if a segment would be empty. With the
+frozen slice (T27):
+
+================================  ===========  ==================================
+item                              flops        derivation
+================================  ===========  ==================================
+slice chain                       1,962        slice chain report
+slices on each of chains 0 to 7   7,848        4 x 1,962
+band ``clk`` registers            16,295
+chains 0 to 8 in all              79,079       8 x 7,848 + 16,295
+chains 0 to 4                     8,787        floor(79,079 / 9) + 1
+chains 5 to 8                     8,786        floor(79,079 / 9)
+segments of chains 0 to 4         939          8,787 - 7,848
+segments of chains 5 to 7         938          8,786 - 7,848
+chain 8                           8,786        16,295 - 5 x 939 - 3 x 938
+chain 9 (``hclk``)                180
+================================  ===========  ==================================
+
+The segments are chosen by location along the path that each chain already
+takes. The scan ports lie on the north edge around x = 342 to 376 um, and
+the first slices of chains 0 to 7 (slices 0 and 4) stand at the west end,
+with their scan pins near x = 91 um on the band's north and south edges. The
+band's ``clk`` registers are sorted by x, and the western ones, as many as the
+eight segments need, are cut by y into eight lanes, the northern four for
+chains 0 to 3 beside the north row's pins and the southern four for chains 4
+to 7. A lane is 6 to 19 um high, and it is walked in one sweep from east to
+west, so a segment starts below the ports and ends near its slice's pin. In
+T27 the lanes reach x = 368 um and the registers of chain 8 start at
+x = 357 um, under the ports. Chain 8 is stitched as a slice chain is, north
+through the western half of its registers in rows 5 um high and back south
+through the eastern half. No segment ends on the first stage of a
+synchronizer either, since the top sees a slice's scan input only as a pin.
+
+The walk decides the hold repair on the scan links. In T26 and T27 a link
+needed a hold buffer only where its two flops are clocked from different leaf
+nets of the tree. Walking the lanes and chain 8 in columns 5 um wide puts
+consecutive flops on different nets more often, and it needed 5,893 hold
+buffers on the scan links (T26) against 4,521 for the walk above (T27).
+
+Timing-driven global placement buffers the long wires from ``scan_in[0]`` to
+``scan_in[7]`` to the first slices with buffers and pairs of inverters.
+The stitching takes these cells out, because each of these ports then drives
+only the first flop of its segment below it.
+
+The layout writes every chain's length to ``reports/scan_chains.txt``, with
+the band and slice flops of each. The scan check counts the same lengths
+independently from the routed DEFs of both levels.
 
 Routing
 -------
@@ -447,9 +510,13 @@ place and orientation of every memory or slice, the scan chains traced from
 on a small faulty floorplan and expects it to fail.
 
 The scan check traces the chains of each routed level from ``scan_in`` to
-``scan_out``, through the slices at the top, fails a chain that ends on the
-first stage of a synchronizer, and follows ``scan_en`` through its buffer
-tree to every SE pin and clock gate.
+``scan_out``, through the slices at the top, and counts each slice chain from
+the slice's own routed DEF. It fails a chain, or a segment ahead of a slice,
+that ends on the first stage of a synchronizer, and a chain more than 10% off
+the mean length of the chains of its clock (the four of the slice, chains 0 to
+8 of the top). It also follows ``scan_en`` through its buffer tree to every SE
+pin and clock gate. Its test runs it on a small slice with one long chain and
+expects it to fail.
 
 ``make signoff`` adds the checks that the sign-off command does not make,
 each with a faulty input that it must fail on:
@@ -462,9 +529,11 @@ flat timing                    setup and hold of both routed levels with   ``mak
                                and at most 50 ps between the mean clock
                                arrival at the band's registers facing a
                                slice and at the slice's port registers
-scan shift                     a pattern through every chain of the        ``make own-shift-cut`` (a chain
-(``make own-shift``)           routed netlists, each length equal to the   cut at its first flop), and a
-                               stitched one                                small netlist in tests
+scan shift                     a pattern through every chain of the        ``make own-shift-cut`` (slice
+(``make own-shift``)           routed netlists, each length equal to the   chain 1 cut at its first flop,
+                               stitched one                                top chain 0 at its first band
+                                                                           flop), and a small netlist in
+                                                                           tests
 reset from X                   every control output of the top (RTL) and   a forced X on an output, in
 (``make own-reset``)           of the routed slice known after the         tests
                                minimum resets, in four states
