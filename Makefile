@@ -75,7 +75,8 @@ $(TOP)/synth.hash: $(SLICE)/views/cfe_slice_SS.lib FORCE
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call synthesize,cfe_top,$(TOP),flow/constraints/cfe_top.sdc,$(TOP_FILES),cfe_slice,$(SLICE)/views/cfe_slice_SS.lib) > $(TOP)/synth.log 2>&1
 
-# layout stages of one level: floorplan, power grid, scan flops, placement
+# layout stages of one level: floorplan, power grid, scan flops, placement; the top's placement also reads
+# the slice's chain lengths
 define stages
 $(2)/floorplan.hash: $(2)/synth.v $(3) FORCE
 	$$(call stamp,$$@,$(2)/synth.v $(3) flow/scripts/floorplan.tcl $(call STAGE_SCRIPTS,$(1)))
@@ -93,7 +94,7 @@ $(2)/scan.odb: $(2)/scan.hash
 	$$(call layout,$(1),$(2),flow/scripts/scan.tcl) > $(2)/scan.log 2>&1
 
 $(2)/place.hash: $(2)/scan.odb FORCE
-	$$(call stamp,$$@,$(2)/scan.odb flow/scripts/place.tcl flow/scripts/spares.tcl $(call STAGE_SCRIPTS,$(1)))
+	$$(call stamp,$$@,$(2)/scan.odb $(4) flow/scripts/place.tcl flow/scripts/spares.tcl $(call STAGE_SCRIPTS,$(1)))
 $(2)/place.odb: $(2)/place.hash
 	$$(call layout,$(1),$(2),flow/scripts/place.tcl) > $(2)/place.log 2>&1
 
@@ -151,7 +152,7 @@ PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L 
 PLATFORM_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(eval $(call stages,cfe_slice,$(SLICE)))
-$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef))
+$(eval $(call stages,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/reports/scan_chains.txt))
 $(eval $(call finish,cfe_slice,$(SLICE),,,$(SLICE)))
 $(eval $(call finish,cfe_top,$(TOP),$(SLICE)/views/cfe_slice.lef,$(SLICE)/final.gds,$(SLICE)))
 
@@ -258,11 +259,14 @@ own-shift: $(SLICE)/final.v $(TOP)/final.v $(SIMULATION_INPUTS)
 	  python3 flow/check_shift.py cfe_top > $(OWN)/shift_cfe_top.txt || status=1; \
 	  cat $(OWN)/shift_cfe_slice.txt $(OWN)/shift_cfe_top.txt; exit $$status
 
-# the shift check must fail on a copy of the routed slice whose chain 1 is cut at its first flop
-own-shift-cut: $(SLICE)/final.v $(SIMULATION_INPUTS)
+# the shift check must fail on a copy of the routed slice whose chain 1 is cut at its first flop, and on a
+# copy of the routed top whose chain 0 is cut at the first flop of its band segment
+own-shift-cut: $(SLICE)/final.v $(TOP)/final.v $(SIMULATION_INPUTS)
 	mkdir -p $(OWN)
 	python3 flow/check_shift.py cfe_slice --cut-chain 1 > $(OWN)/shift_cut.txt; status=$$?; cat $(OWN)/shift_cut.txt; \
 	  test $$status -eq 1 && grep -q '^chain 1: no output' $(OWN)/shift_cut.txt
+	python3 flow/check_shift.py cfe_top --cut-chain 0 > $(OWN)/shift_cut_top.txt; status=$$?; cat $(OWN)/shift_cut_top.txt; \
+	  test $$status -eq 1 && grep -q '^chain 0: no output' $(OWN)/shift_cut_top.txt
 
 own-reset: $(SLICE)/final.v $(SIMULATION_INPUTS)
 	mkdir -p $(OWN)
