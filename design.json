@@ -51,7 +51,8 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=directed"
+      "+test=directed",
+      "+test=table_race"
     ]
   },
   "spec": "doc/specification.rst",

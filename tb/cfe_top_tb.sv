@@ -127,6 +127,40 @@ module cfe_top_tb;
     .violations    (protocol_violations)
   );
 
+  int table_violations;
+  int table_words_taken;
+  bit event_owed;
+
+  // slice ports only, since the slices stay whole in every netlist
+  cfe_table_monitor u_table_monitor (
+    .clk_strobe  (clk_strobe),
+    .judge_core  (judge_core),
+    .cycle       (cycle),
+    .rst_n       (rst_n),
+    .ing_valid   (ing_valid),
+    .ing_ready   (ing_ready),
+    .ing_last    (ing_last),
+    .slice_rst_n ({dut.u_slice_7.rst_n, dut.u_slice_6.rst_n, dut.u_slice_5.rst_n, dut.u_slice_4.rst_n,
+                   dut.u_slice_3.rst_n, dut.u_slice_2.rst_n, dut.u_slice_1.rst_n, dut.u_slice_0.rst_n}),
+    .cin_valid   ({dut.u_slice_7.cin_valid, dut.u_slice_6.cin_valid, dut.u_slice_5.cin_valid, dut.u_slice_4.cin_valid,
+                   dut.u_slice_3.cin_valid, dut.u_slice_2.cin_valid, dut.u_slice_1.cin_valid, dut.u_slice_0.cin_valid}),
+    .cin_ready   ({dut.u_slice_7.cin_ready, dut.u_slice_6.cin_ready, dut.u_slice_5.cin_ready, dut.u_slice_4.cin_ready,
+                   dut.u_slice_3.cin_ready, dut.u_slice_2.cin_ready, dut.u_slice_1.cin_ready, dut.u_slice_0.cin_ready}),
+    .rec_valid   ({dut.u_slice_7.rec_valid, dut.u_slice_6.rec_valid, dut.u_slice_5.rec_valid, dut.u_slice_4.rec_valid,
+                   dut.u_slice_3.rec_valid, dut.u_slice_2.rec_valid, dut.u_slice_1.rec_valid, dut.u_slice_0.rec_valid}),
+    .rec_ready   ({dut.u_slice_7.rec_ready, dut.u_slice_6.rec_ready, dut.u_slice_5.rec_ready, dut.u_slice_4.rec_ready,
+                   dut.u_slice_3.rec_ready, dut.u_slice_2.rec_ready, dut.u_slice_1.rec_ready, dut.u_slice_0.rec_ready}),
+    .rec_last    ({dut.u_slice_7.rec_last, dut.u_slice_6.rec_last, dut.u_slice_5.rec_last, dut.u_slice_4.rec_last,
+                   dut.u_slice_3.rec_last, dut.u_slice_2.rec_last, dut.u_slice_1.rec_last, dut.u_slice_0.rec_last}),
+    .tbl_valid   ({dut.u_slice_7.tbl_valid, dut.u_slice_6.tbl_valid, dut.u_slice_5.tbl_valid, dut.u_slice_4.tbl_valid,
+                   dut.u_slice_3.tbl_valid, dut.u_slice_2.tbl_valid, dut.u_slice_1.tbl_valid, dut.u_slice_0.tbl_valid}),
+    .tbl_ready   ({dut.u_slice_7.tbl_ready, dut.u_slice_6.tbl_ready, dut.u_slice_5.tbl_ready, dut.u_slice_4.tbl_ready,
+                   dut.u_slice_3.tbl_ready, dut.u_slice_2.tbl_ready, dut.u_slice_1.tbl_ready, dut.u_slice_0.tbl_ready}),
+    .violations  (table_violations),
+    .words_taken (table_words_taken),
+    .event_owed  (event_owed)
+  );
+
   // failures
   int errors = 0;
   string test_name = "workload";
@@ -155,7 +189,7 @@ module cfe_top_tb;
   endtask
 
   task automatic finish_bench();
-    errors += protocol_violations;
+    errors += protocol_violations + table_violations;
     if (errors == 0) begin
       $display("run %s passed at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -940,6 +974,17 @@ module cfe_top_tb;
     set_run(1'b0);
   endtask
 
+  // A link that framed a long event, or the rest of one after rst_n, has started one event more
+  // or fewer than the others, and the core is not idle again until the next rst_n.
+  task automatic settle_links(input string what);
+    if (event_owed) begin
+      $display("cycle %0d: %s: links apart by an event, core reset", cycle, what);
+      rx_mode = RX_IGNORE;
+      core_reset(40);
+    end
+    wait_core_ready(what);
+  endtask
+
   // the next case starts from a core reset, so that unfinished events of this one are gone
   task automatic next_case();
     rx_mode = RX_IGNORE;
@@ -992,6 +1037,7 @@ module cfe_top_tb;
       "reset_bus": test_reset_bus();
       "reset_both": test_reset_both();
       "directed": test_directed();
+      "table_race": test_table_race();
       default: test_cases(test_name);
     endcase
     finish_bench();
@@ -1595,7 +1641,8 @@ module cfe_top_tb;
     set_run(1'b1);
     exp_len = exp_event_start[12];
     for (int k = 0; k < LINKS; k++) link_stop[k] = stream_start[k] + event_start(k, 12) - 0;
-    finish_stream("case after random traffic and both resets");
+    finish_stream("case after random traffic and both resets", 1'b0);
+    settle_links("after the case");
     set_run(1'b0);
   endtask
 
@@ -1700,7 +1747,9 @@ module cfe_top_tb;
     index_streams();
     start_streams();
     set_run(1'b1);
-    finish_stream("framing of empty events");
+    finish_stream("framing of empty events", 1'b0);
+    settle_links("after the framing checks");
+    set_run(1'b1);
     out_ready_pct = 100;
 
     // run cleared during a long event: ERROR until idle, then OKAY
@@ -1795,6 +1844,161 @@ module cfe_top_tb;
     set_run(1'b1);
     finish_stream(what);
     set_run(1'b0);
+  endtask
+
+  // Link 3 loses the last flag of event 0, which swallows its event 1, so from event 2 on
+  // it has started one event fewer than the others and may start one more with run clear.
+  // Each round holds the others after event n - 1 and link 3 before the event it owes, then
+  // lets that event start around a table write that would make its one seed cell empty.
+  localparam int RACE_LINK = 3;
+  localparam int RACE_CELL = 37;
+  localparam logic [15:0] RACE_ENERGY = 16'h0400;
+  localparam logic [15:0] RACE_RECIP = 16'h1000;
+
+  task automatic append_cell_event(input int k, input logic [3:0] tag, input int seed_cell, input logic [15:0] energy);
+    for (int i = 0; i < 256; i++) begin
+      logic [63:0] data;
+      data = i == seed_cell / 4 ? 64'(energy) << (16 * (seed_cell % 4)) : 64'h0;
+      link_mem[k][link_len[k]] = {3'b0, i == 255, tag, data};
+      link_len[k]++;
+    end
+  endtask
+
+  // a lone seed: the cluster sits on its cell, in eighths of a cell
+  task automatic expect_cell_cluster(input logic [3:0] tag, input int k, input int seed_cell, input logic [15:0] energy);
+    logic [13:0] weight;
+    logic [9:0] col;
+    logic [8:0] row;
+    weight = 14'(1 + (energy >> 6));
+    col = 10'(256 * (k % 4) + 8 * (seed_cell % 32));
+    row = 9'(256 * (k / 4) + 8 * (seed_cell / 32));
+    exp_mem[exp_len] = {1'b0, 7'd0, 3'(k), 1'b0, row, col, weight, 20'(energy)};
+    exp_len++;
+    exp_mem[exp_len] = {1'b1, 33'b0, 3'b0, 8'b0, 11'd1, 5'd1, tag};
+    exp_len++;
+  endtask
+
+  // stream index of event n of the race link, whose events 0 and 1 are one long event
+  function automatic int race_start(input int n);
+    return event_start(RACE_LINK, n - 1);
+  endfunction
+
+  task automatic test_table_race();
+    localparam int FIRST = 3;
+    localparam int EARLIEST = -4;
+    localparam int LATEST = 20;
+    logic [3:0] select;
+    logic [10:0] noise_addr;
+    logic [63:0] seed_word;
+    logic [63:0] empty_word;
+    logic [31:0] value;
+    int rounds;
+    int taken_before;
+    int start;
+
+    select = 4'(RACE_LINK);
+    noise_addr = 11'(RACE_CELL / 4);
+    seed_word = 64'(RACE_RECIP) << (16 * (RACE_CELL % 4));
+    empty_word = 64'h0;
+    rounds = LATEST - EARLIEST + 1;
+
+    // the seed's noise word and an empty neighbor word, while the core is idle
+    table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word");
+    table_write(select, 11'h400 | 11'(RACE_CELL), 64'h0, RESP_OKAY, "empty neighbor word");
+
+    clear_streams();
+    for (int e = 0; e < FIRST + rounds; e++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        if (k == RACE_LINK && e == 0) append_event(k, 4'(e), 256, -1);
+        else if (k == RACE_LINK && e >= FIRST) append_cell_event(k, 4'(e), RACE_CELL, RACE_ENERGY);
+        else append_event(k, 4'(e), 256, 255);
+      end
+      case (e)
+        0: expect_status(4'(e), 1'b0, 1'b1, 1'b0);
+        1: ;
+        2: expect_status(4'(e), 1'b0, 1'b0, 1'b1);
+        default: expect_cell_cluster(4'(e), RACE_LINK, RACE_CELL, RACE_ENERGY);
+      endcase
+    end
+    index_streams();
+    start_streams(FIRST);
+    link_stop[RACE_LINK] = race_start(FIRST);
+    set_run(1'b1);
+    // event 1 is dropped, so expected event n - 1 is event n from here on
+    wait_output(exp_event_start[FIRST - 1], 6000, "events ahead of the race");
+    set_run(1'b0);
+
+    for (int round = 0; round < rounds; round++) begin
+      int n;
+      int offset;
+      int resp;
+      int id;
+      n = FIRST + round;
+      offset = EARLIEST + round;
+
+      core_cycles(200);
+      if (round == 0) begin
+        read_okay(ADDR_STATUS, value, "STATUS while link 3 owes an event");
+        check(!value[0], $sformatf("STATUS %08h reads idle while link %0d owes an event", value, RACE_LINK));
+      end
+
+      // the owed event starts offset clk cycles after the table word is sent
+      write_expect(ADDR_TBL_ADDR, {17'b0, select, noise_addr}, RESP_OKAY, "race TBL_ADDR");
+      write_expect(ADDR_TBL_LO, empty_word[31:0], RESP_OKAY, "race TBL_DATA_LO");
+      taken_before = table_words_taken;
+      if (offset < 0) begin
+        link_stop[RACE_LINK] = race_start(n + 1);
+        core_cycles(-offset);
+        id = ahb_send(1'b1, ADDR_TBL_HI, empty_word[63:32]);
+      end else begin
+        id = ahb_send(1'b1, ADDR_TBL_HI, empty_word[63:32]);
+        core_cycles(offset);
+        link_stop[RACE_LINK] = race_start(n + 1);
+      end
+      ahb_wait(id, resp, value);
+      $display("cycle %0d: round %0d, event %0d started %0d cycles after the table word was sent: %s, %0d words taken",
+               cycle, round, n, offset, resp_text(resp), table_words_taken - taken_before);
+      if (resp != RESP_ERROR) begin
+        fail($sformatf("hclk cycle %0d: table write ended %s while link %0d owed event %0d (start offset %0d)",
+                       hcycle, resp_text(resp), RACE_LINK, n, offset));
+      end
+
+      // the partners of the owed event, then the old table's cluster
+      start = cycle;
+      while (link_pos[RACE_LINK] != race_start(n + 1)) begin
+        if (cycle - start > 2000) fatal($sformatf("link %0d did not send event %0d with run clear", RACE_LINK, n));
+        core_cycles(4);
+      end
+      set_run(1'b1);
+      for (int k = 0; k < LINKS; k++) begin
+        if (k != RACE_LINK) link_stop[k] = event_start(k, n + 1);
+      end
+      // event n ends with status word n, since event 1 has none; a word that differs leaves
+      // the comparison on the next round's first word
+      start = cycle;
+      while (rx_status_words < n) begin
+        if (cycle - start > 6000) fatal($sformatf("race round %0d: no status word for event %0d", round, n));
+        core_cycles(4);
+      end
+      exp_pos = exp_event_start[n];
+      set_run(1'b0);
+      // a word that was taken is put back, so that the next round starts from the old table
+      if (resp == RESP_OKAY) begin
+        int tries;
+        tries = 0;
+        do begin
+          write_expect(ADDR_TBL_ADDR, {17'b0, select, noise_addr}, RESP_OKAY, "seed TBL_ADDR");
+          write_expect(ADDR_TBL_LO, seed_word[31:0], RESP_OKAY, "seed TBL_DATA_LO");
+          ahb_write(ADDR_TBL_HI, seed_word[63:32], resp);
+          tries++;
+          if (tries == 40) fatal("seed noise word not written back");
+        end while (resp != RESP_OKAY);
+      end
+    end
+
+    // rst_n clears the count of started events, and only then is the core idle
+    next_case();
+    table_write(select, noise_addr, empty_word, RESP_OKAY, "table write after rst_n");
   endtask
 
 endmodule
