@@ -9,7 +9,7 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 
 .PHONY: test synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top \
         cts-slice groute-slice route-slice final-slice gds-slice cts-top groute-top route-top final-top gds-top \
-        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels pictures pictures-routed \
+        eco-slice eco-top views-top handoff signoff signoff-slice signoff-top scan-check flat-timing flat-timing-bad own-checks own-shift own-shift-cut own-reset own-vt own-channels proof-tables pictures pictures-routed \
         ci-flow equivalence-slice early ci-tests ci-slice-function ci-top-function ci-layout FORCE
 
 # every landing: model and script tests, the function checks and coverage of both levels (coverage
@@ -268,6 +268,14 @@ own-channels: $(TOP)/final.def $(SLICE)/views/cfe_slice.lef
 	mkdir -p $(OWN)
 	python3 flow/check_floorplan.py cfe_top $(TOP) --def $(TOP)/final.def > $(OWN)/floorplan_cfe_top.txt; status=$$?; \
 	  cat $(OWN)/floorplan_cfe_top.txt; exit $$status
+
+# no table word reaches a slice while a link may still start an event or is inside one. Only a
+# full proof passes, and a counterexample, a time-out or an undecided run fails.
+PROOF := build/formal
+proof-tables:
+	mkdir -p $(PROOF)
+	cd formal && sby -f -d $(abspath $(PROOF))/table_load table_load.sby > $(abspath $(PROOF))/table_load.log 2>&1; \
+	  status=$$?; grep -h 'summary\|DONE' $(abspath $(PROOF))/table_load.log | tail -6; exit $$status
 
 # the slice through global placement, held to its constraints, macros and supplies
 ci-flow: $(SLICE)/place.odb
