@@ -51,8 +51,7 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=directed",
-      "+test=table_race"
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

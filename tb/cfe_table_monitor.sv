@@ -2,45 +2,40 @@
 
 module cfe_table_monitor (
   input  logic        clk_strobe,
+  input  logic        hclk_strobe,
   input  logic        judge_core,
   input  logic [31:0] cycle,
+  input  logic [31:0] hcycle,
 
   input  logic        rst_n,
   input  logic [7:0]  ing_valid,
   input  logic [7:0]  ing_ready,
   input  logic [7:0]  ing_last,
 
-  input  logic [7:0]  slice_rst_n,
-  input  logic [7:0]  cin_valid,
-  input  logic [7:0]  cin_ready,
-  input  logic [7:0]  rec_valid,
-  input  logic [7:0]  rec_ready,
-  input  logic [7:0]  rec_last,
-  input  logic [7:0]  tbl_valid,
-  input  logic [7:0]  tbl_ready,
+  input  logic        hresetn,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  input  logic        ahb_hresp,
 
   output int          violations,
-  output int          words_taken,
-  output bit          event_owed
+  output int          words_written
 );
 
-  int link_started [8];
-  bit link_inside [8];
-  int slice_words [8];
-  int slice_entered [8];
-  int slice_finished [8];
+  bit    in_event [8];
+  bit    table_phase = 1'b0;
+  bit    run_phase = 1'b0;
+  bit    window_hit = 1'b0;
+  string window_what = "";
+  bit    written = 1'b0;
 
   initial begin
     violations = 0;
-    words_taken = 0;
-    event_owed = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      link_started[k] = 0;
-      link_inside[k] = 1'b0;
-      slice_words[k] = 0;
-      slice_entered[k] = 0;
-      slice_finished[k] = 0;
-    end
+    words_written = 0;
+    for (int k = 0; k < 8; k++) in_event[k] = 1'b0;
   end
 
   function automatic void violation(string what);
@@ -50,68 +45,52 @@ module cfe_table_monitor (
     end
   endfunction
 
-  function automatic string counts_text();
-    string text;
-    text = "";
-    for (int k = 0; k < 8; k++) begin
-      text = {text, $sformatf(" %0d%s", link_started[k], link_inside[k] ? "+" : "")};
-    end
-    return text;
-  endfunction
-
-  // a table word taken by a slice while an event may still reach any table
-  task automatic judge_take(input int k);
-    int leader;
-    string reasons;
-    leader = 0;
-    for (int j = 0; j < 8; j++) begin
-      if (link_started[j] > leader) leader = link_started[j];
-    end
-    reasons = "";
-    for (int j = 0; j < 8; j++) begin
-      if (link_started[j] < leader) reasons = {reasons, $sformatf(" link %0d owes an event,", j)};
-      if (link_inside[j]) reasons = {reasons, $sformatf(" link %0d inside an event,", j)};
-    end
-    if (link_started[k] > slice_entered[k]) reasons = {reasons, " event on its way to the slice,"};
-    if (slice_entered[k] > slice_finished[k]) reasons = {reasons, " slice holds an event,"};
-    if (reasons != "") begin
-      violation($sformatf("cycle %0d: slice %0d took a table word with%s links started%s",
-                          cycle, k, reasons, counts_text()));
-    end
-  endtask
-
-  // event counts since the last reset: started at the link ports, entered and finished at the slices
+  // link ports: events open and started, against the data phase of a table write
   always @(posedge clk_strobe) begin
     for (int k = 0; k < 8; k++) begin
-      if (rst_n && slice_rst_n[k] && tbl_valid[k] && tbl_ready[k]) begin
-        words_taken++;
-        if (judge_core) judge_take(k);
-      end
-
       if (!rst_n) begin
-        link_started[k] = 0;
-        link_inside[k] = 1'b0;
+        in_event[k] = 1'b0;
       end else if (ing_valid[k] && ing_ready[k]) begin
-        if (!link_inside[k]) link_started[k]++;
-        link_inside[k] = !ing_last[k];
-      end
-
-      if (!slice_rst_n[k]) begin
-        slice_words[k] = 0;
-        slice_entered[k] = 0;
-        slice_finished[k] = 0;
-      end else begin
-        if (cin_valid[k] && cin_ready[k]) begin
-          if (slice_words[k] == 0) slice_entered[k]++;
-          slice_words[k] = (slice_words[k] + 1) % 256;
+        if (!in_event[k]) begin
+          if (table_phase && !window_hit) begin
+            window_hit = 1'b1;
+            window_what = $sformatf("link %0d started an event at cycle %0d", k, cycle);
+          end
+          if (written && judge_core) begin
+            violation($sformatf("cycle %0d: link %0d started an event after a table word was written, with run clear since",
+                                cycle, k));
+          end
         end
-        if (rec_valid[k] && rec_ready[k] && rec_last[k]) slice_finished[k]++;
+        in_event[k] = !ing_last[k];
+      end
+      if (table_phase && in_event[k] && !window_hit) begin
+        window_hit = 1'b1;
+        window_what = $sformatf("link %0d was inside an event at cycle %0d", k, cycle);
       end
     end
+    if (!rst_n) written = 1'b0;
+  end
 
-    event_owed = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      if (link_started[k] != link_started[0]) event_owed = 1'b1;
+  // AHB: a table write that ends OKAY must have seen no link inside an event or starting one,
+  // and a run write clears the mark from its data phase on, since run may be set before it ends
+  always @(posedge hclk_strobe) begin
+    if (!hresetn) begin
+      table_phase = 1'b0;
+      run_phase = 1'b0;
+    end else begin
+      if (run_phase && ahb_hwdata[0]) written = 1'b0;
+      if (ahb_hready) begin
+        if (table_phase && !ahb_hresp) begin
+          words_written++;
+          written = 1'b1;
+          if (window_hit && judge_core) begin
+            violation($sformatf("hclk cycle %0d: table write ended OKAY, but %s", hcycle, window_what));
+          end
+        end
+        table_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == 12'h014;
+        run_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == 12'h004;
+        window_hit = 1'b0;
+      end
     end
   end
 

@@ -128,37 +128,28 @@ module cfe_top_tb;
   );
 
   int table_violations;
-  int table_words_taken;
-  bit event_owed;
+  int table_words_written;
 
-  // slice ports only, since the slices stay whole in every netlist
   cfe_table_monitor u_table_monitor (
-    .clk_strobe  (clk_strobe),
-    .judge_core  (judge_core),
-    .cycle       (cycle),
-    .rst_n       (rst_n),
-    .ing_valid   (ing_valid),
-    .ing_ready   (ing_ready),
-    .ing_last    (ing_last),
-    .slice_rst_n ({dut.u_slice_7.rst_n, dut.u_slice_6.rst_n, dut.u_slice_5.rst_n, dut.u_slice_4.rst_n,
-                   dut.u_slice_3.rst_n, dut.u_slice_2.rst_n, dut.u_slice_1.rst_n, dut.u_slice_0.rst_n}),
-    .cin_valid   ({dut.u_slice_7.cin_valid, dut.u_slice_6.cin_valid, dut.u_slice_5.cin_valid, dut.u_slice_4.cin_valid,
-                   dut.u_slice_3.cin_valid, dut.u_slice_2.cin_valid, dut.u_slice_1.cin_valid, dut.u_slice_0.cin_valid}),
-    .cin_ready   ({dut.u_slice_7.cin_ready, dut.u_slice_6.cin_ready, dut.u_slice_5.cin_ready, dut.u_slice_4.cin_ready,
-                   dut.u_slice_3.cin_ready, dut.u_slice_2.cin_ready, dut.u_slice_1.cin_ready, dut.u_slice_0.cin_ready}),
-    .rec_valid   ({dut.u_slice_7.rec_valid, dut.u_slice_6.rec_valid, dut.u_slice_5.rec_valid, dut.u_slice_4.rec_valid,
-                   dut.u_slice_3.rec_valid, dut.u_slice_2.rec_valid, dut.u_slice_1.rec_valid, dut.u_slice_0.rec_valid}),
-    .rec_ready   ({dut.u_slice_7.rec_ready, dut.u_slice_6.rec_ready, dut.u_slice_5.rec_ready, dut.u_slice_4.rec_ready,
-                   dut.u_slice_3.rec_ready, dut.u_slice_2.rec_ready, dut.u_slice_1.rec_ready, dut.u_slice_0.rec_ready}),
-    .rec_last    ({dut.u_slice_7.rec_last, dut.u_slice_6.rec_last, dut.u_slice_5.rec_last, dut.u_slice_4.rec_last,
-                   dut.u_slice_3.rec_last, dut.u_slice_2.rec_last, dut.u_slice_1.rec_last, dut.u_slice_0.rec_last}),
-    .tbl_valid   ({dut.u_slice_7.tbl_valid, dut.u_slice_6.tbl_valid, dut.u_slice_5.tbl_valid, dut.u_slice_4.tbl_valid,
-                   dut.u_slice_3.tbl_valid, dut.u_slice_2.tbl_valid, dut.u_slice_1.tbl_valid, dut.u_slice_0.tbl_valid}),
-    .tbl_ready   ({dut.u_slice_7.tbl_ready, dut.u_slice_6.tbl_ready, dut.u_slice_5.tbl_ready, dut.u_slice_4.tbl_ready,
-                   dut.u_slice_3.tbl_ready, dut.u_slice_2.tbl_ready, dut.u_slice_1.tbl_ready, dut.u_slice_0.tbl_ready}),
-    .violations  (table_violations),
-    .words_taken (table_words_taken),
-    .event_owed  (event_owed)
+    .clk_strobe    (clk_strobe),
+    .hclk_strobe   (hclk_strobe),
+    .judge_core    (judge_core),
+    .cycle         (cycle),
+    .hcycle        (hcycle),
+    .rst_n         (rst_n),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_last      (ing_last),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hresp     (ahb_hresp),
+    .violations    (table_violations),
+    .words_written (table_words_written)
   );
 
   // failures
@@ -974,17 +965,6 @@ module cfe_top_tb;
     set_run(1'b0);
   endtask
 
-  // A link that framed a long event, or the rest of one after rst_n, has started one event more
-  // or fewer than the others, and the core is not idle again until the next rst_n.
-  task automatic settle_links(input string what);
-    if (event_owed) begin
-      $display("cycle %0d: %s: links apart by an event, core reset", cycle, what);
-      rx_mode = RX_IGNORE;
-      core_reset(40);
-    end
-    wait_core_ready(what);
-  endtask
-
   // the next case starts from a core reset, so that unfinished events of this one are gone
   task automatic next_case();
     rx_mode = RX_IGNORE;
@@ -1232,6 +1212,10 @@ module cfe_top_tb;
     next_case();
     run_case("reload");
     check(meta[11] != 0, "reload case has no phase B");
+
+    // an owed event against the run clear and a table write, every second offset
+    next_case();
+    table_race(8, 30, 2);
   endtask
 
   // The first event processed after a core reset is the newest one that any link starts.
@@ -1641,8 +1625,7 @@ module cfe_top_tb;
     set_run(1'b1);
     exp_len = exp_event_start[12];
     for (int k = 0; k < LINKS; k++) link_stop[k] = stream_start[k] + event_start(k, 12) - 0;
-    finish_stream("case after random traffic and both resets", 1'b0);
-    settle_links("after the case");
+    finish_stream("case after random traffic and both resets");
     set_run(1'b0);
   endtask
 
@@ -1747,9 +1730,7 @@ module cfe_top_tb;
     index_streams();
     start_streams();
     set_run(1'b1);
-    finish_stream("framing of empty events", 1'b0);
-    settle_links("after the framing checks");
-    set_run(1'b1);
+    finish_stream("framing of empty events");
     out_ready_pct = 100;
 
     // run cleared during a long event: ERROR until idle, then OKAY
@@ -1846,10 +1827,10 @@ module cfe_top_tb;
     set_run(1'b0);
   endtask
 
-  // Link 3 loses the last flag of event 0, which swallows its event 1, so from event 2 on
-  // it has started one event fewer than the others and may start one more with run clear.
-  // Each round holds the others after event n - 1 and link 3 before the event it owes, then
-  // lets that event start around a table write that would make its one seed cell empty.
+  // Each round: link 3 loses the last flag of event A, which swallows its event B, so after
+  // event C it has started one event fewer than the others. Run is then cleared with a table
+  // write queued right behind, which would make the one seed cell of link 3's event D empty,
+  // and link 3 is let go at one offset a round from the clear.
   localparam int RACE_LINK = 3;
   localparam int RACE_CELL = 37;
   localparam logic [15:0] RACE_ENERGY = 16'h0400;
@@ -1878,127 +1859,104 @@ module cfe_top_tb;
     exp_len++;
   endtask
 
-  // stream index of event n of the race link, whose events 0 and 1 are one long event
-  function automatic int race_start(input int n);
-    return event_start(RACE_LINK, n - 1);
+  // stream index of event e (0 A, 2 C, 3 D, 4 the next A) of a round; link 3 frames A and B as one
+  function automatic int round_start(input int k, input int round, input int e);
+    if (k == RACE_LINK) return event_start(k, 3 * round + (e == 0 ? 0 : e - 1));
+    return event_start(k, 4 * round + e);
   endfunction
 
-  task automatic test_table_race();
-    localparam int FIRST = 3;
-    localparam int EARLIEST = -4;
-    localparam int LATEST = 20;
+  task automatic table_race(input int first_offset, input int last_offset, input int step);
     logic [3:0] select;
     logic [10:0] noise_addr;
     logic [63:0] seed_word;
     logic [63:0] empty_word;
-    logic [31:0] value;
     int rounds;
-    int taken_before;
-    int start;
 
     select = 4'(RACE_LINK);
     noise_addr = 11'(RACE_CELL / 4);
     seed_word = 64'(RACE_RECIP) << (16 * (RACE_CELL % 4));
     empty_word = 64'h0;
-    rounds = LATEST - EARLIEST + 1;
+    rounds = (last_offset - first_offset) / step + 1;
 
-    // the seed's noise word and an empty neighbor word, while the core is idle
     table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word");
     table_write(select, 11'h400 | 11'(RACE_CELL), 64'h0, RESP_OKAY, "empty neighbor word");
 
     clear_streams();
-    for (int e = 0; e < FIRST + rounds; e++) begin
-      for (int k = 0; k < LINKS; k++) begin
-        if (k == RACE_LINK && e == 0) append_event(k, 4'(e), 256, -1);
-        else if (k == RACE_LINK && e >= FIRST) append_cell_event(k, 4'(e), RACE_CELL, RACE_ENERGY);
-        else append_event(k, 4'(e), 256, 255);
+    for (int round = 0; round < rounds; round++) begin
+      for (int e = 0; e < 4; e++) begin
+        for (int k = 0; k < LINKS; k++) begin
+          logic [3:0] tag;
+          tag = 4'(4 * round + e);
+          if (k == RACE_LINK && e == 0) append_event(k, tag, 256, -1);
+          else if (k == RACE_LINK && e == 3) append_cell_event(k, tag, RACE_CELL, RACE_ENERGY);
+          else append_event(k, tag, 256, 255);
+        end
       end
-      case (e)
-        0: expect_status(4'(e), 1'b0, 1'b1, 1'b0);
-        1: ;
-        2: expect_status(4'(e), 1'b0, 1'b0, 1'b1);
-        default: expect_cell_cluster(4'(e), RACE_LINK, RACE_CELL, RACE_ENERGY);
-      endcase
     end
     index_streams();
-    start_streams(FIRST);
-    link_stop[RACE_LINK] = race_start(FIRST);
-    set_run(1'b1);
-    // event 1 is dropped, so expected event n - 1 is event n from here on
-    wait_output(exp_event_start[FIRST - 1], 6000, "events ahead of the race");
-    set_run(1'b0);
+    for (int k = 0; k < LINKS; k++) begin
+      link_pos[k] = 0;
+      link_skip_from[k] = -1;
+      link_skip_to[k] = -1;
+    end
+    exp_pos = 0;
 
     for (int round = 0; round < rounds; round++) begin
-      int n;
+      logic [3:0] tag;
       int offset;
+      int clear_id;
+      int table_id;
       int resp;
-      int id;
-      n = FIRST + round;
-      offset = EARLIEST + round;
+      bit started;
+      logic [31:0] value;
+      tag = 4'(4 * round);
+      offset = first_offset + round * step;
 
-      core_cycles(200);
-      if (round == 0) begin
-        read_okay(ADDR_STATUS, value, "STATUS while link 3 owes an event");
-        check(!value[0], $sformatf("STATUS %08h reads idle while link %0d owes an event", value, RACE_LINK));
-      end
+      // events A to C with run set
+      rx_mode = RX_CHECK;
+      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 3);
+      expect_status(tag, 1'b0, 1'b1, 1'b0);
+      expect_status(tag + 4'd2, 1'b0, 1'b0, 1'b1);
+      set_run(1'b1);
+      wait_output(exp_len, 6000, $sformatf("race round %0d, events A to C", round));
 
-      // the owed event starts offset clk cycles after the table word is sent
+      // run cleared, the table word right behind it, link 3 let go offset cycles after the clear
       write_expect(ADDR_TBL_ADDR, {17'b0, select, noise_addr}, RESP_OKAY, "race TBL_ADDR");
       write_expect(ADDR_TBL_LO, empty_word[31:0], RESP_OKAY, "race TBL_DATA_LO");
-      taken_before = table_words_taken;
-      if (offset < 0) begin
-        link_stop[RACE_LINK] = race_start(n + 1);
-        core_cycles(-offset);
-        id = ahb_send(1'b1, ADDR_TBL_HI, empty_word[63:32]);
-      end else begin
-        id = ahb_send(1'b1, ADDR_TBL_HI, empty_word[63:32]);
-        core_cycles(offset);
-        link_stop[RACE_LINK] = race_start(n + 1);
-      end
-      ahb_wait(id, resp, value);
-      $display("cycle %0d: round %0d, event %0d started %0d cycles after the table word was sent: %s, %0d words taken",
-               cycle, round, n, offset, resp_text(resp), table_words_taken - taken_before);
-      if (resp != RESP_ERROR) begin
-        fail($sformatf("hclk cycle %0d: table write ended %s while link %0d owed event %0d (start offset %0d)",
-                       hcycle, resp_text(resp), RACE_LINK, n, offset));
-      end
+      clear_id = ahb_send(1'b1, ADDR_CTRL, 32'h0);
+      table_id = ahb_send(1'b1, ADDR_TBL_HI, empty_word[63:32]);
+      core_cycles(offset);
+      link_stop[RACE_LINK] = round_start(RACE_LINK, round, 4);
+      ahb_wait(clear_id, resp, value);
+      check(resp == RESP_OKAY, $sformatf("race round %0d: run clear ended %s", round, resp_text(resp)));
+      ahb_wait(table_id, resp, value);
+      started = link_pos[RACE_LINK] > round_start(RACE_LINK, round, 3);
+      $display("cycle %0d: round %0d, link %0d let go %0d cycles after the run clear: table write %s, event D %s",
+               cycle, round, RACE_LINK, offset, resp_text(resp), started ? "started" : "not started");
 
-      // the partners of the owed event, then the old table's cluster
-      start = cycle;
-      while (link_pos[RACE_LINK] != race_start(n + 1)) begin
-        if (cycle - start > 2000) fatal($sformatf("link %0d did not send event %0d with run clear", RACE_LINK, n));
-        core_cycles(4);
-      end
-      set_run(1'b1);
-      for (int k = 0; k < LINKS; k++) begin
-        if (k != RACE_LINK) link_stop[k] = event_start(k, n + 1);
-      end
-      // event n ends with status word n, since event 1 has none; a word that differs leaves
-      // the comparison on the next round's first word
-      start = cycle;
-      while (rx_status_words < n) begin
-        if (cycle - start > 6000) fatal($sformatf("race round %0d: no status word for event %0d", round, n));
-        core_cycles(4);
-      end
-      exp_pos = exp_event_start[n];
-      set_run(1'b0);
-      // a word that was taken is put back, so that the next round starts from the old table
+      // a closed ingress starts nothing until run is set again
       if (resp == RESP_OKAY) begin
-        int tries;
-        tries = 0;
-        do begin
-          write_expect(ADDR_TBL_ADDR, {17'b0, select, noise_addr}, RESP_OKAY, "seed TBL_ADDR");
-          write_expect(ADDR_TBL_LO, seed_word[31:0], RESP_OKAY, "seed TBL_DATA_LO");
-          ahb_write(ADDR_TBL_HI, seed_word[63:32], resp);
-          tries++;
-          if (tries == 40) fatal("seed noise word not written back");
-        end while (resp != RESP_OKAY);
+        core_cycles(300);
+        check(link_pos[RACE_LINK] == round_start(RACE_LINK, round, 3),
+              $sformatf("race round %0d: link %0d started event D with run clear after the table write ended OKAY",
+                        round, RACE_LINK));
       end
-    end
 
-    // rst_n clears the count of started events, and only then is the core idle
-    next_case();
-    table_write(select, noise_addr, empty_word, RESP_OKAY, "table write after rst_n");
+      // event D reads the table in place when it started: the new one only if the write was taken
+      if (resp == RESP_OKAY) expect_status(tag + 4'd3, 1'b0, 1'b0, 1'b0);
+      else expect_cell_cluster(tag + 4'd3, RACE_LINK, RACE_CELL, RACE_ENERGY);
+      set_run(1'b1);
+      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 4);
+      wait_output(exp_len, 6000, $sformatf("race round %0d, event D", round));
+
+      // rst_n brings every link to the same count for the next round
+      next_case();
+      if (resp == RESP_OKAY) table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word again");
+    end
+  endtask
+
+  task automatic test_table_race();
+    table_race(0, 30, 1);
   endtask
 
 endmodule
