@@ -118,8 +118,8 @@ for a few cycles.
 A write of ``TBL_DATA_HI`` sends the 64-bit word ``{TBL_DATA_HI, TBL_DATA_LO}``
 to table address ``TBL_ADDR[10:0]`` of slice ``TBL_ADDR[14:11]``, or of every
 slice when bit 14 is set. The ``clk`` side accepts it only when ``run`` is clear
-and the core is idle, which also requires that no link owes an event
-(Chevrotain-CFE specification, section "Run and closing"). The transfer ends OKAY once every
+and the core is idle, and once the ingress has closed (Chevrotain-CFE
+specification, section "Run and closing"). The transfer ends OKAY once every
 addressed slice has taken the word, and ``TBL_ADDR[10:0]`` then counts up by
 one. Otherwise it ends with ERROR, and nothing is written and nothing counts
 up.
@@ -138,11 +138,10 @@ cycles (accumulator read, modify,   the order is free, since the word does not d
 write)                              on it
 two merge requests on one root      both are served; the roots do not depend on order
 table write while an event runs     ERROR, nothing written (run set or core not idle)
-table write while a link owes an    ERROR, nothing written. The core stays busy until
-event, run clear                    that link has started its event and the top has
-                                    processed it, or until ``rst_n``
-table write and the start of an     ERROR, nothing written, and the event reads the
-owed event in the same cycles       old tables
+table write and the start of an     ERROR if the event started before the ingress
+owed event in the same cycles,      closed, and the event reads the old tables; else
+run clear                           OKAY, and the event starts after run is set and
+                                    reads the new tables
 table write during ``rst_n``        ERROR
 ``CTRL`` write during ``rst_n``     ERROR, run stays clear
 any access during ``hresetn``       none is possible; the bus is in reset

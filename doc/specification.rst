@@ -336,36 +336,37 @@ event that any link has started, and then closes all of them after the same
 event. The links are never more than three events apart, since each slice
 holds at most two events and the top waits for all slices.
 
-A link owes an event while it has started fewer events since the last reset
-than the link that has started most. Such a link may still start an event
-with run clear, so it counts against idle from the moment run is cleared, not
-from its first word. The core is idle only when all of the following hold:
+The core is idle when no link is inside an event and no slice, band stage or
+top unit holds any part of an event. ``STATUS.idle`` is that signal
+synchronized to ``hclk``.
 
-- no link is inside an event
-- no link owes an event
-- no slice, band stage or top unit holds any part of an event
+Once the core is idle with run clear, the ingress closes. A closed ingress
+starts no event on any link until run is set again. A link that has started
+fewer events than the leader owes an event, which it could still start with
+run clear. On the close it gives that event up, and the counts of started
+events are cleared. Its event
+waits at the link until run is set and then starts as a new event. If the
+other links have already sent that event, the tag check drops it as the older
+one and flags a mismatch on the next processed event (see Event close and
+tags).
 
-``STATUS.idle`` is that flag synchronized to ``hclk``. A table word is taken
-only while the core is idle and run is clear, and every other table write ends
-with ERROR and writes nothing. No event therefore ever reads a table that is
-being loaded.
+A table word is taken only while the ingress is closed, the core is idle and
+run is clear. Every other table write ends with ERROR and writes nothing, also
+one that comes in the few cycles between idle and the close. No event
+therefore ever reads a table that is being loaded. When a link starts an owed
+event in the same cycles as a table write, either the event started before
+the close, and the write ends with ERROR and the event reads the old tables,
+or the ingress closed first, and the write ends OKAY and the event starts only
+after run is set, with the new tables.
 
-After run is cleared, the core normally becomes idle once every link has
-finished the newest event and the top has processed it. A link can, however,
-fall an event behind for good. A link that loses a last flag frames a long
-event that swallows its next event (see Ingress framing). When ``rst_n``
-comes while some links are in the middle of an event, each of them frames the
-rest as an event of its own (see Resets). The counts then stay one event apart
-until the next ``rst_n``. With run clear each link that owes an event may start one more,
-which has no partner on the other links and is held in the top, so the core
-does not become idle and every table write ends with ERROR.
-
-Software that loads tables clears run and waits for ``STATUS.idle``. If idle
-has not risen after the time the links need for one event, it asserts
-``rst_n`` with run clear, waits for ``STATUS.core_reset`` to fall and for
-``STATUS.idle``, and then writes the tables. A link that is inside an event
-when ``rst_n`` comes starts an event with the rest of it after the reset, so
-the core stays busy and software repeats the reset.
+A link that starts its owed event before the ingress closes keeps the core
+busy, because the event waits in the top for its partners on the other links,
+and these start no event while run is clear. Software that loads tables
+clears run and waits for ``STATUS.idle``. If idle does not rise within the
+time the links need for one event, it sets run until the other links have
+sent their next event and clears it again, or it asserts ``rst_n``. A link
+that never sends the event it owes needs nothing of the kind, since the
+ingress closes without it.
 
 Event close and tags
 ~~~~~~~~~~~~~~~~~~~~
