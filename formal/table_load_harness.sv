@@ -64,6 +64,7 @@ module table_load_harness (
   logic [7:0]  ing_ready;
   logic [7:0]  info_push;
   logic        ingress_quiet;
+  logic        tables_open;
   logic        run;
   logic        idle;
   logic [7:0]  tbl_valid;
@@ -86,6 +87,7 @@ module table_load_harness (
     .ing_ready    (ing_ready),
     .slices_ready (slices_ready_west),
     .run          (run),
+    .idle         (idle),
     .cin_data     (),
     .cin_valid    (),
     .cin_last     (),
@@ -95,7 +97,8 @@ module table_load_harness (
     .info_short   (),
     .info_long    (),
     .info_pop     (info_pop),
-    .quiet        (ingress_quiet)
+    .quiet        (ingress_quiet),
+    .tables_open  (tables_open)
   );
 
   always @(posedge clk) begin
@@ -123,6 +126,7 @@ module table_load_harness (
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .core_idle     (idle),
+    .tables_open   (tables_open),
     .core_reset    (!slices_ready_center),
     .run           (run),
     .tbl_addr      (tbl_addr),
@@ -131,52 +135,52 @@ module table_load_harness (
     .tbl_ready     (tbl_ready)
   );
 
-  // events started at the link ports since the reset, modulo 8, and links inside an event
-  logic [2:0] started [8];
-  logic [2:0] started_next [8];
+  // links inside an event and events started, as seen at the link ports
   logic [7:0] inside;
   logic [7:0] inside_next;
-  logic [7:0] taken;
+  logic [7:0] start;
   logic [2:0] outstanding [8];
-  logic       level_next;
+  logic       loaded;
   logic       violation;
 
   always @* begin
-    level_next = 1'b1;
     for (int k = 0; k < 8; k++) begin
-      taken[k] = ing_valid[k] && ing_ready[k];
-      started_next[k] = started[k] + {2'd0, taken[k] && !inside[k]};
-      inside_next[k] = taken[k] ? !ing_last[k] : inside[k];
-      if (started_next[k] != started_next[0]) level_next = 1'b0;
+      start[k] = ing_valid[k] && ing_ready[k] && !inside[k];
+      inside_next[k] = ing_valid[k] && ing_ready[k] ? !ing_last[k] : inside[k];
     end
   end
 
+  // a table word taken while a link is inside an event, or followed by a start before run is set
   always @(posedge clk) begin
     if (!rst_n) begin
       inside <= 8'd0;
+      loaded <= 1'b0;
       violation <= 1'b0;
       for (int k = 0; k < 8; k++) begin
-        started[k] <= 3'd0;
         outstanding[k] <= 3'd0;
       end
     end else begin
       inside <= inside_next;
       for (int k = 0; k < 8; k++) begin
-        started[k] <= started_next[k];
         outstanding[k] <= outstanding[k] + {2'd0, info_push[k]} - {2'd0, info_pop[k]};
       end
-      if ((tbl_valid & tbl_ready) != 8'd0 && (!level_next || inside_next != 8'd0)) begin
+      if ((tbl_valid & tbl_ready) != 8'd0) begin
+        loaded <= 1'b1;
+      end else if (run) begin
+        loaded <= 1'b0;
+      end
+      if ((tbl_valid & tbl_ready) != 8'd0 && (inside_next != 8'd0 || start != 8'd0)) begin
+        violation <= 1'b1;
+      end
+      if (loaded && start != 8'd0) begin
         violation <= 1'b1;
       end
     end
   end
 
-  // the core keeps the links within three events, and the merge pops only what was pushed
+  // the merge pops only what was pushed
   always @* begin
     for (int k = 0; k < 8; k++) begin
-      for (int j = 0; j < 8; j++) begin
-        assume (!(taken[k] && !inside[k] && started[k] - started[j] == 3'd3));
-      end
       assume (!info_pop[k] || outstanding[k] != 3'd0);
     end
   end
