@@ -181,3 +181,38 @@ was worked against the design as it now stands.
        at those points.
      - Slice IR-drop run with sources at the landing points, and a check that
        the top places its vias there in both orientations (after routing).
+
+Findings on release 1.0
+-----------------------
+
+These cases were found in the RTL and the tests of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1.0-2
+     - Table load against an event start. Link 3 loses a last flag, so it has
+       started one event fewer than the others from then on. Run is cleared,
+       the other links finish, and the core reads idle although link 3 may
+       still start an event. A table write is taken, and link 3 starts its
+       event while the word reaches slice 3. Which table that event reads is
+       not defined (slice mutant 107 survived on this window).
+     - high
+     - Once the core is idle with run clear, the ingress closes. It starts no
+       event until run is set again, a link that owes an event gives it up,
+       and the counts of started events are cleared. The bridge takes a table
+       word only while the ingress is closed, the core is idle and run is
+       clear, so an owed event either starts before the close and the write
+       ends with ERROR, or starts after run is set and reads the new tables.
+     - Testbench run ``tables``: in each round link 3 owes an event and is let
+       go at one offset from the run clear, with a table write queued behind
+       it. The write's answer must match the start of the event, and the
+       event's output must match the table that it read. A bench monitor at
+       the ports of every table write in all runs. Proof ``make
+       proof-tables`` on the ingress, the bridge and the idle flag.
