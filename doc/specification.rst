@@ -341,6 +341,34 @@ The core is idle when no link is inside an event and no slice, band stage or
 top unit holds any part of an event. ``STATUS.idle`` is that signal
 synchronized to ``hclk``.
 
+Once the core is idle with run clear, the ingress closes. A closed ingress
+starts no event on any link until run is set again. A link that has started
+fewer events than the leader owes an event, which it could still start with
+run clear. On the close it gives that event up, and the counts of started
+events are cleared. Its event
+waits at the link until run is set and then starts as a new event. If the
+other links have already sent that event, the tag check drops it as the older
+one and flags a mismatch on the next processed event (see Event close and
+tags).
+
+A table word is taken only while the ingress is closed, the core is idle and
+run is clear. Every other table write ends with ERROR and writes nothing, also
+one that comes in the few cycles between idle and the close. No event
+therefore ever reads a table that is being loaded. When a link starts an owed
+event in the same cycles as a table write, either the event started before
+the close, and the write ends with ERROR and the event reads the old tables,
+or the ingress closed first, and the write ends OKAY and the event starts only
+after run is set, with the new tables.
+
+A link that starts its owed event before the ingress closes keeps the core
+busy, because the event waits in the top for its partners on the other links,
+and these start no event while run is clear. Software that loads tables
+clears run and waits for ``STATUS.idle``. If idle does not rise within the
+time the links need for one event, it sets run until the other links have
+sent their next event and clears it again, or it asserts ``rst_n``. A link
+that never sends the event it owes needs nothing of the kind, since the
+ingress closes without it.
+
 Event close and tags
 ~~~~~~~~~~~~~~~~~~~~
 

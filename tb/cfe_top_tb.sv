@@ -127,6 +127,31 @@ module cfe_top_tb;
     .violations    (protocol_violations)
   );
 
+  int table_violations;
+  int table_words_written;
+
+  cfe_table_monitor u_table_monitor (
+    .clk_strobe    (clk_strobe),
+    .hclk_strobe   (hclk_strobe),
+    .judge_core    (judge_core),
+    .cycle         (cycle),
+    .hcycle        (hcycle),
+    .rst_n         (rst_n),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_last      (ing_last),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hresp     (ahb_hresp),
+    .violations    (table_violations),
+    .words_written (table_words_written)
+  );
+
   // failures
   int errors = 0;
   string test_name = "workload";
@@ -155,7 +180,7 @@ module cfe_top_tb;
   endtask
 
   task automatic finish_bench();
-    errors += protocol_violations;
+    errors += protocol_violations + table_violations;
     if (errors == 0) begin
       $display("run %s passed at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -992,6 +1017,7 @@ module cfe_top_tb;
       "reset_bus": test_reset_bus();
       "reset_both": test_reset_both();
       "directed": test_directed();
+      "table_race": test_table_race();
       default: test_cases(test_name);
     endcase
     finish_bench();
@@ -1186,6 +1212,10 @@ module cfe_top_tb;
     next_case();
     run_case("reload");
     check(meta[11] != 0, "reload case has no phase B");
+
+    // an owed event against the run clear and a table write, every second offset
+    next_case();
+    table_race(8, 30, 2);
   endtask
 
   // The first event processed after a core reset is the newest one that any link starts.
@@ -1795,6 +1825,138 @@ module cfe_top_tb;
     set_run(1'b1);
     finish_stream(what);
     set_run(1'b0);
+  endtask
+
+  // Each round: link 3 loses the last flag of event A, which swallows its event B, so after
+  // event C it has started one event fewer than the others. Run is then cleared with a table
+  // write queued right behind, which would make the one seed cell of link 3's event D empty,
+  // and link 3 is let go at one offset a round from the clear.
+  localparam int RACE_LINK = 3;
+  localparam int RACE_CELL = 37;
+  localparam logic [15:0] RACE_ENERGY = 16'h0400;
+  localparam logic [15:0] RACE_RECIP = 16'h1000;
+
+  task automatic append_cell_event(input int k, input logic [3:0] tag, input int seed_cell, input logic [15:0] energy);
+    for (int i = 0; i < 256; i++) begin
+      logic [63:0] data;
+      data = i == seed_cell / 4 ? 64'(energy) << (16 * (seed_cell % 4)) : 64'h0;
+      link_mem[k][link_len[k]] = {3'b0, i == 255, tag, data};
+      link_len[k]++;
+    end
+  endtask
+
+  // a lone seed: the cluster sits on its cell, in eighths of a cell
+  task automatic expect_cell_cluster(input logic [3:0] tag, input int k, input int seed_cell, input logic [15:0] energy);
+    logic [13:0] weight;
+    logic [9:0] col;
+    logic [8:0] row;
+    weight = 14'(1 + (energy >> 6));
+    col = 10'(256 * (k % 4) + 8 * (seed_cell % 32));
+    row = 9'(256 * (k / 4) + 8 * (seed_cell / 32));
+    exp_mem[exp_len] = {1'b0, 7'd0, 3'(k), 1'b0, row, col, weight, 20'(energy)};
+    exp_len++;
+    exp_mem[exp_len] = {1'b1, 33'b0, 3'b0, 8'b0, 11'd1, 5'd1, tag};
+    exp_len++;
+  endtask
+
+  // stream index of event e (0 A, 2 C, 3 D, 4 the next A) of a round; link 3 frames A and B as one
+  function automatic int round_start(input int k, input int round, input int e);
+    if (k == RACE_LINK) return event_start(k, 3 * round + (e == 0 ? 0 : e - 1));
+    return event_start(k, 4 * round + e);
+  endfunction
+
+  task automatic table_race(input int first_offset, input int last_offset, input int step);
+    logic [3:0] select;
+    logic [10:0] noise_addr;
+    logic [63:0] seed_word;
+    logic [63:0] empty_word;
+    int rounds;
+
+    select = 4'(RACE_LINK);
+    noise_addr = 11'(RACE_CELL / 4);
+    seed_word = 64'(RACE_RECIP) << (16 * (RACE_CELL % 4));
+    empty_word = 64'h0;
+    rounds = (last_offset - first_offset) / step + 1;
+
+    table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word");
+    table_write(select, 11'h400 | 11'(RACE_CELL), 64'h0, RESP_OKAY, "empty neighbor word");
+
+    clear_streams();
+    for (int round = 0; round < rounds; round++) begin
+      for (int e = 0; e < 4; e++) begin
+        for (int k = 0; k < LINKS; k++) begin
+          logic [3:0] tag;
+          tag = 4'(4 * round + e);
+          if (k == RACE_LINK && e == 0) append_event(k, tag, 256, -1);
+          else if (k == RACE_LINK && e == 3) append_cell_event(k, tag, RACE_CELL, RACE_ENERGY);
+          else append_event(k, tag, 256, 255);
+        end
+      end
+    end
+    index_streams();
+    for (int k = 0; k < LINKS; k++) begin
+      link_pos[k] = 0;
+      link_skip_from[k] = -1;
+      link_skip_to[k] = -1;
+    end
+    exp_pos = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      logic [3:0] tag;
+      int offset;
+      int clear_id;
+      int table_id;
+      int resp;
+      bit started;
+      logic [31:0] value;
+      tag = 4'(4 * round);
+      offset = first_offset + round * step;
+
+      // events A to C with run set
+      rx_mode = RX_CHECK;
+      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 3);
+      expect_status(tag, 1'b0, 1'b1, 1'b0);
+      expect_status(tag + 4'd2, 1'b0, 1'b0, 1'b1);
+      set_run(1'b1);
+      wait_output(exp_len, 6000, $sformatf("race round %0d, events A to C", round));
+
+      // run cleared, the table word right behind it, link 3 let go offset cycles after the clear
+      write_expect(ADDR_TBL_ADDR, {17'b0, select, noise_addr}, RESP_OKAY, "race TBL_ADDR");
+      write_expect(ADDR_TBL_LO, empty_word[31:0], RESP_OKAY, "race TBL_DATA_LO");
+      clear_id = ahb_send(1'b1, ADDR_CTRL, 32'h0);
+      table_id = ahb_send(1'b1, ADDR_TBL_HI, empty_word[63:32]);
+      core_cycles(offset);
+      link_stop[RACE_LINK] = round_start(RACE_LINK, round, 4);
+      ahb_wait(clear_id, resp, value);
+      check(resp == RESP_OKAY, $sformatf("race round %0d: run clear ended %s", round, resp_text(resp)));
+      ahb_wait(table_id, resp, value);
+      started = link_pos[RACE_LINK] > round_start(RACE_LINK, round, 3);
+      $display("cycle %0d: round %0d, link %0d let go %0d cycles after the run clear: table write %s, event D %s",
+               cycle, round, RACE_LINK, offset, resp_text(resp), started ? "started" : "not started");
+
+      // a closed ingress starts nothing until run is set again
+      if (resp == RESP_OKAY) begin
+        core_cycles(300);
+        check(link_pos[RACE_LINK] == round_start(RACE_LINK, round, 3),
+              $sformatf("race round %0d: link %0d started event D with run clear after the table write ended OKAY",
+                        round, RACE_LINK));
+      end
+
+      // event D reads the table in place when it started: the new one only if the write was taken
+      if (resp == RESP_OKAY) expect_status(tag + 4'd3, 1'b0, 1'b0, 1'b0);
+      else expect_cell_cluster(tag + 4'd3, RACE_LINK, RACE_CELL, RACE_ENERGY);
+      set_run(1'b1);
+      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 4);
+      wait_output(exp_len, 6000, $sformatf("race round %0d, event D", round));
+
+      // rst_n brings every link to the same count for the next round
+      next_case();
+      if (resp == RESP_OKAY) table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word again");
+    end
+  endtask
+
+  task automatic test_table_race();
+    table_race(0, 30, 1);
   endtask
 
 endmodule
