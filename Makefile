@@ -213,7 +213,7 @@ signoff-top: $(TOP)/final.gds $(SLICE)/final.gds
 
 # the project's own checks, then the whole sign-off of each level and the hand-off views; every step
 # runs even where an earlier one fails. An ECO on this design has targets of its own (eco/eco.mk).
-SIGNOFF_STEPS = ci-flow equivalence-slice scan-check flat-timing flat-timing-bad own-checks signoff-slice signoff-top \
+SIGNOFF_STEPS = ci-flow equivalence-slice scan-check flat-timing flat-timing-bad own-checks proof-tables signoff-slice signoff-top \
   handoff
 signoff:
 	status=0; for target in $(SIGNOFF_STEPS); do \

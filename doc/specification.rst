@@ -345,8 +345,7 @@ Once the core is idle with run clear, the ingress closes. A closed ingress
 starts no event on any link until run is set again. A link that has started
 fewer events than the leader owes an event, which it could still start with
 run clear. On the close it gives that event up, and the counts of started
-events are cleared. Its event
-waits at the link until run is set and then starts as a new event. If the
+events are cleared. Its event waits at the link until run is set and then starts as a new event. If the
 other links have already sent that event, the tag check drops it as the older
 one and flags a mismatch on the next processed event (see Event close and
 tags).
