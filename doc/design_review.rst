@@ -186,7 +186,8 @@ was worked against the design as it now stands.
 Findings on release 1.0
 -----------------------
 
-These cases were found in the RTL and the tests of release 1.0.
+These cases were found in the RTL, the tests and the sign-off configuration
+of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +198,17 @@ These cases were found in the RTL and the tests of release 1.0.
      - Severity
      - Fix
      - Covered by
+   * - F1.0-1
+     - Frozen placement check too wide. The ECO slice's [frozen] table
+       excepted ``_*_`` and ``remap*``, which match every synthesized and
+       remapped gate, so its 0 moved covered registers, memories, buffers and
+       the clock tree only, while the ECO record claimed every cell.
+     - medium
+     - Every [frozen] table names the removed instances one by one. On
+       release 1.0's ECO slice, with only its four removed gates named, the
+       check found every other cell in place. The ECO record was corrected.
+     - Run EF1 (``runs/eco_03_frozen_check.rst``), and the ECO slice's
+       configuration with its ``except`` list by name.
    * - F1.0-2
      - Table load against an event start. Link 3 loses a last flag, so it has
        started one event fewer than the others from then on. Run is cleared,
