@@ -102,6 +102,12 @@ slice netlist has 35,115 cells with A = 5,122.7 um2, which gives the outline
 below. Die and core are the same rectangle, and every later RTL change needs
 a reason from a report, a review or a failing test.
 
+Release 1.1 freezes the RTL again at commit ``afe8daa``. It differs from the
+frozen RTL of release 1.0 in two changes: the late change's seed rule in the
+significance lanes, and the ingress that closes before a table load (review
+finding F1.0-2). The slice keeps the outline below, its pins, their order and
+its memory places, since the seed rule adds only a few gates.
+
 ==========================  =====================================================
 item                        value
 ==========================  =====================================================
