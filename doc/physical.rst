@@ -506,8 +506,8 @@ slice  5 columns, 4 bands  grower 4, crossbar 3, merge unit 3     30       390
 top    8 columns, 3 bands  bridge 3, ingress 5, boundary merge 5  37       481
 =====  ==================  =====================================  =======  ===========
 
-Ties aside, that is 390 of the slice's 37,228 placed cells (1.0%) and 481 of
-the top's 48,123 (1.0%) in the placement trials of release 1.1 (the slice
+Ties aside, that is 390 of the slice's 37,385 placed cells (1.0%) and 481 of
+the top's 47,975 (1.0%) in release 1.1's layouts S20 and T28 (the slice
 keeps its outline, pins, pin order and memory places). The pictures
 ``doc/images/cfe_slice_spares.png`` and ``doc/images/cfe_top_spares.png``
 (``make pictures-spares``) mark every island in red.

@@ -30,6 +30,12 @@ S13                                 groute        +27.6      0        +11.9    0
 S13                                 final         +38.7      0        +10.3    0         0     6,071     38,401
 S14  M4/M6 off the pin edge, 0.2    final         +38.2      0        +11.7    0         1     --        --
 S15  the same at 0.15 um            final         +38.7      0        +10.3    0         0     6,071     38,401
+S19  spare islands (trial)          place         +44.5      0        --       --        --    --        37,228
+S19                                 groute        +30.1      0        +10.8    0         --    6,140     39,303
+S19                                 final         +42.5      0        +11.5    0         0     6,140     39,303
+S20  release 1.1: seed rule,        place         +42.9      0        --       --        --    --        37,385
+S20  spares                         groute        +28.6      0        +10.6    0         --    6,137     39,176
+S20                                 final         +34.1      0        +10.5    0         0     6,137     39,176
 ===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
 
 Top
@@ -77,6 +83,14 @@ T20  4 ps, ECO hold-chain trim      final         +13.0      0          +8.2    
 T22  two stacks a landing over      groute        +7.4       0          +6.4     45        --     10,135    55,859
 T22  the slices                     final         +13.3      0          +6.0     45        0      10,135    55,859
 T24  hresetn port buffer (ECO)      final         +13.3      0          +6.0     45        0      10,135    55,860
+T25  spares, closing ingress        place         -76.7      -776       --       --        --     --        48,123
+T25  (trial, 1.0 scan)              groute        +0.7       0          +9.3     61        --     10,098    55,681
+T25                                 final         +16.2      0          +10.8    61        0      10,136    56,178
+T26  scan segments in columns       final         +11.9      0          +5.2     81        0      10,360    58,840
+T27  scan segments in one sweep     final         +12.1      0          +4.9     68        0      10,238    57,371
+T28  release 1.1: T27's scan,       place         -34.2      -111       --       --        --     --        47,975
+T28  spares, closing ingress, S20   groute        +4.4       0          +4.1     48        --     10,218    56,320
+T28                                 final         +12.4      0          +9.2     48        0      10,233    56,721
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
@@ -142,6 +156,14 @@ R1-S   slice S15         SIGNOFF PASS                     none (29 passed); ``ma
 R1-T   top T24           SIGNOFF PASS                     none (30 passed), levels on R1-S
 R1-ES  ECO slice E1      SIGNOFF PASS, release bars       none (30 passed); 0 cells moved
 R1-ET  ECO top E2        SIGNOFF PASS, release bars       none (30 passed), levels on R1-ES
+EF1    ECO slice E1      PARTIAL, frozen, placement,      none; only the four removed gates excepted,
+                         goals                            placement 0 changes, 0% moved
+S20r   slice S20         PARTIAL, --record on bench,      none; setup +35.0 ps, hold +9.5 ps,
+                         size, placement, routing,        64.58 mW, 34,940 synthesized cells
+                         slack, power, goals
+T28r   top T28           PARTIAL, --record on size,       goals only (no bench in the run, so no event
+                         placement, routing, slack,       time); setup +15.2 ps, hold +3.0 ps, power
+                         power, goals                     without the slices, not recorded
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree
