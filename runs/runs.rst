@@ -161,6 +161,8 @@ EF1    ECO slice E1      PARTIAL, frozen, placement,      none; only the four re
 S20r   slice S20         PARTIAL, --record on bench,      none; setup +35.0 ps, hold +9.5 ps,
                          size, placement, routing,        64.58 mW, 34,940 synthesized cells
                          slack, power, goals
+E3     --                change stage only, no patch      none run; 0 nets changed, 0 cells added,
+                                                          removed or moved, DEF equal to S20's
 T28r   top T28           PARTIAL, --record on size,       goals only (no bench in the run, so no event
                          placement, routing, slack,       time); setup +15.2 ps, hold +3.0 ps, power
                          power, goals                     without the slices, not recorded
