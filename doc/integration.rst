@@ -42,44 +42,43 @@ The clock arrives at the port registers some time after the clock pins. The
 neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
-costs hold at FF. The figures below are from the flat timing of the routed
-layout T24 (``make flat-timing``, functional mode), whose clock tree is T22's,
-and change with every new layout of the top. The ECO design's arrivals are
-the same within 0.3 ps, and its ingress launch window is -1.5 to +16.9 ps
-(``make flat-timing-eco``).
+costs hold at FF. The figures below are from the flat timing of release
+1.1's routed layout T28 in the run R2 (``make flat-timing``, functional mode),
+and change with every new layout of the top. Release 1.0 (T24) had arrivals
+some 50 ps earlier at SS and an ingress launch window of -1.7 to +16.5 ps.
 
 =============  ===========  ===========  ===========
 ports          arrival, SS  arrival, TT  arrival, FF
 =============  ===========  ===========  ===========
-link 0         432 ps       334 ps       241 ps
-link 1         435 ps       335 ps       242 ps
-link 2         435 ps       335 ps       242 ps
-link 3         435 ps       335 ps       242 ps
-link 4         430 ps       332 ps       240 ps
-link 5         435 ps       335 ps       241 ps
-link 6         435 ps       335 ps       241 ps
-link 7         434 ps       334 ps       241 ps
-``out_*``      444 ps       336 ps       238 ps
-``ahb_*``      172 ps       125 ps       85 ps
+link 0         485 ps       374 ps       271 ps
+link 1         479 ps       371 ps       270 ps
+link 2         479 ps       370 ps       269 ps
+link 3         481 ps       372 ps       270 ps
+link 4         483 ps       373 ps       270 ps
+link 5         484 ps       374 ps       271 ps
+link 6         484 ps       374 ps       271 ps
+link 7         484 ps       374 ps       271 ps
+``out_*``      497 ps       384 ps       275 ps
+``ahb_*``      174 ps       126 ps       86 ps
 =============  ===========  ===========  ===========
 
 Arrivals are the mean over each group's port registers, counted from the
 ``clk`` pin (``hclk`` for the AHB ports). The registers of a link lie within
-13 ps of each other at SS. The window is set by the worst register of each
+12 ps of each other at SS. The window is set by the worst register of each
 group, so one window holds for all eight links:
 
 ============  ===================  ===================
 ports         launch may part by   capture may part by
 ============  ===================  ===================
-``ing_*``     -1.7 to +16.5 ps     -53.1 to +36.0 ps
-``out_*``     -18.4 to +171.7 ps   -141.9 to +75.5 ps
-``ahb_*``     -6.0 to +647.8 ps    -608.7 to +45.1 ps
+``ing_*``     -8.5 to +15.5 ps     -61.1 to +24.8 ps
+``out_*``     -30.0 to +147.3 ps   -128.6 to +64.9 ps
+``ahb_*``     -13.3 to +626.8 ps   -642.3 to +48.1 ps
 ============  ===================  ===================
 
 A positive figure means a later neighbor clock. Each link receiver must
-launch within 16 ps after and 1.7 ps before its link's arrival above, at the
-corner where it runs, and the trigger link must capture within 141 ps before
-and 75 ps after the output's arrival. The ingress window is this narrow
+launch within 15 ps after and 8.5 ps before its link's arrival above, at the
+corner where it runs, and the trigger link must capture within 128 ps before
+and 64 ps after the output's arrival. The ingress window is this narrow
 because the 650 ps input budget leaves 350 ps, of which the clock paths' 5%
 derate takes some 45 ps at SS and the hold buffers of the port paths most of
 the rest.
@@ -97,10 +96,10 @@ budgets). Every slice output comes from a register.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, for the closed design and
-for the ECO design, each into its own folder under ``build/handoff``
-(``closed/cfe_slice``, ``closed/cfe_top``, ``eco/cfe_slice``,
-``eco/cfe_top``). Every folder has a ``SHA256SUMS`` file over its contents.
+``make handoff`` writes the views of both levels, each into its own folder
+under ``build/handoff`` (``cfe_slice``, ``cfe_top``). Every folder has a
+``SHA256SUMS`` file over its contents. An ECO taken on this design writes its
+own views with ``make handoff-eco`` (``eco/cfe_slice``, ``eco/cfe_top``).
 
 =====================  ===============================================================
 file                   contents
@@ -115,16 +114,17 @@ file                   contents
 =====================  ===============================================================
 
 =============  ==================  ==================  ==============================
-design         slice               top                 whole sign-off runs
+release        slice               top                 whole sign-off runs
 =============  ==================  ==================  ==============================
-closed         layout S15          layout T24          R1-S (slice), R1-T (top)
-ECO            layout E1           layout E2           R1-ES (slice), R1-ET (top)
+1.1            layout S20          layout T28          R2-S (slice), R2-T (top)
+1.0            layout S15          layout T24          R1-S (slice), R1-T (top)
+1.0, ECO       layout E1           layout E2           R1-ES (slice), R1-ET (top)
 =============  ==================  ==================  ==============================
 
 The layouts are described in the run table. Every view is rebuilt by make
-from the committed files: the run R1 (``make signoff`` from a clean checkout,
-release 1.0) rebuilt all four layouts bit for bit and signed off each level
-from that build.
+from the committed files of its release: the run R2 (``make signoff`` from a
+clean checkout, release 1.1) rebuilt S20 and T28 and signed off each level
+from that build, and R1 did the same for release 1.0's four layouts.
 
 The memories have one Liberty view each, which every corner reads. Timing into
 and out of the memories at SS and FF, and the memories' share of power (3 mW
@@ -168,6 +168,7 @@ Known difference from a flat clustering
 A boundary cell that a dropped seedless provisional cluster claimed is lost,
 even where a seeded cluster across the slice edge touches it, which would own
 it in a flat clustering of the sector. The reference model measures this at
-10% occupancy: 0.93 counts of energy per event on average, in 8 of 979
-events (specification, Difference from a flat clustering). The ECO design
-seeds only cells of positive energy and keeps this behaviour.
+10% occupancy: 1.06 counts of energy per event on average, in 9 of 979
+events, under the seed rule of release 1.1 (specification, Difference from a
+flat clustering). Release 1.0, whose seeds took absolute energy, lost 0.93
+counts per event in 8 of 979.
