@@ -175,12 +175,28 @@ needs ``hclk`` as fast as ``clk`` and a one-cycle ``hresetn``, both outside
 the specification. That form was not run on the fix. The proof therefore
 holds only for the clock ratio and reset length stated above.
 
+Slice mutant 108
+----------------
+
+The release run R2 ran the mutant check of the slice with the new tests
+(R2-S, ``SIGNOFF PASS``, 28 of 30 and 15 of 20 caught). The mutant that holds
+``tbl_ready`` at 1, numbered 107 in release 1.0's draw and 108 in R2-S's,
+still survives. It lets the slice's table port take a word while the slice
+holds an event. The fixed top never offers one then: the bridge takes a table
+word only when run is clear, the ingress has been closed for four cycles and
+the idle flag is set, and the idle flag needs every slice's end words sent and
+the boundary merge, sorter and egress empty. The proof above shows that no
+link can start an event from the close until the word is taken. That the
+slices hold no event while the idle flag is set rests on the flag's
+definition and on the bench monitor, not on a proof, since the proof leaves
+the slices and the other idle terms free. Mutant 108 is therefore argued
+equivalent under the top's protocol, and no test catches it.
+
 Not run
 -------
 
-The mutant, coverage and gate-level checks were not run with the new tests,
-so it is not known whether slice mutant 107 is now caught. No whole sign-off
-was run. The bench ran only in Verilator, not in the simulator. The proof
+Coverage and gate-level checks ran only in R2. No whole sign-off was run on
+release 1.0's RTL with these tests. The bench ran only in Verilator, not in the simulator. The proof
 covers the ingress and the bridge only. The slices, the merge and the rest of
 the idle terms are free in it, and ``rst_n`` after the start is not covered.
 Software's recovery when idle does not rise (set run again, or ``rst_n``) is
