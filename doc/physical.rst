@@ -506,6 +506,24 @@ slice  5 columns, 4 bands  grower 4, crossbar 3, merge unit 3     30       390
 top    8 columns, 3 bands  bridge 3, ingress 5, boundary merge 5  37       481
 =====  ==================  =====================================  =======  ===========
 
+The count by type, from each level's spare report (``reports/spares.txt``):
+
+====================  =====  ===
+cell                  slice  top
+====================  =====  ===
+NAND2xp5              60     74
+NOR2xp33              60     74
+INVx1                 60     74
+AOI21xp5              30     37
+OAI21xp5              30     37
+AOI22xp5              30     37
+BUFx2                 30     37
+DFFHQNx1              30     37
+TIEHIx1               30     37
+spare cells           390    481
+TIELOx1 (input ties)  60     74
+====================  =====  ===
+
 Ties aside, that is 390 of the slice's 37,385 placed cells (1.0%) and 481 of
 the top's 47,975 (1.0%) in release 1.1's layouts S20 and T28 (the slice
 keeps its outline, pins, pin order and memory places). The pictures
