@@ -47,9 +47,9 @@ port               dir   width  clock   use
 ``scan_out``       out   10             chain outputs
 =================  ====  =====  ======  ==========================================
 
-Scan chain c (0 to 3) starts with a segment of the top's ``clk`` registers
-and continues through chain c of slices 0, 1, 2 and 3 in that order, and
-chains 4 to 7 likewise through slices 4 to 7. Chain 8 holds the remaining
+Scan chain c (0 to 3) runs through chain c of slices 0, 1, 2 and 3 in that
+order and ends with a segment of the top's ``clk`` registers, and chains 4 to
+7 likewise through slices 4 to 7. Chain 8 holds the remaining
 ``clk`` registers and chain 9 the ``hclk`` registers. The segments bring
 chains 0 to 8 to within one flop of each other, and the layout's chain report
 gives every length. In the RTL the scan outputs are tied low, and the slices'

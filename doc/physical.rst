@@ -391,8 +391,11 @@ The top has ten chains. Chain c (0 to 3) runs through chain c of slices 0 to
 The band's ``clk`` registers are shared among chains 0 to 8 so that these
 chains are as equal as the counts allow, because the longest chain sets the
 shift time of every pattern. Chains 0 to 7 each take a segment of band
-registers between their ``scan_in`` port and their first slice, and chain 8
-holds the rest alone, from port to port. Chain 9 holds the ``hclk`` registers
+registers between their last slice and their ``scan_out`` port, and chain 8
+holds the rest alone, from port to port. The slices' scan inputs thus stay on
+the nets that the RTL gives them, and equivalence compares them as they are
+(T27 had the segments ahead of the slices, which rewired the scan inputs of
+slices 0 and 4 and failed the sign-off's equivalence in R2-T). Chain 9 holds the ``hclk`` registers
 and is kept apart, so that no chain crosses between the clocks.
 
 With T the number of ``clk`` flops on chains 0 to 8, every chain is given
@@ -401,7 +404,7 @@ c (0 to 7) is that length less the flops in its slices, and chain 8 takes the
 remaining band registers. Placement reads the slice chains from the slice's
 chain report and counts them along each chain's netlist, so the sizes follow
 the counts of each build, and it stops if a segment would be empty. With the
-frozen slice (T27):
+frozen slice (T27, T29):
 
 ================================  ===========  ==================================
 item                              flops        derivation
@@ -419,19 +422,16 @@ chain 9 (``hclk``)                180
 ================================  ===========  ==================================
 
 The segments are chosen by location along the path that each chain already
-takes. The scan ports lie on the north edge around x = 342 to 376 um, and
-the first slices of chains 0 to 7 (slices 0 and 4) stand at the west end,
-with their scan pins near x = 91 um on the band's north and south edges. The
-band's ``clk`` registers are sorted by x, and the western ones, as many as the
+takes. The last slices of chains 0 to 7 (slices 3 and 7) stand at the east
+end, and the scan ports lie on the north edge around x = 342 to 376 um. The
+band's ``clk`` registers are sorted by x, and the eastern ones, as many as the
 eight segments need, are cut by y into eight lanes, the northern four for
 chains 0 to 3 beside the north row's pins and the southern four for chains 4
-to 7. A lane is 6 to 19 um high, and it is walked in one sweep from east to
-west, so a segment starts below the ports and ends near its slice's pin. In
-T27 the lanes reach x = 368 um and the registers of chain 8 start at
-x = 357 um, under the ports. Chain 8 is stitched as a slice chain is, north
-through the western half of its registers in rows 5 um high and back south
-through the eastern half. No segment ends on the first stage of a
-synchronizer either, since the top sees a slice's scan input only as a pin.
+to 7. A lane is walked in one sweep from east to west, so a segment starts
+near its last slice's scan output and ends towards the ports. Chain 8 is
+stitched as a slice chain is, north through the western half of the remaining
+registers in rows 5 um high and back south through the eastern half. No chain
+ends on the first stage of a synchronizer.
 
 The walk decides the hold repair on the scan links. In T26 and T27 a link
 needed a hold buffer only where its two flops are clocked from different leaf
@@ -439,10 +439,10 @@ nets of the tree. Walking the lanes and chain 8 in columns 5 um wide puts
 consecutive flops on different nets more often, and it needed 5,893 hold
 buffers on the scan links (T26) against 4,521 for the walk above (T27).
 
-Timing-driven global placement buffers the long wires from ``scan_in[0]`` to
-``scan_in[7]`` to the first slices with buffers and pairs of inverters.
-The stitching takes these cells out, because each of these ports then drives
-only the first flop of its segment below it.
+Timing-driven global placement buffers the long wires from the last slices to
+``scan_out[0]`` to ``scan_out[7]`` with buffers and pairs of inverters. The
+stitching takes these cells out, because each of these ports is then driven
+by the last flop of its segment.
 
 The layout writes every chain's length to ``reports/scan_chains.txt``, with
 the band and slice flops of each. The scan check counts the same lengths

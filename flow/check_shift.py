@@ -81,7 +81,7 @@ def main():
         top_chains = read_chains(os.path.join(arguments.build, "cfe_top", "reports", "scan_chains.txt"))
     lengths = expected_lengths(arguments.design, slice_chains, top_chains)
 
-    # at the top the cut falls on the chain's first band flop, ahead of any slice
+    # at the top the cut falls on the chain's first band flop, behind its slices on chains 0 to 7
     if arguments.cut_chain is not None:
         chains, netlist = (slice_chains, slice_netlist) if arguments.design == "cfe_slice" else (top_chains, top_netlist)
         if arguments.cut_chain not in chains:

@@ -39,7 +39,7 @@ sdc = ["flow/constraints/cfe_top.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan, and the band's registers are stitched by location after global placement, ahead of the slices on chains 0 to 7 and alone on chains 8 and 9"
+reason = "flops become scan flops after the floorplan, and the band's registers are stitched by location after global placement, behind the slices on chains 0 to 7 and alone on chains 8 and 9"
 
 [[crossing]]
 scheme = "reset"

@@ -42,15 +42,15 @@ proc scan_order {flops chains} {
   return $order
 }
 
-proc stitch {chain flops {block_pin ""}} {
+proc stitch {chain flops {from ""}} {
   set block $::block
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [expr {$from ne "" ? $from : [[$block findBTerm "scan_in\[$chain\]"] getNet]}]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  if {$block_pin ne ""} {
-    $block_pin connect $net
+  if {$from ne ""} {
+    [$block findBTerm "scan_out\[$chain\]"] connect $net
     return
   }
   # the RTL ties the scan output low: a port buffer takes the end of the chain in place of the tie,
@@ -113,7 +113,7 @@ proc slice_pin {net} {
 }
 
 set flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]
-set slice_pins {}
+set tails {}
 set through {}
 if {$design eq "cfe_slice"} {
   set plan {}
@@ -138,71 +138,81 @@ if {$design eq "cfe_slice"} {
   }
   close $file
 
-  # chains 0 to 7 run through the slices from the first slice pin behind their port. Timing-driven
-  # placement buffers the port's long wire to that pin; the buffers come out, since a segment will
-  # drive the pin from nearby.
+  # chains 0 to 7 run through the slices as the RTL wires them, from their port to the last slice's
+  # scan output, whose wire to the scan output port gives way to a segment of the band; the buffers
+  # that placement put on that wire come out
   for {set chain 0} {$chain < 8} {incr chain} {
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    lassign [slice_pin $port_net] pin buffers
+    set pin [lindex [slice_pin [[$block findBTerm "scan_in\[$chain\]"] getNet]] 0]
     if {$pin eq ""} { error "scan: scan_in\[$chain\] reaches no slice" }
-    set nets [lmap buffer $buffers { [$buffer findITerm Y] getNet }]
-    $pin connect $port_net
-    foreach buffer $buffers { odb::dbInst_destroy $buffer }
-    foreach net $nets { odb::dbNet_destroy $net }
-    dict set slice_pins $chain $pin
     dict set through $chain 0
     while {$pin ne ""} {
       regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> bit
       dict incr through $chain [dict get $slice_flops $bit]
-      set pin [lindex [slice_pin [[[$pin getInst] findITerm "scan_out\[$bit\]"] getNet]] 0]
+      set out [[$pin getInst] findITerm "scan_out\[$bit\]"]
+      set pin [lindex [slice_pin [$out getNet]] 0]
     }
+    set net [$out getNet]
+    set buffers {}
+    while {true} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+      lappend buffers $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {[[$block findBTerm "scan_out\[$chain\]"] getNet] ne $net} { error "scan: chain $chain does not end on scan_out\[$chain\]" }
+    dict set tails $chain [list [$out getNet] $buffers]
   }
 
   # the band's clk registers bring chains 0 to 8 to within one flop of each other: each of chains 0 to 7
-  # takes a segment ahead of its slices for its shortfall, and chain 8 takes the rest
+  # takes a segment behind its slices for its shortfall, and chain 8 takes the rest
   set clk [dict get $domains clk]
   set total [llength $clk]
   dict for {chain count} $through { incr total $count }
   set base [expr {$total / 9}]
   set extra [expr {$total % 9}]
-  set ahead 0
+  set behind 0
   dict for {chain count} $through {
     set size [expr {$base + ($chain < $extra) - $count}]
     if {$size < 1} { error "scan: the slices alone make chain $chain longer than the mean of chains 0 to 8" }
     dict set sizes $chain $size
-    incr ahead $size
+    incr behind $size
   }
 
-  # the segments share the west of the band in lanes a few rows high, each walked in one sweep from below
-  # the scan ports to the first slices' pins at the west end; chains 0 to 3 take the northern lanes, beside
-  # the north row's pins. chain 8 takes the rest in rows, as a slice chain does its stripe.
-  set entries [lsort -real -index 1 [lmap inst $clk {
+  # the segments share the east of the band in lanes a few rows high, each walked in one sweep from the
+  # last slices' pins at the east end towards the scan ports; chains 0 to 3 take the northern lanes,
+  # beside the north row's pins. chain 8 takes the rest in rows, as a slice chain does its stripe.
+  set entries [lsort -real -decreasing -index 1 [lmap inst $clk {
     lassign [$inst getLocation] x y
     list $inst $x $y
   }]]
-  set west [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$ahead - 1}]]]
-  set east [lmap entry [lrange $entries $ahead end] { lindex $entry 0 }]
+  set east [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$behind - 1}]]]
+  set west [lmap entry [lrange $entries $behind end] { lindex $entry 0 }]
   set plan {}
   set start 0
   dict for {chain size} $sizes {
-    set lane [lrange $west $start [expr {$start + $size - 1}]]
+    set lane [lrange $east $start [expr {$start + $size - 1}]]
     lappend plan $chain [lmap entry [lsort -real -decreasing -index 1 $lane] { lindex $entry 0 }]
     incr start $size
   }
-  lappend plan 8 [lindex [scan_order $east 1] 0]
+  lappend plan 8 [lindex [scan_order $west 1] 0]
   lappend plan 9 [lindex [scan_order [dict get $domains hclk] 1] 0]
 }
 
-# no chain ends on the first stage of a synchronizer, whose input is then taken as a crossing; nor does a
-# segment ahead of a slice, whose scan input the top sees only as a pin
+# no chain ends on the first stage of a synchronizer, whose input is then taken as a crossing
 set report [open $build/reports/scan_chains.txt w]
 foreach {chain walk} $plan {
   set last [expr {[llength $walk] - 1}]
   while {$last > 0 && [string match {*stage\[0\]*} [[lindex $walk $last] getName]]} { incr last -1 }
   set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
   set slices 0
-  if {[dict exists $slice_pins $chain]} {
-    stitch $chain $walk [dict get $slice_pins $chain]
+  if {[dict exists $tails $chain]} {
+    lassign [dict get $tails $chain] from buffers
+    set nets [lmap buffer $buffers { [$buffer findITerm Y] getNet }]
+    stitch $chain $walk $from
+    foreach buffer $buffers { odb::dbInst_destroy $buffer }
+    foreach net $nets { odb::dbNet_destroy $net }
     set slices [dict get $through $chain]
   } else {
     stitch $chain $walk
