@@ -91,6 +91,7 @@ T27  scan segments in one sweep     final         +12.1      0          +4.9    
 T28  release 1.1: T27's scan,       place         -34.2      -111       --       --        --     --        47,975
 T28  spares, closing ingress, S20   groute        +4.4       0          +4.1     48        --     10,218    56,320
 T28                                 final         +12.4      0          +9.2     48        0      10,233    56,721
+T29  scan behind the slices         final         +13.4      0          +10.5    45        0      10,229    56,702
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
@@ -161,6 +162,13 @@ EF1    ECO slice E1      PARTIAL, frozen, placement,      none; only the four re
 S20r   slice S20         PARTIAL, --record on bench,      none; setup +35.0 ps, hold +9.5 ps,
                          size, placement, routing,        64.58 mW, 34,940 synthesized cells
                          slack, power, goals
+R2-S   slice S20         SIGNOFF PASS, release bars       none (29 passed); ``make signoff`` from a
+                                                          clean checkout of ``b02bbc2``
+R2-T   top T28           SIGNOFF FAIL, release bars       equiv, rtl (scan inputs of slices 0 and 4
+                                                          driven by the band segments); 28 passed
+T29c   top T29           PARTIAL, equiv, rtl, crossings,  none; setup +5.4 ps, hold +10.8 ps
+                         structure, slack, electrical,
+                         placement
 E3     --                change stage only, no patch      none run; 0 nets changed, 0 cells added,
                                                           removed or moved, DEF equal to S20's
 T28r   top T28           PARTIAL, --record on size,       goals only (no bench in the run, so no event

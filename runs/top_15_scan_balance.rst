@@ -133,3 +133,17 @@ mode, and 16.7 ps between the port clocks at SS.
 Not run: the whole sign-off of the top, and so its DRC, LVS, IR,
 equivalence, rtl and crossing checks on T27; the top's views and hand-off;
 the ECO top on T27; the flat timing, ``own-vt`` and ``own-channels`` on T26.
+
+Segments behind the slices (T29)
+--------------------------------
+
+The release run R2 built T27's stitching into T28, and the top's whole run
+R2-T failed equivalence and the RTL check on it: the scan inputs of slices 0
+and 4 were driven by band flops, where the RTL connects them to the scan
+input ports, and a hardened block's inputs are compared in functional mode
+too (``runs/release_02_make_signoff.rst``). T29 stitches the same segments
+between the last slice's scan output and the ``scan_out`` port, in lanes at
+the east end of the band, and chain 8 takes the western registers. Its
+chains are as long as T27's (8,787 or 8,788), and T29c passed equivalence,
+the RTL check, crossings, structure, slack and electrical checks, with setup
++5.4 ps and hold +10.8 ps. A whole run of the top on T29 has not been made.
