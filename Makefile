@@ -134,7 +134,12 @@ $(2)/final.odb: $(2)/final.hash
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
 	@:
 
-# GDS: cells and macros merged into the routed DEF by KLayout, then pin shapes copied onto their metal
+$(call stream,$(1),$(2),$(3),$(4),$(5))
+endef
+
+# GDS: cells and macros merged into the routed DEF by KLayout, then pin shapes copied onto their metal;
+# and the picture of the routed level
+define stream
 $(2)/final.gds: $(2)/final.odb $(2)/final.def $(4) flow/scripts/pins.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(abspath $(3)) --reference-dir $(2) > $(2)/gds.log 2>&1

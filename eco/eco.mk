@@ -139,4 +139,40 @@ signoff-eco:
 	  $(MAKE) $$target || { echo "make signoff-eco: $$target failed"; status=1; }; \
 	done; exit $$status
 
+# A metal-only change on the closed slice: the edit list in METAL_EDITS rewires its spare cells, and only
+# the touched nets are routed again; no cell is added, removed or moved. The rehearsal's list inserts a
+# spare buffer and a pair of spare inverters ahead of two register inputs, so the logic stays the RTL's.
+# metal-bad runs the stage on a list that gives a net two drivers, and passes only when the stage stops.
+METAL ?= build/metal
+METAL_EDITS ?= eco/metal/rehearsal.edits
+METAL_SLICE := $(METAL)/cfe_slice
+.PHONY: metal-slice metal-bad signoff-slice-metal
+
+$(METAL_SLICE)/metal.hash: $(SLICE)/final.odb FORCE
+	$(call stamp,$@,$(SLICE)/final.odb $(METAL_EDITS) flow/scripts/metal.tcl $(call STAGE_SCRIPTS,cfe_slice))
+$(METAL_SLICE)/final.odb: $(METAL_SLICE)/metal.hash
+	mkdir -p $(METAL_SLICE)/reports
+	CLOSED=$(SLICE) EDITS=$(METAL_EDITS) $(call layout,cfe_slice,$(METAL_SLICE),flow/scripts/metal.tcl) > $(METAL_SLICE)/metal.log 2>&1 \
+	  || { tail -5 $(METAL_SLICE)/metal.log; exit 1; }
+	cat $(METAL_SLICE)/reports/metal_summary.txt
+$(METAL_SLICE)/final.def $(METAL_SLICE)/final.v $(METAL_SLICE)/final.spef: $(METAL_SLICE)/final.odb
+	@:
+$(eval $(call stream,cfe_slice,$(METAL_SLICE),,,$(SLICE)))
+
+metal-slice: $(METAL_SLICE)/final.gds
+
+metal-bad: $(SLICE)/final.odb
+	rm -rf $(METAL)/bad && mkdir -p $(METAL)/bad/reports
+	if CLOSED=$(SLICE) EDITS=tests/eco/metal_two_drivers.edits $(call layout,cfe_slice,$(METAL)/bad,flow/scripts/metal.tcl) \
+	    > $(METAL)/bad/metal.log 2>&1; then echo "metal change took a list that gives a net two drivers"; exit 1; fi
+	grep 'edit list line' $(METAL)/bad/metal.log
+	test ! -e $(METAL)/bad/final.odb
+
+# the metal-only slice against the closed one: base layers, ports, pins and outline frozen, and the logic
+# only buffers and inverter pairs apart from the closed netlist
+signoff-slice-metal: $(METAL_SLICE)/final.gds
+	mkdir -p build/signoff
+	signoff run signoff/cfe_slice_metal.toml $(METAL_SIGNOFF_FLAGS) --out build/signoff/cfe_slice_metal -j $(SIGNOFF_THREADS) > build/signoff/cfe_slice_metal.log 2>&1; \
+	  status=$$?; tail -3 build/signoff/cfe_slice_metal.log; exit $$status
+
 .DEFAULT_GOAL := $(eco_default_goal)
