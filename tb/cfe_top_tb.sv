@@ -3,7 +3,7 @@
 module cfe_top_tb;
 
   localparam int LINKS = 8;
-  localparam int MAX_LINK_WORDS = 32768;
+  localparam int MAX_LINK_WORDS = 65536;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_OUT_WORDS = 8192;
   localparam int MAX_TABLE_LINES = 8192;
@@ -1830,7 +1830,10 @@ module cfe_top_tb;
   // Each round: link 3 loses the last flag of event A, which swallows its event B, so after
   // event C it has started one event fewer than the others. Run is then cleared with a table
   // write queued right behind, which would make the one seed cell of link 3's event D empty,
-  // and link 3 is let go at one offset a round from the clear.
+  // and link 3 is let go at one offset a round from the clear. Where the write ends with
+  // ERROR because event D started, run is set until the other links have sent D and cleared
+  // again, and the write is repeated. Event E, a second cell event of link 3, then reads the
+  // table that the round leaves in place.
   localparam int RACE_LINK = 3;
   localparam int RACE_CELL = 37;
   localparam logic [15:0] RACE_ENERGY = 16'h0400;
@@ -1859,10 +1862,10 @@ module cfe_top_tb;
     exp_len++;
   endtask
 
-  // stream index of event e (0 A, 2 C, 3 D, 4 the next A) of a round; link 3 frames A and B as one
+  // stream index of event e (0 A, 2 C, 3 D, 4 E, 5 the next A) of a round; link 3 frames A and B as one
   function automatic int round_start(input int k, input int round, input int e);
-    if (k == RACE_LINK) return event_start(k, 3 * round + (e == 0 ? 0 : e - 1));
-    return event_start(k, 4 * round + e);
+    if (k == RACE_LINK) return event_start(k, 4 * round + (e == 0 ? 0 : e - 1));
+    return event_start(k, 5 * round + e);
   endfunction
 
   task automatic table_race(input int first_offset, input int last_offset, input int step);
@@ -1883,12 +1886,12 @@ module cfe_top_tb;
 
     clear_streams();
     for (int round = 0; round < rounds; round++) begin
-      for (int e = 0; e < 4; e++) begin
+      for (int e = 0; e < 5; e++) begin
         for (int k = 0; k < LINKS; k++) begin
           logic [3:0] tag;
-          tag = 4'(4 * round + e);
+          tag = 4'(5 * round + e);
           if (k == RACE_LINK && e == 0) append_event(k, tag, 256, -1);
-          else if (k == RACE_LINK && e == 3) append_cell_event(k, tag, RACE_CELL, RACE_ENERGY);
+          else if (k == RACE_LINK && e >= 3) append_cell_event(k, tag, RACE_CELL, RACE_ENERGY);
           else append_event(k, tag, 256, 255);
         end
       end
@@ -1907,9 +1910,12 @@ module cfe_top_tb;
       int clear_id;
       int table_id;
       int resp;
+      int start;
+      int reads;
       bit started;
+      bit written;
       logic [31:0] value;
-      tag = 4'(4 * round);
+      tag = 4'(5 * round);
       offset = first_offset + round * step;
 
       // events A to C with run set
@@ -1945,13 +1951,48 @@ module cfe_top_tb;
       // event D reads the table in place when it started: the new one only if the write was taken
       if (resp == RESP_OKAY) expect_status(tag + 4'd3, 1'b0, 1'b0, 1'b0);
       else expect_cell_cluster(tag + 4'd3, RACE_LINK, RACE_CELL, RACE_ENERGY);
+      written = resp == RESP_OKAY;
+
+      // a started event D holds the core busy, so software recovers and writes again
+      if (!written && started) begin
+        // link 3 needs at most 256 cycles to finish D, and one more event takes another 256
+        start = cycle;
+        reads = 0;
+        while (cycle - start < 512) begin
+          read_okay(ADDR_STATUS, value, "STATUS while event D waits");
+          reads++;
+          if (value[0]) begin
+            fail($sformatf("race round %0d: STATUS reads %08h %0d cycles after the table write ended ERROR, with event D started on link %0d only",
+                           round, value, cycle - start, RACE_LINK));
+            break;
+          end
+        end
+        check(link_pos[RACE_LINK] == round_start(RACE_LINK, round, 4),
+              $sformatf("race round %0d: link %0d at word %0d after the idle check, expected %0d (end of event D)",
+                        round, RACE_LINK, link_pos[RACE_LINK], round_start(RACE_LINK, round, 4)));
+
+        set_run(1'b1);
+        for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 4);
+        wait_output(exp_len, 6000, $sformatf("race round %0d, event D in the recovery", round));
+        set_run(1'b0);
+        start = cycle;
+        wait_status(0, 1'b1, 2000, $sformatf("race round %0d: idle after the recovery", round));
+        $display("cycle %0d: round %0d, idle low over %0d STATUS reads, idle again %0d cycles after the recovery's run clear",
+                 cycle, round, reads, cycle - start);
+        table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after the recovery", round));
+        written = 1'b1;
+      end
+
+      // event E, with event D unless the recovery sent it
+      if (written) expect_status(tag + 4'd4, 1'b0, 1'b0, 1'b0);
+      else expect_cell_cluster(tag + 4'd4, RACE_LINK, RACE_CELL, RACE_ENERGY);
       set_run(1'b1);
-      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 4);
-      wait_output(exp_len, 6000, $sformatf("race round %0d, event D", round));
+      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 5);
+      wait_output(exp_len, 6000, $sformatf("race round %0d, events D and E", round));
 
       // rst_n brings every link to the same count for the next round
       next_case();
-      if (resp == RESP_OKAY) table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word again");
+      if (written) table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word again");
     end
   endtask
 
