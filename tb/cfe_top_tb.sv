@@ -1831,9 +1831,11 @@ module cfe_top_tb;
   // event C it has started one event fewer than the others. Run is then cleared with a table
   // write queued right behind, which would make the one seed cell of link 3's event D empty,
   // and link 3 is let go at one offset a round from the clear. Where the write ends with
-  // ERROR because event D started, run is set until the other links have sent D and cleared
-  // again, and the write is repeated. Event E, a second cell event of link 3, then reads the
-  // table that the round leaves in place.
+  // ERROR because event D started, software recovers and repeats the write. In even rounds
+  // run is set until the other links have sent D, with link 3 held after D, and cleared
+  // again. In odd rounds link 3 also sends event E while run is set. E then waits in the top
+  // for partners that start nothing, idle must stay low, and only rst_n recovers. Event E,
+  // a second cell event of link 3, then reads the table that the round leaves in place.
   localparam int RACE_LINK = 3;
   localparam int RACE_CELL = 37;
   localparam logic [15:0] RACE_ENERGY = 16'h0400;
@@ -1973,13 +1975,41 @@ module cfe_top_tb;
 
         set_run(1'b1);
         for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 4);
+        if (round % 2) link_stop[RACE_LINK] = round_start(RACE_LINK, round, 5);
         wait_output(exp_len, 6000, $sformatf("race round %0d, event D in the recovery", round));
+        if (round % 2) wait_links(6000, $sformatf("race round %0d, event E of link %0d in the recovery", round, RACE_LINK));
         set_run(1'b0);
-        start = cycle;
-        wait_status(0, 1'b1, 2000, $sformatf("race round %0d: idle after the recovery", round));
-        $display("cycle %0d: round %0d, idle low over %0d STATUS reads, idle again %0d cycles after the recovery's run clear",
-                 cycle, round, reads, cycle - start);
-        table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after the recovery", round));
+
+        if (round % 2 == 0) begin
+          // run toggle
+          start = cycle;
+          wait_status(0, 1'b1, 2000, $sformatf("race round %0d: idle after the recovery", round));
+          $display("cycle %0d: round %0d, idle low over %0d STATUS reads, idle again %0d cycles after the recovery's run clear",
+                   cycle, round, reads, cycle - start);
+          table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after the recovery", round));
+        end else begin
+          // core reset
+          // an empty core shows idle 6 clk cycles after the clear, far inside 1000 hclk cycles (2002 clk)
+          start = hcycle;
+          reads = 0;
+          while (hcycle - start < 1000) begin
+            read_okay(ADDR_STATUS, value, "STATUS while event E waits");
+            reads++;
+            if (value[0]) begin
+              fail($sformatf("race round %0d: STATUS reads %08h %0d hclk cycles after the recovery's run clear, with event E sent on link %0d only",
+                             round, value, hcycle - start, RACE_LINK));
+              break;
+            end
+          end
+          next_case();
+          rx_mode = RX_CHECK;
+          table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after rst_n", round));
+          $display("cycle %0d: round %0d, idle low over %0d STATUS reads after the recovery's run clear, table write OKAY after rst_n",
+                   cycle, round, reads);
+
+          // rst_n dropped event E of link 3, which sends it again to meet the other links' E
+          link_pos[RACE_LINK] = round_start(RACE_LINK, round, 4);
+        end
         written = 1'b1;
       end
 
