@@ -1213,9 +1213,10 @@ module cfe_top_tb;
     run_case("reload");
     check(meta[11] != 0, "reload case has no phase B");
 
-    // an owed event against the run clear and a table write, every second offset
+    // an owed event against the run clear and a table write, every second offset, so that
+    // the first two rounds end with ERROR and play both recoveries
     next_case();
-    table_race(8, 30, 2);
+    table_race(7, 29, 2);
   endtask
 
   // The first event processed after a core reset is the newest one that any link starts.
