@@ -229,3 +229,36 @@ of release 1.0.
        event's output must match the table that it read. A bench monitor at
        the ports of every table write in all runs. Proof ``make
        proof-tables`` on the ingress, the bridge and the idle flag.
+
+Findings on release 1.1
+-----------------------
+
+This case was found in the specification of release 1.1 by a testbench
+variant of the table-load rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1.1-1
+     - Software recovery of a table load. Link 3 has lost a frame and started
+       the event it owed before the ingress closed, so idle stays low. The
+       specified recovery set run until the other links had sent their next
+       event and cleared it again. With link 3 still sending, its newest
+       event carries the others' next tag and waits for partners at every run
+       clear, so idle never rose (2,000 ``hclk`` cycles in the variant).
+     - medium
+     - Specification, Run and closing: software asserts ``rst_n``, which
+       clears the counts of started events, and loads the tables after it.
+       The run toggle recovers only when the link that owed the event has
+       nothing more to send. The RTL is unchanged.
+     - Testbench ``table_race`` rounds that end with ERROR: even rounds play
+       the run toggle with link 3 quiet, and idle must rise; odd rounds let
+       link 3 send on, idle must stay low for 1,000 ``hclk`` cycles, and
+       after ``rst_n`` the write must end OKAY and the next event read the
+       new table. The ``tables`` run of the bench holds one round of each.

@@ -43,42 +43,42 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of release
-1.1's routed layout T28 in the run R2 (``make flat-timing``, functional mode),
+1.1's routed layout T29 in the run R3 (``make flat-timing``, functional mode),
 and change with every new layout of the top. Release 1.0 (T24) had arrivals
-some 50 ps earlier at SS and an ingress launch window of -1.7 to +16.5 ps.
+some 10 ps earlier at SS and an ingress launch window of -1.7 to +16.5 ps.
 
 =============  ===========  ===========  ===========
 ports          arrival, SS  arrival, TT  arrival, FF
 =============  ===========  ===========  ===========
-link 0         485 ps       374 ps       271 ps
-link 1         479 ps       371 ps       270 ps
-link 2         479 ps       370 ps       269 ps
-link 3         481 ps       372 ps       270 ps
-link 4         483 ps       373 ps       270 ps
-link 5         484 ps       374 ps       271 ps
-link 6         484 ps       374 ps       271 ps
-link 7         484 ps       374 ps       271 ps
-``out_*``      497 ps       384 ps       275 ps
-``ahb_*``      174 ps       126 ps       86 ps
+link 0         447 ps       341 ps       246 ps
+link 1         445 ps       338 ps       243 ps
+link 2         445 ps       338 ps       243 ps
+link 3         445 ps       339 ps       244 ps
+link 4         446 ps       340 ps       245 ps
+link 5         446 ps       339 ps       244 ps
+link 6         446 ps       339 ps       244 ps
+link 7         445 ps       339 ps       244 ps
+``out_*``      461 ps       350 ps       247 ps
+``ahb_*``      182 ps       131 ps       89 ps
 =============  ===========  ===========  ===========
 
 Arrivals are the mean over each group's port registers, counted from the
 ``clk`` pin (``hclk`` for the AHB ports). The registers of a link lie within
-12 ps of each other at SS. The window is set by the worst register of each
+7 ps of each other at SS. The window is set by the worst register of each
 group, so one window holds for all eight links:
 
 ============  ===================  ===================
 ports         launch may part by   capture may part by
 ============  ===================  ===================
-``ing_*``     -8.5 to +15.5 ps     -61.1 to +24.8 ps
-``out_*``     -30.0 to +147.3 ps   -128.6 to +64.9 ps
-``ahb_*``     -13.3 to +626.8 ps   -642.3 to +48.1 ps
+``ing_*``     -18.4 to +13.7 ps    -71.5 to +30.8 ps
+``out_*``     -32.6 to +148.3 ps   -158.8 to +60.2 ps
+``ahb_*``     -14.7 to +648.5 ps   -567.0 to +50.5 ps
 ============  ===================  ===================
 
 A positive figure means a later neighbor clock. Each link receiver must
-launch within 15 ps after and 8.5 ps before its link's arrival above, at the
-corner where it runs, and the trigger link must capture within 128 ps before
-and 64 ps after the output's arrival. The ingress window is this narrow
+launch within 13.7 ps after and 18.4 ps before its link's arrival above, at
+the corner where it runs, and the trigger link must capture within 158 ps
+before and 60 ps after the output's arrival. The ingress window is this narrow
 because the 650 ps input budget leaves 350 ps, of which the clock paths' 5%
 derate takes some 45 ps at SS and the hold buffers of the port paths most of
 the rest.
@@ -116,14 +116,14 @@ file                   contents
 =============  ==================  ==================  ==============================
 release        slice               top                 whole sign-off runs
 =============  ==================  ==================  ==============================
-1.1            layout S20          layout T28          R2-S (slice), R2-T (top)
+1.1            layout S20          layout T29          R3-S (slice), R3-T (top)
 1.0            layout S15          layout T24          R1-S (slice), R1-T (top)
 1.0, ECO       layout E1           layout E2           R1-ES (slice), R1-ET (top)
 =============  ==================  ==================  ==============================
 
 The layouts are described in the run table. Every view is rebuilt by make
-from the committed files of its release: the run R2 (``make signoff`` from a
-clean checkout, release 1.1) rebuilt S20 and T28 and signed off each level
+from the committed files of its release: the run R3 (``make signoff`` from a
+clean checkout, release 1.1) rebuilt S20 and T29 and signed off each level
 from that build, and R1 did the same for release 1.0's four layouts.
 
 The memories have one Liberty view each, which every corner reads. Timing into
@@ -148,7 +148,10 @@ After reset:
 
 To reload a table, clear ``CTRL.run``, wait for ``STATUS.idle``, write the
 table and set ``CTRL.run`` again. A table write while run is set or the core
-is busy ends with ERROR and changes nothing.
+is busy ends with ERROR and changes nothing. If idle does not rise within the
+time of one event, a link has lost a frame and started the event it owed:
+assert ``rst_n``, then write the tables and set ``CTRL.run`` (Chevrotain-CFE
+specification, section "Run and closing").
 
 Power
 -----

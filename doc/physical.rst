@@ -530,6 +530,27 @@ keeps its outline, pins, pin order and memory places). The pictures
 ``doc/images/cfe_slice_spares.png`` and ``doc/images/cfe_top_spares.png``
 (``make pictures-spares``) mark every island in red.
 
+A metal-only change rewires the spares on the closed slice's final database
+(``flow/scripts/metal.tcl``, ``make metal-slice``). It reads an edit list
+(``METAL_EDITS``, by default ``eco/metal/rehearsal.edits``) of three kinds of
+line: ``net NAME`` makes a new net, ``connect CELL PIN NET`` moves a pin to a
+net, and ``disconnect CELL PIN`` leaves it open. A spare input that is
+connected leaves its tie net. The stage stops and writes nothing on an
+unknown cell, pin or net, on a touched net with no driver or two, and on an
+open input of a touched cell (``make metal-bad`` gives it a list with two
+drivers on one net and passes only when it stops). The touched nets lose
+their wires and are routed again inside an incremental global route. No cell
+is added, removed, resized or moved and the fill stays, so the base layers
+keep their masks; the sign-off configuration of the metal-only slice
+(``signoff/cfe_slice_metal.toml``) holds the frozen check to that
+(``base_layers``), and to the outline, ports, pins and pin order. The
+rehearsal's list puts island 9's buffer ahead of a data input of the
+accumulator's operand register and island 18's two inverters in a row ahead
+of one of the grower's frontier register, as a delay fix would, so its logic
+is the RTL's (``runs/eco_05_metal_rehearsal.rst``). A logic change through
+the spares is written the same way, with its patched RTL as the reference of
+the equivalence checks; none has been made.
+
 Late change
 -----------
 

@@ -363,10 +363,15 @@ A link that starts its owed event before the ingress closes keeps the core
 busy, because the event waits in the top for its partners on the other links,
 and these start no event while run is clear. Software that loads tables
 clears run and waits for ``STATUS.idle``. If idle does not rise within the
-time the links need for one event, it sets run until the other links have
-sent their next event and clears it again, or it asserts ``rst_n``. A link
-that never sends the event it owes needs nothing of the kind, since the
-ingress closes without it.
+time the links need for one event, software asserts ``rst_n``, which clears
+the counts of started events, and loads the tables after the reset. Setting
+run until the other links have sent their next event and clearing it again
+recovers only when the link that owed the event has nothing more to send at
+that time. A link that lost a frame and keeps sending carries the tag of the
+others' next event in each of its events, so at every run clear its newest
+event waits for partners that start nothing, and idle does not rise until
+``rst_n``. A link that never sends the event it owes needs nothing of the
+kind, since the ingress closes without it.
 
 Event close and tags
 ~~~~~~~~~~~~~~~~~~~~

@@ -99,7 +99,8 @@ ECO design
 
 E1 is the late change on the slice S15, E2 the top T24 over E1's views. E1's
 first row is the change itself (the new cells placed and routed), the second
-the timing ECO round behind it, the third the final database.
+the timing ECO round behind it, the third the final database. M1 rewires
+spare cells of S20 by an edit list, with no cell added or moved.
 
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 run  change                         stage         WNS (ps)   TNS (ps)   hold     overflow  DRC    area um2  cells
@@ -108,6 +109,8 @@ E1   seed rule on the routed S15    change        -19.3      --         +10.2   
 E1   (72 nets, 29 cells in, 4 out)  ECO round     +22.4      0          +10.2    --        0      --        38,508
 E1                                  final         +22.3      0          +10.3    --        0      6,080     38,508
 E2   T24 over E1's views            final         +13.3      0          +6.0     --        0      10,135    55,860
+M1   metal-only rehearsal on S20:   final         +34.1      0          +10.5    --        0      6,137     39,176
+M1   spare buffer, inverter pair
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 Whole sign-off runs
@@ -174,6 +177,13 @@ E3     --                change stage only, no patch      none run; 0 nets chang
 T28r   top T28           PARTIAL, --record on size,       goals only (no bench in the run, so no event
                          placement, routing, slack,       time); setup +15.2 ps, hold +3.0 ps, power
                          power, goals                     without the slices, not recorded
+M1p    metal slice M1    PARTIAL, frozen, equiv           none; base layers and logic frozen, 0 cells
+                                                          added, removed, resized or moved, 8 nets
+                                                          rerouted
+R3-S   slice S20         SIGNOFF PASS, release bars       none (29 passed); ``make signoff`` from a
+                                                          clean checkout of ``f506684``
+R3-T   top T29           SIGNOFF PASS, release bars       none (30 passed), levels on R3-S; setup
+                                                          +5.4 ps, hold +10.8 ps, 526.7 mW
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

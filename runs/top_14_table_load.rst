@@ -192,12 +192,59 @@ definition and on the bench monitor, not on a proof, since the proof leaves
 the slices and the other idle terms free. Mutant 108 is therefore argued
 equivalent under the top's protocol, and no test catches it.
 
+Recovery after an ERROR (F1.1-1)
+--------------------------------
+
+A write that ends with ERROR because link 3 started its owed event leaves
+the core busy, since that event waits in the top for its partners. The
+specification of release 1.1 first had software set run until the other links
+had sent their next event and clear it again. The rounds of ``table_race``
+that end with ERROR now play that recovery: STATUS is read over the bus for
+512 ``clk`` cycles and idle must stay low, run is set until the other links
+have sent event D, run is cleared, idle must rise within 2,000 ``hclk``
+cycles, and the same write must end OKAY. A fifth event per round (E, a
+second cell event of link 3) must then read the new table.
+
+With link 3 held at the end of event D, idle rose 6 cycles after the run
+clear in every such round. A variant that let link 3 go on to event E during
+the recovery's run set failed::
+
+  BENCH FAIL hclk cycle 3497: race round 0: idle after the recovery: STATUS 00000000, bit 0 not 1 after 2000 hclk cycles
+
+Link 3 lost a frame, so each of its events carries the tag of the others'
+next event while the counts of started events are equal. At every run clear
+its newest event waits for partners that start nothing, and only ``rst_n``,
+which clears the counts, ends it. The specification now names ``rst_n`` as the
+recovery and keeps the run toggle for a link that has nothing more to send
+(review finding F1.1-1; the RTL is unchanged). The rounds alternate: even
+rounds play the run toggle with link 3 held, odd rounds let link 3 send E,
+require idle to stay low for 1,000 ``hclk`` cycles after the clear, assert
+``rst_n``, and require the write to end OKAY and link 3's next event to read
+the new table. Holding link 3 at the end of D in an odd round made that
+check fail as it must::
+
+  BENCH FAIL race round 1: STATUS reads 00000001 3 hclk cycles after the recovery's run clear, with event E sent on link 3 only
+
+The ``tables`` run plays the rounds at offsets 7 to 29, so its first two
+rounds end with ERROR and run one recovery each. In Verilator:
+
+==============  ===================  ====================================
+run             cycles before        cycles with both recoveries
+==============  ===================  ====================================
+table_race      80,913               114,292 (10 rounds with ERROR)
+tables          110,989              120,306 (2 rounds with ERROR)
+==============  ===================  ====================================
+
+The odd rounds model a link that sends its lost event again after
+``rst_n``, to keep the tags in step; a real link may not. Which offsets end
+with ERROR depends on the lengths of the rounds before.
+
 Not run
 -------
 
-Coverage and gate-level checks ran only in R2. No whole sign-off was run on
+Coverage and gate-level checks ran only in the release runs R2 and R3. No whole sign-off was run on
 release 1.0's RTL with these tests. The bench ran only in Verilator, not in the simulator. The proof
 covers the ingress and the bridge only. The slices, the merge and the rest of
 the idle terms are free in it, and ``rst_n`` after the start is not covered.
-Software's recovery when idle does not rise (set run again, or ``rst_n``) is
-stated in the specification but has no test.
+The recovery rounds ran in Verilator only, and were not in R3's bench, which
+ran on the commit before them.

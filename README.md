@@ -10,18 +10,13 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![routed top level, eight slices around the band](doc/images/cfe_top_routed.png)
 
-This is release 1.1, a revision of the base layers. Its slice is signed off: one `make signoff` from a clean checkout of commit
-`b02bbc2` (run R2, `runs/release_02_make_signoff.rst`) rebuilt both levels,
-passed every own check and ended `SIGNOFF PASS` at the slice under the release
-bars (R2-S). Its top is not signed off yet. R2's whole run of the top (R2-T)
-passed every check but equivalence and the RTL check, which found the scan
-inputs of slices 0 and 4 driven by the band's scan segments, stitched ahead of
-the slices in that layout (T28). Layout T29 moves the segments behind the
-slices, and on T29 the equivalence, RTL, slack, electrical, crossing,
-structure and placement checks pass (T29c), as do the own checks of scan,
-shift and flat timing. A whole run of the top on T29, and with it the release
-run of 1.1, is the next work (signoff/pending). Release 1.0 (commit `63f503b`,
-run R1) stays signed off.
+This is release 1.1, a revision of the base layers, and it is signed off. One
+`make signoff` from a clean checkout of commit `f506684` (run R3,
+`runs/release_03_make_signoff.rst`) rebuilt both levels from the RTL, passed
+every own check, ended `SIGNOFF PASS` at the slice (R3-S, 29 checks) and at
+the top (R3-T, 30 checks) under the release bars, and wrote the hand-off
+views. Release 1.0 (commit `63f503b`, run R1) stays signed off on its own
+commit.
 
 Release 1.1 differs from release 1.0 in four ways:
 
@@ -47,35 +42,35 @@ outline, pins, pin order and memory places of release 1.0.
 ## Targets and results
 
 Each figure names the run that made it; the run table and records are in
-`runs/`. R2-S and R2-T are the whole sign-offs of the slice and top in the
-release run R2 (`runs/release_02_make_signoff.rst`), under the release bars;
-"flat" is the flat timing across both levels in R2 (`make flat-timing`).
-Layouts S20 and T28 are the ones R2 built.
+`runs/`. R3-S and R3-T are the whole sign-offs of the slice and top in the
+release run R3 (`runs/release_03_make_signoff.rst`), under the release bars;
+"flat" is the flat timing across both levels in R3 (`make flat-timing`).
+Layouts S20 and T29 are the ones R3 built.
 
 | target | specification | release 1.1 | release 1.0 (R1) |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +35.0 ps (R2-S); top +15.2 ps on T28 (R2-T), +5.4 ps on T29 (T29c); flat +13.7 ps on T29 | slice +41.7 ps, top +16.8 ps, flat +16.5 ps |
-| hold, worst corner | met | slice +9.5 ps (R2-S); top +3.0 ps on T28 (R2-T), +10.8 ps on T29 (T29c); flat +10.5 ps at FF on T29 | slice +9.9 ps, top +3.3 ps, flat +1.7 ps |
-| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of R2-S, R2-T) | 701.9 cycles |
-| slice size | 26,000 cells estimated; the size check allows 78,000 | 34,934 cells, buffers and ties aside (R2-S) | 35,105 |
-| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 40,842 cells synthesized, slices and buffers aside (R2-T) | 41,118 |
-| spare cells | about 1% of each level | slice 390 of 37,385 placed cells, top 481 of 47,975 (S20, T28) | none |
-| top scan chains | within 10% of their mean, same ports | chains 0 to 8 of 8,787 or 8,788 flops, chain 9 of 180 (`make scan-check` on T29) | 7,848 on chains 0 to 7, 16,295 on chain 8 |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +35.0 ps (R3-S); top +5.4 ps (R3-T); flat +13.7 ps | slice +41.7 ps, top +16.8 ps, flat +16.5 ps |
+| hold, worst corner | met | slice +9.5 ps (R3-S); top +10.8 ps (R3-T); flat +10.5 ps at FF | slice +9.9 ps, top +3.3 ps, flat +1.7 ps |
+| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of R3-S, R3-T) | 701.9 cycles |
+| slice size | 26,000 cells estimated; the size check allows 78,000 | 34,934 cells, buffers and ties aside (R3-S) | 35,105 |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 40,842 cells synthesized, slices and buffers aside (R3-T) | 41,118 |
+| spare cells | about 1% of each level | slice 390 of 37,385 placed cells, top 481 of 47,975 (S20, T28 and T29) | none |
+| top scan chains | within 10% of their mean, same ports | chains 0 to 8 of 8,787 or 8,788 flops, chain 9 of 180 (`make scan-check` in R3) | 7,848 on chains 0 to 7, 16,295 on chain 8 |
 | macros | 80 | 80 | 80 |
-| SLVT share | at most 25% | slice 0%, top 15.9% (T28, R2); 13.8% on T29 | slice 0%, top 13.2% |
-| slice outline | 52% starting utilization, at most 20,380 um2 | 175.392 x 113.4 um = 19,889 um2, unchanged (R2-S) | the same |
-| channels between slices | at most 12 um | 9.936 um (R2) | 9.936 um |
-| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; launch window -8.5 to +15.5 ps (flat, T28) | -1.7 to +16.5 ps |
-| growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run (R2-S, R2-T) | the same |
+| SLVT share | at most 25% | slice 0%, top 13.8% (R3) | slice 0%, top 13.2% |
+| slice outline | 52% starting utilization, at most 20,380 um2 | 175.392 x 113.4 um = 19,889 um2, unchanged (R3-S) | the same |
+| channels between slices | at most 12 um | 9.936 um (R3) | 9.936 um |
+| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; launch window -18.4 to +13.7 ps (flat, R3) | -1.7 to +16.5 ps |
+| growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run (R3-S, R3-T) | the same |
 | table load against an event start | no event reads a table being loaded | proved (`make proof-tables`, abc pdr) and checked by the bench's table-load rounds and monitor | not defined (finding F1.0-2) |
-| clock balance across the slice ports | 50 ps (physical plan) | 5.5 ps at SS, 5.5 ps at FF on T28; 14.7 and 6.5 ps on T29 (flat) | 18.4 ps, 7.9 ps |
-| static IR drop, slice | 1.0% | 0.96% (6.7 mV) at the top's landings (R2-S) | 0.96% |
-| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.58 mW (R2-T, on T28) | 1.73% |
-| power at TT | -- | slice 64.58 mW (R2-S), top with slices 527.3 mW (R2-T) | slice 64.47 mW, top 525.7 mW |
-| DRC, LVS | no class beyond a stock block's | 0 violations and LVS clean at the slice (R2-S) and on T28 (R2-T) | 0, clean |
-| coverage of lines and branches | 90% | slice 99.2% and 98.6% (R2-S); top 99.0% and 97.4% (R2-T) | slice 99.2% and 98.6%, top 99.0% and 97.4% |
-| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (R2-S); top 26 of 30 and 20 of 20 | the same |
-| equivalence with the RTL | proved | slice (`make equivalence-slice` in R2, R2-S equiv and rtl); top on T29 (T29c equiv and rtl pass), failed on T28 (R2-T) | both levels |
+| clock balance across the slice ports | 50 ps (physical plan) | 14.7 ps at SS, 6.5 ps at FF (flat, R3) | 18.4 ps, 7.9 ps |
+| static IR drop, slice | 1.0% | 0.96% (6.7 mV) at the top's landings (R3-S) | 0.96% |
+| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.58 mW (R3-T) | 1.73% |
+| power at TT | -- | slice 64.58 mW (R3-S), top with slices 526.7 mW (R3-T) | slice 64.47 mW, top 525.7 mW |
+| DRC, LVS | no class beyond a stock block's | 0 violations and LVS clean at both levels (R3-S, R3-T) | 0, clean |
+| coverage of lines and branches | 90% | slice 99.2% and 98.6% (R3-S); top 99.0% and 97.4% (R3-T) | slice 99.2% and 98.6%, top 99.0% and 97.4% |
+| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 15 of 20 (R3-S); top 26 of 30 and 20 of 20 (R3-T) | the same |
+| equivalence with the RTL | proved | both levels (`make equivalence-slice` in R3; equiv and rtl in R3-S and R3-T) | both levels |
 
 ## What is closed and what is open
 
@@ -83,26 +78,33 @@ Closed in release 1.1: the seed rule of record in the RTL, model and cases;
 the table-load hazard (F1.0-2), defined in the specification, proved and
 tested; the frozen check of the 1.0 ECO with the removed cells by name
 (F1.0-1, run EF1, `runs/eco_03_frozen_check.rst`); spare cells at both levels;
-the balanced top scan; the slice's release sign-off (R2-S); the own checks
-of both levels in R2 and on T29; the ECO targets kept for the next change (run
-E3 took release 1.1's slice through the change stage with no patch, 0 cells
-changed, `runs/eco_04_release_1_1_change_stage.rst`).
+the balanced top scan; the release sign-off of both levels and the own checks
+in R3; the ECO targets kept for the next change (run E3 took release 1.1's
+slice through the change stage with no patch, 0 cells changed,
+`runs/eco_04_release_1_1_change_stage.rst`).
+
+Added after the release run, with no change to what `make signoff` builds:
+
+- A metal-only change stage (`make metal-slice`, physical plan, Spare cells)
+  rewires the slice's spare cells by an edit list. Its rehearsal M1 put a
+  spare buffer and a spare inverter pair ahead of two register inputs: 8 nets
+  rerouted, no cell added, removed or moved, 0 router violations, and the
+  sign-off's frozen check held the base layers and logic to the closed slice
+  (`runs/eco_05_metal_rehearsal.rst`).
+- Review finding F1.1-1: the specified recovery of a table load that ends
+  with ERROR (run set and cleared again) does not make idle rise while the
+  link that lost a frame keeps sending. The specification now names
+  `rst_n` as the recovery, and the testbench's `tables` run plays both
+  recoveries (`doc/design_review.rst`, `runs/top_14_table_load.rst`).
 
 Open, each with its cause:
 
-- The top of release 1.1 is not signed off. R2-T failed equivalence and the
-  RTL check on T28, whose band segments rewired the scan inputs of slices 0
-  and 4. T29 fixes the stitching and passes those checks in T29c,
-  but no whole run of the top on T29, and so no release run of 1.1, has been
-  made (signoff/pending). The hand-off views of R2 are T28's.
 - The table-load proof keeps the real ingress and bridge but leaves the
   slices, the merge and the other idle terms free, assumes `hclk` at most
   half the `clk` rate and `rst_n` only at the start
-  (`runs/top_14_table_load.rst`). Software's recovery when idle does not rise
-  is specified but not tested.
-- The spare cells are placed and kept, but the change stage takes a change by
-  placing new cells; a metal-only change that rewires the spares has no
-  script yet.
+  (`runs/top_14_table_load.rst`).
+- No logic change has been taken through the spare cells; M1 changes no
+  logic, and the top was not taken over M1's slice.
 - The west margin's VDD M6 straps have no M9 above them and are fed through
   the band (physical plan, power grid).
 - Surviving mutants, argued in `runs/top_12_mutants.rst` and
@@ -116,21 +118,22 @@ Open, each with its cause:
   (boundary merge): 1.06 counts of energy lost per event on average at 10%
   occupancy, 9 of 979 events affected, under the seed rule of record
   (`model/flat_difference.py`).
-- CI took 1,246 s on the last landing of release 1.0's work, over the 20
-  minutes it aims at; most of it is the top's mutant check, which took
-  1,469 s at 5 threads on release 1.1's RTL.
+- CI aims at 20 minutes and took 1,239 s on the last landing before R3; most
+  of it is the top's mutant check.
 
 ## Release
 
 | release | commit | signed off by | what it holds |
 |---|---|---|---|
-| 1.1 | not yet made (R2 ran on `b02bbc2`) | R2: `make signoff` from a clean checkout under the release bars (`runs/release_02_make_signoff.rst`) signed off the slice; the top's whole run is open | the seed rule in the RTL, the closing ingress, spare cells, balanced top scan |
+| 1.1 | `f506684` | R3: `make signoff` from a clean checkout under the release bars, both levels `SIGNOFF PASS` (`runs/release_03_make_signoff.rst`) | the seed rule in the RTL, the closing ingress, spare cells, balanced top scan |
 | 1.0 | `63f503b` | R1: `make signoff` from a clean checkout, the closed levels and the ECO levels under the release bars (`runs/release_01_make_signoff.rst`) | the closed design and the late change as an ECO on its routed slice |
 
-Release 1.0 stays buildable from its commit: its `make signoff` reads only
-that checkout. The commits after `b02bbc2` move the top's scan
-segments behind the slices (T29) and update the documents; release 1.1 is
-made when a release run passes on them.
+Each release stays buildable from its commit: its `make signoff` reads only
+that checkout. R2 (`runs/release_02_make_signoff.rst`), on `b02bbc2`, signed
+off the slice but failed the top's equivalence and RTL checks on layout T28;
+T29 moved the top's scan segments behind the slices. The commits after
+`f506684` add the metal-only change stage, the testbench's recovery rounds
+and the documents.
 
 ## Use
 
@@ -159,6 +162,7 @@ also targets of their own:
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, with checksums and the flat timing reports, in `build/handoff` |
 | `make pictures-routed pictures-spares` | the pictures in `doc/images` |
 | `make eco-slice-change eco-top-change signoff-eco` | a change taken as an ECO on the routed slice: patches in `eco/` applied to a copy of the RTL and testbench, the change stage, the ECO's own checks and sign-off (run E3 took the design through it with no patch) |
+| `make metal-slice metal-bad signoff-slice-metal` | a metal-only change on the routed slice: the edit list in `METAL_EDITS` rewires its spare cells, a bad list must stop the stage, and the sign-off with the base layers frozen (rehearsal M1) |
 
 `flow/bumps.py` and `flow/landings.py` write the feed points of the top's and
 the slice's IR-drop checks (`signoff/cfe_top.bumps.toml`,
@@ -182,10 +186,10 @@ in `$FLOW_HOME`.
 | `tb/` | top-level testbench, its table-load monitor, and the memory and clock-gate models |
 | `formal/` | the table-load proof |
 | `model/` | reference model, its tests and the case generator |
-| `tests/cases/` | generated test cases and the own checks' faulty inputs |
+| `tests/` | the scripts' tests; `tests/cases/` holds generated test cases and the own checks' faulty inputs, `tests/eco/` a faulty edit list of the metal-only change |
 | `flow/` | constraints, layout scripts and settings by level, the own checks |
-| `eco/` | the make include of an ECO on the released design, and its patches when one is pending |
+| `eco/` | the make include of an ECO on the released design, its patches when one is pending, and the edit lists of a metal-only change (`eco/metal/`) |
 | `tools/` | tool-specific scripts and notes |
-| `signoff/` | sign-off configuration of each level and of an ECO on each |
+| `signoff/` | sign-off configuration of each level, of an ECO on each, and of the metal-only slice |
 | `designs/` | design descriptions of the slice and of an ECO's two levels |
 | `runs/` | run table and run records |
