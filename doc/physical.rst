@@ -525,7 +525,7 @@ TIELOx1 (input ties)  60     74
 ====================  =====  ===
 
 Ties aside, that is 390 of the slice's 37,385 placed cells (1.0%) and 481 of
-the top's 47,975 (1.0%) in release 1.1's layouts S20 and T28 (the slice
+the top's 47,993 (1.0%) in release 1.1's layouts S20 and T29 (the slice
 keeps its outline, pins, pin order and memory places). The pictures
 ``doc/images/cfe_slice_spares.png`` and ``doc/images/cfe_top_spares.png``
 (``make pictures-spares``) mark every island in red.

@@ -54,7 +54,7 @@ Layouts S20 and T29 are the ones R3 built.
 | event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of R3-S, R3-T) | 701.9 cycles |
 | slice size | 26,000 cells estimated; the size check allows 78,000 | 34,934 cells, buffers and ties aside (R3-S) | 35,105 |
 | top's own logic | 14,000 cells estimated; the size check allows 42,000 | 40,842 cells synthesized, slices and buffers aside (R3-T) | 41,118 |
-| spare cells | about 1% of each level | slice 390 of 37,385 placed cells, top 481 of 47,975 (S20, T28 and T29) | none |
+| spare cells | about 1% of each level | slice 390 of 37,385 placed cells, top 481 of 47,993 (S20, T29) | none |
 | top scan chains | within 10% of their mean, same ports | chains 0 to 8 of 8,787 or 8,788 flops, chain 9 of 180 (`make scan-check` in R3) | 7,848 on chains 0 to 7, 16,295 on chain 8 |
 | macros | 80 | 80 | 80 |
 | SLVT share | at most 25% | slice 0%, top 13.8% (R3) | slice 0%, top 13.2% |
