@@ -68,6 +68,25 @@ pairs apart) to the closed slice, and reported ``cells_added 0``,
 ``nets_rerouted 8``. Equivalence with the closed synthesized netlist passed
 6 of 6 items.
 
+M1s, the whole run of the same configuration with ``--record`` (``-j 12``,
+31 minutes, on the machine alone after R3), ended::
+
+    PASS  frozen       6 of 6 items passed, 177 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  lvs          7 of 7 items passed, 335 s
+    PASS  rtl          7 of 7 items passed, 812 s
+    PASS  routing      6 of 6 items passed, 822 s
+    PASS  drc          3 of 3 items passed, 1192 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cfe_slice_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +35.0 ps at SS and hold +9.5 ps at FF, as in R3-S, IR drop 0.96%,
+64.58 mW, DRC 0 violations, LVS clean, coverage 99.2% and 98.6%, mutants 28
+of 30 and 15 of 20. The bench was that of the commit after the recovery
+rounds were added (``runs/top_14_table_load.rst``), and passed 15 of 15 runs.
+The record check has no earlier figures of this configuration, so M1s wrote
+them and compared none.
+
 Not covered
 -----------
 

@@ -184,6 +184,8 @@ R3-S   slice S20         SIGNOFF PASS, release bars       none (29 passed); ``ma
                                                           clean checkout of ``f506684``
 R3-T   top T29           SIGNOFF PASS, release bars       none (30 passed), levels on R3-S; setup
                                                           +5.4 ps, hold +10.8 ps, 526.7 mW
+M1s    metal slice M1    SIGNOFF PASS, --record           none (29 passed); frozen base layers and logic,
+                                                          0 cells moved, 8 nets rerouted
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

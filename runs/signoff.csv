@@ -28,6 +28,20 @@ cfe_slice_eco,setup_slack_ns,0.029218
 cfe_slice_eco,synth_cells,34940
 cfe_slice_eco,timed_endpoints,32780
 cfe_slice_eco,wire_length_um,261794
+cfe_slice_metal,bench_event_cycles,701.9
+cfe_slice_metal,bench_lanes,2
+cfe_slice_metal,cell_area_um2,6136.58
+cfe_slice_metal,core_area_um2,19889.5
+cfe_slice_metal,die_area_um2,19889.5
+cfe_slice_metal,excepted_endpoints,0
+cfe_slice_metal,exceptions,1
+cfe_slice_metal,hold_slack_ns,0.009464
+cfe_slice_metal,period_ns,1
+cfe_slice_metal,power_mw,64.5848
+cfe_slice_metal,setup_slack_ns,0.035001
+cfe_slice_metal,synth_cells,34940
+cfe_slice_metal,timed_endpoints,32780
+cfe_slice_metal,wire_length_um,262954
 cfe_top,bench_event_cycles,701.9
 cfe_top,bench_lanes,2
 cfe_top,cell_area_um2,10233.2
