@@ -88,9 +88,10 @@ Added after the release run, with no change to what `make signoff` builds:
 - A metal-only change stage (`make metal-slice`, physical plan, Spare cells)
   rewires the slice's spare cells by an edit list. Its rehearsal M1 put a
   spare buffer and a spare inverter pair ahead of two register inputs: 8 nets
-  rerouted, no cell added, removed or moved, 0 router violations, and the
-  sign-off's frozen check held the base layers and logic to the closed slice
-  (`runs/eco_05_metal_rehearsal.rst`).
+  rerouted, no cell added, removed or moved, 0 router violations. Its whole
+  sign-off M1s (`make signoff-slice-metal`, recording its figures) ended
+  `SIGNOFF PASS`, 29 checks, with the frozen check holding the base layers
+  and logic to the closed slice (`runs/eco_05_metal_rehearsal.rst`).
 - Review finding F1.1-1: the specified recovery of a table load that ends
   with ERROR (run set and cleared again) does not make idle rise while the
   link that lost a frame keeps sending. The specification now names
