@@ -89,7 +89,7 @@ Added after the release run, with no change to what `make signoff` builds:
   rewires the slice's spare cells by an edit list. Its rehearsal M1 put a
   spare buffer and a spare inverter pair ahead of two register inputs: 8 nets
   rerouted, no cell added, removed or moved, 0 router violations. Its whole
-  sign-off M1s (`make signoff-slice-metal`, recording its figures) ended
+  sign-off M1s (`signoff run signoff/cfe_slice_metal.toml --record`) ended
   `SIGNOFF PASS`, 29 checks, with the frozen check holding the base layers
   and logic to the closed slice (`runs/eco_05_metal_rehearsal.rst`).
 - Review finding F1.1-1: the specified recovery of a table load that ends
