@@ -16,7 +16,7 @@ STAGE_SCRIPTS = flow/scripts/common.tcl flow/settings/$(1).tcl flow/constraints/
 # every landing: model and script tests, the function checks and coverage of both levels (coverage
 # since RTL freeze) and the top's mutants, the slice through placement with its checks and
 # equivalence, and the constraints of both levels; the four groups run side by side
-CI_MUTANT_THREADS ?= 8
+CI_MUTANT_THREADS ?= 12
 test:
 	$(MAKE) -j 4 --output-sync=target ci-tests ci-slice-function ci-top-function ci-layout
 
