@@ -119,8 +119,9 @@ Open, each with its cause:
   (boundary merge): 1.06 counts of energy lost per event on average at 10%
   occupancy, 9 of 979 events affected, under the seed rule of record
   (`model/flat_difference.py`).
-- CI aims at 20 minutes and took 1,239 s on the last landing before R3; most
-  of it is the top's mutant check.
+- CI aims at 20 minutes and took 1,232 s in a clean clone after R3, with the
+  top's mutant check at 12 threads setting the time
+  (`runs/ci_05_clean_clone.rst`).
 
 ## Release
 
