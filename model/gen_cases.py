@@ -942,6 +942,65 @@ def seed_edge():
     }
 
 
+# cases of the energy range
+
+ENERGY_RECIP = 0x0100
+BIG_CELL = 32767
+BIG_CENTER = (10, 80)
+COLUMNS = (5, 12, 40, 50, 70)
+COLUMN_ROWS = range(28, 32)
+COLUMN_TOP = 20000
+LINE_ROW = 32
+LINE_ENERGY = 50
+SMALL_CLUSTERS = 20
+
+
+def small_spots():
+    """Lone seed spots, three local rows in every slice, clear of slice edges and of
+    the big clusters of both events."""
+    spots = []
+    for n in range(SMALL_CLUSTERS):
+        k, band = n % m.SLICES, n // m.SLICES
+        spots.append((k, 3 + 4 * band, 5 + 9 * band))
+    return spots
+
+
+def energy_range():
+    recips = [ENERGY_RECIP] * SECTOR_CELLS
+
+    first = Event(recips)
+    for n, (k, row, col) in enumerate(small_spots()):
+        first.raw(k, row, col, 1000 + 50 * n)
+    center = BIG_CENTER
+    for row, col in [center] + m.sector_neighbors(*center):
+        first.energies[m.SECTOR_COLS * row + col] = BIG_CELL
+
+    second = Event(recips)
+    for n, (k, row, col) in enumerate(small_spots()):
+        second.raw(k, row, col, 1950 - 50 * n)
+    for col in COLUMNS:
+        for row in COLUMN_ROWS:
+            second.energies[m.SECTOR_COLS * row + col] = COLUMN_TOP if row == COLUMN_ROWS[0] else BIG_CELL
+    for col in range(m.SECTOR_COLS):
+        second.energies[m.SECTOR_COLS * LINE_ROW + col] = LINE_ENERGY
+
+    return {
+        "about": "The most energetic cluster beyond the exact range, among 20 lone seeds of "
+                 "1,000 to 1,950 counts. Reciprocal noise 0x0100 (1/16) on every cell.\n"
+                 "  event 0: seven cells of 32,767 at sector (10,80) and its six neighbors "
+                 "(slice 2), weight sum 3,584, so the slice record is saturated (energy "
+                 "229,369, 18-bit sum -32,775).\n"
+                 "  event 1: five columns of four cells at sector columns 5, 12, 40, 50 and "
+                 "70, rows 28 (20,000) to 31 (32,767), 118,301 counts and weight 1,849 "
+                 "each, joined across the edge of sector row 32 by 128 growth cells of 50 "
+                 "counts: one group of nine records and 597,905 counts, above the 20-bit "
+                 "range (-450,671 modulo 2^20).\n"
+                 "The big cluster of each event must be sent first.",
+        "phases": [(ev.table_writes(recips, NEIGHBORS),
+                    streams_for([first.energies, second.energies]))],
+    }
+
+
 CASES = {
     "workload": workload,
     "full": full,
@@ -956,6 +1015,7 @@ CASES = {
     "seed_grown": seed_grown,
     "seed_negative": seed_negative,
     "seed_edge": seed_edge,
+    "energy_range": energy_range,
 }
 
 
