@@ -42,7 +42,7 @@
     "plusargs": [
       "+test=workload",
       "+test=full,accum",
-      "+test=empty,edges",
+      "+test=empty,edges,slice_order",
       "+test=framing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
@@ -51,7 +51,7 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=directed",
-      "+test=seed_grown,seed_negative,seed_edge"
+      "+test=seed_grown,seed_negative,seed_edge,energy_range"
     ]
   },
   "spec": "doc/specification.rst",

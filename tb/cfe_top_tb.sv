@@ -1026,12 +1026,14 @@ module cfe_top_tb;
   // a comma-separated list of case names
   task automatic test_cases(input string names);
     int first;
+    bit done;
     first = 0;
     for (int i = 0; i <= names.len(); i++) begin
       if (i == names.len() || names[i] == ",") begin
         if (first != 0) next_case();
         $display("cycle %0d: case %s", cycle, names.substr(first, i - 1));
-        run_case(names.substr(first, i - 1), names.substr(first, i - 1) != "framing");
+        port_test(names.substr(first, i - 1), done);
+        if (!done) run_case(names.substr(first, i - 1), names.substr(first, i - 1) != "framing");
         first = i + 1;
       end
     end
@@ -2030,5 +2032,7 @@ module cfe_top_tb;
   task automatic test_table_race();
     table_race(0, 30, 1);
   endtask
+
+`include "cfe_port_tests.svh"
 
 endmodule

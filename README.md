@@ -185,7 +185,7 @@ in `$FLOW_HOME`.
 |---|---|
 | `doc/` | specification, interface specification, physical plan, integration notes, review table, pictures |
 | `rtl/` | SystemVerilog of the slice (`rtl/slice`), the top (`rtl/top`) and the wrappers (`rtl/common`) |
-| `tb/` | top-level testbench, its table-load monitor, and the memory and clock-gate models |
+| `tb/` | top-level testbench with a stand-alone slice at its own ports, its monitors (protocol, table load, slice port order), and the memory and clock-gate models |
 | `formal/` | the table-load proof |
 | `model/` | reference model, its tests and the case generator |
 | `tests/` | the scripts' tests; `tests/cases/` holds generated test cases and the own checks' faulty inputs, `tests/eco/` a faulty edit list of the metal-only change |
