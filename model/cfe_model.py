@@ -358,7 +358,8 @@ def run_slice(energies, recips, edges, neighbors, framing=False, positive_seeds=
         acc = folded[root]
         record = SliceRecord()
         record.label = root
-        record.energy = acc.energy
+        # a saturated word's energy sum may have wrapped, so the record reads the largest energy
+        record.energy = ENERGY_MASK >> 1 if acc.saturated else acc.energy
         record.weight = acc.weight
         record.saturated = acc.saturated
         record.col = mean_position(acc.x, acc.weight)
@@ -509,12 +510,19 @@ def boundary_merge(slice_results):
         cluster.saturated = 0
         col_moment = 0
         row_moment = 0
+        energy = 0
         for k, record in records:
-            cluster.energy = (cluster.energy + to_signed(record.energy, 18)) & OUT_ENERGY_MASK
+            energy += to_signed(record.energy, 18)
             cluster.weight += record.weight
             cluster.saturated |= record.saturated
             col_moment += record.weight * (256 * (k % 4) + record.col)
             row_moment += record.weight * (256 * (k // 4) + record.row)
+        # the sum is exact; beyond the 20-bit field it is clamped and marked saturated
+        limit = (OUT_ENERGY_MASK + 1) // 2
+        if energy >= limit or energy < -limit:
+            cluster.saturated = 1
+            energy = limit - 1 if energy > 0 else -limit
+        cluster.energy = energy & OUT_ENERGY_MASK
         cluster.col = col_moment // cluster.weight
         cluster.row = row_moment // cluster.weight
         if group is None:

@@ -379,18 +379,22 @@ def test_weight_2047_is_exact():
 def test_weight_2048_saturates():
     record = weight_row(192)
     assert record.weight == 2047 and record.saturated == 1
-    assert record.energy == 4 * 32640 + 192
+    assert record.energy == (1 << 17) - 1
 
 
-def test_energy_wraps_modulo_2_18():
+def test_saturated_record_reads_largest_energy():
     energies, recips, edges = blank(1)
     for col in range(5, 11):
         energies[cell(8, col)] = 32767
     record = run(energies, recips, edges).records[0]
-    assert record.energy == (6 * 32767) % (1 << 18)
+    # the word's sum wraps modulo 2^18; the record does not
+    assert record.energy == (1 << 17) - 1
     assert record.saturated == 1
     assert record.weight == 2047
-    assert m.to_signed(record.energy, 18) < 0
+    acc = m.Accumulator()
+    for col in range(5, 11):
+        acc.add_cell(32767, 8, col)
+    assert acc.energy == (6 * 32767) % (1 << 18)
 
 
 def test_moments_saturate():
@@ -648,7 +652,7 @@ def synthetic(records, boundary=()):
     return result
 
 
-def test_twenty_bit_energy_wrap():
+def test_twenty_bit_energy_clamp():
     results = [synthetic([]) for _ in range(m.SLICES)]
     results[1] = synthetic([(0, 128000, 2000, 248, 248, 0), (1, 128000, 2000, 248, 232, 0)],
                            [(cell(29, 31), m.GROWTH, 1, 0), (cell(31, 31), m.GROWTH, 0, 0)])
@@ -659,11 +663,30 @@ def test_twenty_bit_energy_wrap():
     results[7] = synthetic([(0, -131072, 1, 0, 0, 0)])
     event = m.process_event(9, results)
     fields = [output_fields(w) for w, last in event.words if not last]
-    # the five parts wrap to a negative sum, which sorts below -131072
+    # the five parts are clamped to the largest 20-bit energy and sort first
+    assert [(f["slice"], f["label"]) for f in fields] == [(1, 0), (7, 0)]
+    assert fields[0]["energy"] == (1 << 19) - 1
+    assert fields[0]["saturated"] == 1
+    assert fields[0]["weight"] == 10000
+    assert fields[1]["energy"] == -131072
+    assert fields[1]["saturated"] == 0
+
+
+def test_negative_energy_clamp():
+    results = [synthetic([]) for _ in range(m.SLICES)]
+    results[1] = synthetic([(0, -131072, 2000, 248, 248, 0), (1, -131072, 2000, 248, 232, 0)],
+                           [(cell(29, 31), m.GROWTH, 1, 0), (cell(31, 31), m.GROWTH, 0, 0)])
+    results[2] = synthetic([(0, -131072, 2000, 0, 240, 1)],
+                           [(cell(29, 0), m.GROWTH, 0, 1), (cell(31, 0), m.GROWTH, 0, 1)])
+    results[5] = synthetic([(0, -131072, 2000, 248, 0, 1)], [(cell(0, 31), m.GROWTH, 0, 1)])
+    results[6] = synthetic([(0, -131072, 2000, 0, 0, 1)], [(cell(0, 0), m.GROWTH, 0, 1)])
+    results[7] = synthetic([(0, 5, 1, 0, 0, 0)])
+    event = m.process_event(9, results)
+    fields = [output_fields(w) for w, last in event.words if not last]
+    # 5 * -131072 is below the field and is clamped to its lowest value
     assert [(f["slice"], f["label"]) for f in fields] == [(7, 0), (1, 0)]
-    assert fields[0]["energy"] == -131072
-    assert fields[1]["energy"] == 5 * 128000 - (1 << 20)
-    assert fields[1]["weight"] == 10000
+    assert fields[1]["energy"] == -(1 << 19)
+    assert fields[1]["saturated"] == 1
 
 
 def test_empty_event_status():
