@@ -131,7 +131,8 @@ module cfe_divider (
         stage_row_remainder <= {2'b0, in_word[60:52]};
         stage_row_rest <= {in_word[51:45], 3'b0};
         stage_row_digits <= '0;
-        stage_energy <= in_word[17:0];
+        // a saturated word's energy sum may have wrapped, so it reads as the largest energy
+        stage_energy <= in_word[61] ? 18'h1ffff : in_word[17:0];
         stage_saturated <= in_word[61];
         stage_label <= in_label;
         stage_provisional <= in_provisional;

@@ -316,7 +316,7 @@ module cfe_output (
   );
 
   // record register, then the status word
-  assign output_status = record_phase == REC_STATUS && !(rec_valid && rec_last) && (!rec_valid || rec_ready);
+  assign output_status = record_phase == REC_STATUS && boundary_sent && !(rec_valid && rec_last) && (!rec_valid || rec_ready);
   assign record_leave = rec_valid && rec_ready && !rec_last;
 
   cfe_clock_gate u_output_gate (
