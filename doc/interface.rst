@@ -64,7 +64,10 @@ Every port lies on the south edge of the slice.
 port               dir   width  use
 =================  ====  =====  ==========================================
 ``clk``            in    1      core clock
-``rst_n``          in    1      reset, active low, synchronous to ``clk``
+``rst_n``          in    1      reset, active low, synchronous to ``clk``;
+                                every valid and ready output is low from
+                                the first ``clk`` edge that samples
+                                ``rst_n`` low
 ``cin_data``       in    64     four cell energies
 ``cin_valid``      in    1
 ``cin_last``       in    1      comes with the 256th word of an event
@@ -95,7 +98,9 @@ Registers
 
 The bridge decodes ``ahb_haddr[11:0]``. Only word accesses (``ahb_hsize`` = 2)
 at word-aligned addresses below 0x018 are served. Every other access ends with
-ERROR and has no effect. ERROR is the usual two-cycle response.
+ERROR and has no effect. ERROR is the usual two-cycle response. In a data
+phase with no transfer of its own (IDLE, BUSY or not selected), the bridge
+drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
 =======  ===============  ====  ====================================================
 offset   name             type  fields
@@ -124,8 +129,9 @@ slice when bit 14 is set. The ``clk`` side accepts it only when ``run`` is clear
 and the core is idle, and once the ingress has closed (Chevrotain-CFE
 specification, section "Run and closing"). The transfer ends OKAY once every
 addressed slice has taken the word, and ``TBL_ADDR[10:0]`` then counts up by
-one. Otherwise it ends with ERROR, and nothing is written and nothing counts
-up.
+one. Otherwise it ends with ERROR, and nothing is written to the tables and
+nothing counts up. ``TBL_DATA_HI`` keeps the written value whether the
+transfer ends OKAY or with ERROR.
 
 Conflicts
 ---------
@@ -145,8 +151,15 @@ table write and the start of an     ERROR if the event started before the ingres
 owed event in the same cycles,      closed, and the event reads the old tables; else
 run clear                           OKAY, and the event starts after run is set and
                                     reads the new tables
-table write during ``rst_n``        ERROR
-``CTRL`` write during ``rst_n``     ERROR, run stays clear
+table write during ``rst_n``        ERROR, or OKAY when the ``clk`` side had
+                                    written the word and its answer had reached
+                                    the AHB side before the reset reached the
+                                    bridge
+``CTRL`` write during ``rst_n``     ERROR, or OKAY when the ``clk`` side had
+                                    carried out the write and its answer had
+                                    reached the AHB side before the reset
+                                    reached the bridge; run is clear after the
+                                    reset in both cases
 any access during ``hresetn``       none is possible; the bus is in reset
 ``hresetn`` during a table write    abandoned on the AHB side; the ``clk`` side writes
                                     the word if it had taken the request, else not

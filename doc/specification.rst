@@ -293,8 +293,9 @@ the parent table and the accumulator memory, so they may be sent while the
 next event's significance phase runs, and must be finished before its growth
 starts.
 
-The slice budget is 300 + 1024 / ``LANES`` cycles an event at 10% occupancy,
-812 cycles with two lanes.
+The slice budget is 300 + 1024 / ``LANES`` cycles an event at 10% occupancy
+(a tenth of the sector's cells with a non-zero energy), 812 cycles with two
+lanes.
 
 Growth loop timing
 ~~~~~~~~~~~~~~~~~~
@@ -323,7 +324,8 @@ event to exactly 256 words:
   ingress pads it with zero words up to 256 and sets the short flag.
 - If the 256th word comes without ``ing_last``, it closes the event. The
   ingress then takes and drops every word up to and including the next word
-  with ``ing_last`` set, and sets the long flag.
+  with ``ing_last`` set, and sets the long flag. For the idle flag and the
+  close, the link stays inside the event until that word.
 
 Run and closing
 ~~~~~~~~~~~~~~~
@@ -385,6 +387,14 @@ differ, every slice whose tag is older than the newest one drops that event
 (its boundary labels and, when they arrive, its records), and the comparison
 is repeated with that slice's next event. The next event that is processed
 carries the tag-mismatch flag. A dropped event produces no output.
+
+A link may lose at most 7 events in a row, because the 4-bit tags cannot tell
+a longer loss from a lag. After a longer loss the top may combine events of
+different links. Of two tags exactly 8 apart neither is older, so their events
+are processed together as one event with the mismatch flag. After a loss of 9
+to 15 events the returning link's events are dropped as older until its tag
+wraps. From then on they are combined with the other links' events 16
+earlier, and only the first of these carries the mismatch flag.
 
 Boundary merge
 ~~~~~~~~~~~~~~
@@ -529,10 +539,12 @@ it, which is framed as a short event. The tables are memories and keep their
 contents through ``rst_n``.
 
 ``hresetn`` resets the ``hclk`` domain: the AHB side of the bridge and its
-registers ``TBL_ADDR`` and ``TBL_DATA_LO``. The system releases it
+registers ``TBL_ADDR``, ``TBL_DATA_LO`` and ``TBL_DATA_HI``, which it clears
+to 0. The system releases it
 synchronously to ``hclk`` and the bridge uses it directly, so the first
 transfer after its release is served. It must be held low for at least 4
-``hclk`` cycles. ``STATUS`` reads 0 for up to 4 ``hclk`` cycles after the
+``hclk`` cycles. ``ahb_hreadyout`` is high from the first ``hclk`` edge at
+which ``hresetn`` is low. ``STATUS`` reads 0 for up to 4 ``hclk`` cycles after the
 release, while its synchronizers fill. A table write or ``CTRL`` write whose request was in flight is
 abandoned on the AHB side. The ``clk`` side finishes the step that it had
 started and then waits for a new request. The core keeps running.
