@@ -517,9 +517,12 @@ def boundary_merge(slice_results):
             cluster.saturated |= record.saturated
             col_moment += record.weight * (256 * (k % 4) + record.col)
             row_moment += record.weight * (256 * (k // 4) + record.row)
-        # the sum is exact; beyond the 20-bit field it is clamped and marked saturated
+        # a saturated part leaves the energy unknown, and it reads as the largest; an exact sum
+        # beyond the 20-bit field is clamped and marked saturated
         limit = (OUT_ENERGY_MASK + 1) // 2
-        if energy >= limit or energy < -limit:
+        if cluster.saturated:
+            energy = limit - 1
+        elif energy >= limit or energy < -limit:
             cluster.saturated = 1
             energy = limit - 1 if energy > 0 else -limit
         cluster.energy = energy & OUT_ENERGY_MASK

@@ -672,6 +672,20 @@ def test_twenty_bit_energy_clamp():
     assert fields[1]["saturated"] == 0
 
 
+def test_saturated_cluster_ranks_first():
+    results = [synthetic([]) for _ in range(m.SLICES)]
+    results[1] = synthetic([(0, 100000, 1600, 248, 120, 0)], [(cell(12, 31), m.GROWTH, 0, 0)])
+    results[2] = synthetic([(0, 100000, 1600, 0, 120, 0)], [(cell(12, 0), m.GROWTH, 0, 0)])
+    results[4] = synthetic([(0, (1 << 17) - 1, 2047, 100, 100, 0)])
+    results[4].records[0].saturated = 1
+    event = m.process_event(3, results)
+    fields = [output_fields(w) for w, last in event.words if not last]
+    # an unknown energy reads as the largest, above the exact 200,000 of the joined pair
+    assert [(f["slice"], f["label"]) for f in fields] == [(4, 0), (1, 0)]
+    assert fields[0]["energy"] == (1 << 19) - 1 and fields[0]["saturated"] == 1
+    assert fields[1]["energy"] == 200000 and fields[1]["saturated"] == 0
+
+
 def test_negative_energy_clamp():
     results = [synthetic([]) for _ in range(m.SLICES)]
     results[1] = synthetic([(0, -131072, 2000, 248, 248, 0), (1, -131072, 2000, 248, 232, 0)],
