@@ -6,6 +6,7 @@ module table_load_harness (
   input logic [7:0]  ing_last,
   input logic [7:0]  cin_ready,
   input logic [7:0]  info_pop,
+  input logic [7:0]  decided,
   input logic [7:0]  tbl_ready,
   input logic        slices_ready_west,
   input logic        slices_ready_center,
@@ -97,6 +98,7 @@ module table_load_harness (
     .info_short   (),
     .info_long    (),
     .info_pop     (info_pop),
+    .decided      (decided),
     .quiet        (ingress_quiet),
     .tables_open  (tables_open)
   );

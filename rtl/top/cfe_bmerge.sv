@@ -8,6 +8,7 @@ module cfe_bmerge (
   input  logic [7:0]   info_short,
   input  logic [7:0]   info_long,
   output logic [7:0]   info_pop,
+  output logic [7:0]   decided,
 
   input  logic [159:0] bnd_data,
   input  logic [7:0]   bnd_valid,
@@ -1002,6 +1003,17 @@ module cfe_bmerge (
 
   assign group_clear = state == TAGS && queue_ready == 8'hFF && stale == 8'd0;
 
+  // the heads that the tag check pairs or drops, for the ingress's closing rule
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided <= 8'd0;
+    end else if (state == TAGS && queue_ready == 8'hFF) begin
+      decided <= stale != 8'd0 ? stale : 8'hFF;
+    end else begin
+      decided <= 8'd0;
+    end
+  end
+
   // collection: one label a cycle, two more for each partner
   // a label of a node already stored waits one cycle for the node's entry
   assign same_stall = x_ready && !x_last && !stored_count[5] && label_match != 32'd0 && !same_pending;
@@ -1581,14 +1593,16 @@ module cfe_bmerge (
 
   assign drain_weight = sum_read[43:40] != 4'd0 ? 14'h3FFF : sum_read[39:26];
 
-  // an energy beyond the 20-bit field is clamped and marked saturated
+  // a group with a saturated part has no known energy and reads as the largest; an exact sum beyond
+  // the 20-bit field is clamped and marked saturated
   assign drain_high = sum_read[25:19] != 7'h00 && sum_read[25:19] != 7'h7F;
-  assign drain_energy = !drain_high ? sum_read[19:0] : sum_read[25] ? 20'h80000 : 20'h7FFFF;
+  assign drain_energy = sum_read[99] ? 20'h7FFFF : !drain_high ? sum_read[19:0] : sum_read[25] ? 20'h80000 : 20'h7FFFF;
   assign drain_cluster = {slot_key[drain_slot[3:0]][6:0], slot_key[drain_slot[3:0]][9:7], sum_read[99] || drain_high,
                           row_quotient, col_quotient, drain_weight, drain_energy};
   assign own_cluster = {lookup[5].label, lookup[5].slice, lookup[5].saturated,
                         lookup[5].slice[2], lookup[5].row, lookup[5].slice[1:0], lookup[5].col,
-                        3'd0, lookup[5].weight, {2{lookup[5].energy[17]}}, lookup[5].energy};
+                        3'd0, lookup[5].weight,
+                        lookup[5].saturated ? 20'h7FFFF : {{2{lookup[5].energy[17]}}, lookup[5].energy}};
 
   assign emit_own = advance && to_output;
   assign emit_drain = drain_state == DRAIN_EMIT && out_free;

@@ -25,6 +25,7 @@ module cfe_ingress (
   output logic [7:0]   info_short,
   output logic [7:0]   info_long,
   input  logic [7:0]   info_pop,
+  input  logic [7:0]   decided,
 
   output logic         quiet,
   output logic         tables_open
@@ -33,11 +34,13 @@ module cfe_ingress (
   logic       run_q;
   logic [7:0] first;
   logic [7:0] first_q;
-  logic [2:0] lag [8];
-  logic [2:0] lag_next [8];
-  logic       leader_start;
+  logic [7:0] decided_q;
+  logic [3:0] open [8];
+  logic [3:0] open_next [8];
+  logic [7:0] holds;
   logic [2:0] start_ok [8];
   logic [7:0] link_quiet;
+  logic [7:0] granting;
   logic       closed;
   logic [3:0] closed_age;
 
@@ -45,25 +48,19 @@ module cfe_ingress (
   logic [7:0]  band_valid;
   logic [7:0]  band_ready;
 
-  // closing rule: lag counts the events a link has started fewer than the leader
+  // closing rule: open counts the events a link has started that the tag check has not yet paired
+  // or dropped. With run clear a link starts only while it holds none and another link holds one,
+  // since the tag check then waits for this link's next event.
   always_comb begin
-    leader_start = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      if (first_q[k] && lag[k] == 3'd0) begin
-        leader_start = 1'b1;
-      end
+      open_next[k] = open[k] + {3'd0, first_q[k]} - {3'd0, decided_q[k]};
+      holds[k] = open_next[k] != 4'd0;
     end
     for (int k = 0; k < 8; k++) begin
-      lag_next[k] = lag[k];
-      if (leader_start && !first_q[k] && lag[k] != 3'd7) begin
-        lag_next[k] = lag[k] + 3'd1;
-      end else if (!leader_start && first_q[k] && lag[k] != 3'd0) begin
-        lag_next[k] = lag[k] - 3'd1;
-      end
       // allowed with none, one or two starts of the link's own not yet counted
-      start_ok[k][0] = run_q || (!closed && lag_next[k] != 3'd0);
-      start_ok[k][1] = run_q || (!closed && lag_next[k] > 3'd1);
-      start_ok[k][2] = run_q || (!closed && lag_next[k] > 3'd2);
+      start_ok[k][0] = run_q || (!closed && !holds[k] && (holds & ~(8'd1 << k)) != 8'd0);
+      start_ok[k][1] = run_q;
+      start_ok[k][2] = run_q;
     end
   end
 
@@ -72,31 +69,41 @@ module cfe_ingress (
     if (!rst_n) begin
       run_q <= 1'b0;
       first_q <= 8'd0;
+      decided_q <= 8'd0;
       for (int k = 0; k < 8; k++) begin
-        lag[k] <= 3'd0;
+        open[k] <= 4'd0;
       end
     end else begin
       run_q <= run;
       first_q <= first;
+      decided_q <= decided;
       for (int k = 0; k < 8; k++) begin
-        lag[k] <= closed ? 3'd0 : lag_next[k];
+        open[k] <= open_next[k];
       end
     end
   end
 
-  // Once the core is idle with run clear the ingress closes: a link that still owes an event
-  // gives it up, and no link starts one until run is set again. Table words go out only after
-  // the close has held for four cycles, since ready is decided two cycles ahead of a start and
-  // a start reaches the idle flag one cycle later.
+  // Once the core is idle with run clear and no link shows ready at an event boundary, the ingress
+  // closes and no link starts an event until run is set again. Ready is decided two cycles ahead of
+  // a start, so a start granted before the close is taken while its ready still shows and keeps the
+  // core busy. Table words go out only after the close has held for four cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       closed <= 1'b0;
       closed_age <= 4'd0;
     end else begin
-      closed <= !run_q && (closed || idle);
+      closed <= !run_q && (closed || (idle && granting == 8'd0));
       closed_age <= {closed_age[2:0], closed && !run_q};
     end
   end
+
+`ifndef SYNTHESIS
+  for (genvar k = 0; k < 8; k++) begin : open_check
+    assert property (@(posedge clk) disable iff (!rst_n) open[k] <= 4'd8);
+    assert property (@(posedge clk) disable iff (!rst_n) decided_q[k] |-> open[k] != 4'd0 || first_q[k]);
+    assert property (@(posedge clk) disable iff (!rst_n) closed |-> open[k] == 4'd0);
+  end
+`endif
 
   assign tables_open = closed_age[3] && idle;
 
@@ -122,7 +129,8 @@ module cfe_ingress (
       .info_short     (info_short[k]),
       .info_long      (info_long[k]),
       .info_pop       (info_pop[k]),
-      .quiet          (link_quiet[k])
+      .quiet          (link_quiet[k]),
+      .granting       (granting[k])
     );
 
     // band stages: one at the link's own column; the two links of the far

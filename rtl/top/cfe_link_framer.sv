@@ -24,7 +24,8 @@ module cfe_link_framer (
   output logic        info_long,
   input  logic        info_pop,
 
-  output logic        quiet
+  output logic        quiet,
+  output logic        granting
 );
 
   typedef enum logic [1:0] {
@@ -238,6 +239,7 @@ module cfe_link_framer (
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4 |=> credits <= 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) band_valid && !band_ready |=> band_valid);
 
+  assign granting = ready_q || shown_q;
   assign quiet = at_boundary && !take && !port_valid && mode == FILL && count == 8'd0 && !info_push;
 
 endmodule

@@ -54,6 +54,7 @@ module cfe_top (
   logic [7:0]   info_short;
   logic [7:0]   info_long;
   logic [7:0]   info_pop;
+  logic [7:0]   decided;
 
   logic [511:0] cin_data;
   logic [7:0]   cin_valid;
@@ -128,6 +129,7 @@ module cfe_top (
     .info_short   (info_short),
     .info_long    (info_long),
     .info_pop     (info_pop),
+    .decided      (decided),
     .quiet        (ingress_quiet),
     .tables_open  (tables_open)
   );
@@ -377,6 +379,7 @@ module cfe_top (
     .info_short (info_short),
     .info_long  (info_long),
     .info_pop   (info_pop),
+    .decided    (decided),
     .bnd_data   (band_bnd_data),
     .bnd_valid  (band_bnd_valid),
     .bnd_last   (band_bnd_last),
