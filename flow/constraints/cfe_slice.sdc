@@ -30,9 +30,9 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # scan enable
-# held low in functional mode and high in shift, so each mode times one path through the scan muxes and clock
-# gates; the layout leaves it free (mode flow), so that repairs see both and scan_en gets its buffer tree
-if {$mode ne "flow"} { set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en] }
+# held low in functional mode; in shift it is a free input, so its tree to the scan muxes and clock gates is
+# timed at the shift period, and the layout (mode flow) leaves it free as well
+if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 
 # drivers and loads
 # the timing views of the block are written without the driving cells, which would be counted twice at the top

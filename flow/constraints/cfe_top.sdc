@@ -21,9 +21,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan enable
-# held low in functional mode and high in shift, so each mode times one path through the scan muxes and clock
-# gates; the layout leaves it free (mode flow), so that repairs see both and scan_en gets its buffer tree
-if {$mode ne "flow"} { set_case_analysis [expr {$shift ? 1 : 0}] [get_ports scan_en] }
+# held low in functional mode; in shift it is a free input, so its tree to the scan muxes and clock gates is
+# timed at the shift period against both clocks, and the layout (mode flow) leaves it free as well
+if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 # in the layout scan_en is left free but moves only in shift, whose period is ten core periods; without this its
 # tree to the 17,000 scan flops is timed at 1 GHz against a 500 ps budget, and repair spends itself there
 if {$mode eq "flow"} {
@@ -74,6 +74,13 @@ set_output_delay {*}$core -max $budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max $budget [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
+# scan_en drives the hclk registers too, so it is also timed against hclk; each clock's launch of it is timed
+# only to that clock's own registers, since it is one tester input held for a whole shift period, not a
+# crossing between the clocks
+set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$fabric -max $budget [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
 
