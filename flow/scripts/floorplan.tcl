@@ -63,6 +63,9 @@ if {$design eq "cfe_slice"} {
   set high_y [snap_up [expr {$low_y + $memory_height + $stack_gap}] $grid]
   set height [snap_up [expr {$high_y + $memory_height}] $row_height]
   set width [snap_up [expr {($cell_area + $macro_area) / $utilization / $height}]]
+  if {[info exists outline_width]} {
+    set width $outline_width
+  }
   initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
 

@@ -1,5 +1,8 @@
 # floorplan
 set utilization 0.52
+# the outline stays as frozen from release 1.0's netlist at 52%, so that the top's floorplan and grid and the
+# slice's pins keep their places; the floorplan check holds the utilization to 52% within one point
+set outline_width 175.392
 set macro_halo 2.0
 set strip_height 25.0
 set stack_gap 1.08
