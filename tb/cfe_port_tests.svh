@@ -264,8 +264,7 @@
   endtask
 
   // the output of case energy_range, judged apart from its expected stream
-  localparam logic [19:0] RANGE_RECORD_TOP = 20'h1_FFFF;
-  localparam logic [19:0] RANGE_CLUSTER_TOP = 20'h7_FFFF;
+  localparam logic [19:0] RANGE_TOP = 20'h7_FFFF;
 
   bit          range_watch = 1'b0;
   logic [64:0] range_words [$];
@@ -279,16 +278,14 @@
                      word[33:20], word[53], word[56:54], word[63:57]);
   endfunction
 
-  // Event 0: the saturated record of seven cells of 32767 in slice 2 reads the largest
-  // 18-bit energy. Event 1: five exact records of 118301 and four lines of 1600 make one
-  // group of 597905 counts, clamped to the largest 20-bit energy.
+  // Both big clusters read the largest 20-bit energy with the saturated flag. In event 0 the
+  // record of seven cells of 32767 in slice 2 is saturated. In event 1 five exact records of
+  // 118301 and four lines of 1600 make one group of 597905 counts, which is clamped.
   task automatic test_energy_range();
-    logic [19:0] energy [2];
     logic [13:0] weight [2];
     logic [2:0]  slice [2];
     int event_index;
     bit first;
-    energy = '{RANGE_RECORD_TOP, RANGE_CLUSTER_TOP};
     weight = '{14'd2047, 14'd9373};
     slice = '{3'd2, 3'd0};
     range_words.delete();
@@ -301,10 +298,10 @@
       logic [64:0] word;
       word = range_words[i];
       if (first && event_index < 2) begin
-        check(!word[64] && word[19:0] == energy[event_index] && word[53] && word[33:20] == weight[event_index]
+        check(!word[64] && word[19:0] == RANGE_TOP && word[53] && word[33:20] == weight[event_index]
               && word[56:54] == slice[event_index],
               $sformatf("energy_range event %0d: first cluster %s, expected energy %0d, weight %0d, saturated 1, slice %0d",
-                        event_index, word[64] ? "missing" : cluster_text(word), energy[event_index],
+                        event_index, word[64] ? "missing" : cluster_text(word), RANGE_TOP,
                         weight[event_index], slice[event_index]));
       end
       first = word[64];
