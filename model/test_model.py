@@ -945,3 +945,21 @@ def test_bmerge_limits_last_stored_label_of_slice_6_joins():
         assert stored[-1].cls == m.GROWTH and stored[-1].provisional
         assert len(event.merged.clusters) == 1
         assert sorted(k for k, _ in event.merged.clusters[0].nodes) == sorted([6, partner])
+
+
+def test_energy_range_big_clusters_first():
+    _, sector = case_sector("energy_range")
+    saturated = [(k, r.weight) for k, result in enumerate(sector.events[0].slices)
+                 for r in result.records if r.saturated]
+    assert saturated == [(2, m.WEIGHT_LIMIT)]
+    columns = [r for result in sector.events[1].slices for r in result.records if r.weight > 1000]
+    assert [(m.to_signed(r.energy, 18), r.weight, r.saturated) for r in columns] == [(118301, 1849, 0)] * 5
+    limit = (1 << 19) - 1
+    for event, key, weight in ((sector.events[0], (2, 2), 2047), (sector.events[1], (0, 3), 9373)):
+        first = output_fields(event.words[0][0])
+        assert (first["slice"], first["label"], first["weight"]) == (key[0], key[1], weight)
+        assert first["energy"] == limit and first["saturated"] == 1
+        status = event.words[-1][0]
+        assert event.words[-1][1] == 1 and (status >> 4) & 0x1F == 16 and (status >> 9) & 0x7FF == 21
+    group = [c for c in sector.events[1].merged.clusters if c.key == (0, 3)][0]
+    assert len(group.nodes) == 9
