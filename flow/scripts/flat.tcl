@@ -47,6 +47,19 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/fl
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 
+# scan_en is free in shift, and its tree to the scan muxes and clock gates must be timed there against each clock
+set enable_slack {}
+if {$mode eq "shift"} {
+  report_checks -path_delay max -from [get_ports scan_en] -group_path_count 4 -digits 1 > $build/reports/flat_${tag}_scan_enable.txt
+  report_checks -path_delay min -from [get_ports scan_en] -group_path_count 4 -digits 1 >> $build/reports/flat_${tag}_scan_enable.txt
+  foreach clock {clk hclk} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
+      lappend enable_slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+  }
+}
+
 # clock arrival at the registers on each side of a slice's data pins: the band's registers that drive or
 # take them, and the slice's own port registers behind them; the top's tree balances the two (slice budget)
 proc register_clock_pins {endpoints} {
@@ -166,6 +179,9 @@ puts $file "hold_wns_ps [format %.1f $hold_wns]"
 puts $file "hold_tns_ps [format %.1f [total_negative_slack -min]]"
 puts $file "port_clock_difference_ps [format %.1f $worst_difference]"
 puts $file "slice_insertion_ps [format %.1f $worst_insertion]"
+if {$mode eq "shift"} {
+  puts $file "scan_enable_slack_ps clk setup [lindex $enable_slack 0] hold [lindex $enable_slack 1] hclk setup [lindex $enable_slack 2] hold [lindex $enable_slack 3]"
+}
 close $file
 
 # the tree difference between the two sides of a slice's ports is budgeted at 50 ps (physical plan)
@@ -173,6 +189,13 @@ set failures {}
 if {$setup_wns < 0} { lappend failures "setup [format %.1f $setup_wns] ps" }
 if {$hold_wns < 0} { lappend failures "hold [format %.1f $hold_wns] ps" }
 if {$mode eq "func" && abs($worst_difference) > 50.0} { lappend failures "port clock difference [format %.1f $worst_difference] ps" }
+foreach slack $enable_slack {
+  if {$slack eq "none"} {
+    lappend failures "no timed path from scan_en to one of the clocks"
+  } elseif {$slack < 0} {
+    lappend failures "scan_en $slack ps"
+  }
+}
 if {[llength $failures] > 0} {
   puts "FLAT FAIL $code $mode: [join $failures {, }]"
   exit 1
