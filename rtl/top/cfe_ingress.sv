@@ -98,10 +98,19 @@ module cfe_ingress (
   end
 
 `ifndef SYNTHESIS
+  // checked from the first reset on, since a random start state may hold any count until it arrives
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : open_check
-    assert property (@(posedge clk) disable iff (!rst_n) open[k] <= 4'd8);
-    assert property (@(posedge clk) disable iff (!rst_n) decided_q[k] |-> open[k] != 4'd0 || first_q[k]);
-    assert property (@(posedge clk) disable iff (!rst_n) closed |-> open[k] == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) open[k] <= 4'd8);
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) decided_q[k] |-> open[k] != 4'd0 || first_q[k]);
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) closed |-> open[k] == 4'd0);
   end
 `endif
 
