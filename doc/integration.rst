@@ -148,10 +148,11 @@ After reset:
 
 To reload a table, clear ``CTRL.run``, wait for ``STATUS.idle``, write the
 table and set ``CTRL.run`` again. A table write while run is set or the core
-is busy ends with ERROR and changes nothing. If idle does not rise within the
-time of one event, a link has lost a frame and started the event it owed:
-assert ``rst_n``, then write the tables and set ``CTRL.run`` (Chevrotain-CFE
-specification, section "Run and closing").
+is busy ends with ERROR and changes nothing. Idle rises within the time of a
+few events while the links keep sending, also after lost or split frames and
+resets in mid-traffic. It does not rise while a link that has stopped sending
+for good owes the other links' newest event; ``rst_n`` then clears the core
+(Chevrotain-CFE specification, section "Run and closing").
 
 Power
 -----

@@ -126,8 +126,8 @@ for a few cycles.
 A write of ``TBL_DATA_HI`` sends the 64-bit word ``{TBL_DATA_HI, TBL_DATA_LO}``
 to table address ``TBL_ADDR[10:0]`` of slice ``TBL_ADDR[14:11]``, or of every
 slice when bit 14 is set. The ``clk`` side accepts it only when ``run`` is clear
-and the core is idle, and once the ingress has closed (Chevrotain-CFE
-specification, section "Run and closing"). The transfer ends OKAY once every
+and the core is idle, and once the ingress has been closed for four ``clk``
+cycles (Chevrotain-CFE specification, section "Run and closing"). The transfer ends OKAY once every
 addressed slice has taken the word, and ``TBL_ADDR[10:0]`` then counts up by
 one. Otherwise it ends with ERROR, and nothing is written to the tables and
 nothing counts up. ``TBL_DATA_HI`` keeps the written value whether the
@@ -148,8 +148,8 @@ write)                              on it
 two merge requests on one root      both are served; the roots do not depend on order
 table write while an event runs     ERROR, nothing written (run set or core not idle)
 table write and the start of an     ERROR if the event started before the ingress
-owed event in the same cycles,      closed, and the event reads the old tables; else
-run clear                           OKAY, and the event starts after run is set and
+event in the same cycles, run       closed, and the event reads the old tables; else
+clear                               OKAY, and the event starts after run is set and
                                     reads the new tables
 table write during ``rst_n``        ERROR, or OKAY when the ``clk`` side had
                                     written the word and its answer had reached
@@ -163,11 +163,13 @@ table write during ``rst_n``        ERROR, or OKAY when the ``clk`` side had
 any access during ``hresetn``       none is possible; the bus is in reset
 ``hresetn`` during a table write    abandoned on the AHB side; the ``clk`` side writes
                                     the word if it had taken the request, else not
-``rst_n`` during a table write      the AHB side sees the core reset and ends the
-                                    transfer with ERROR; whether the word was written
-                                    is not defined
+``rst_n`` during a table write      as for a table write during ``rst_n``; after
+                                    ERROR, whether the word was written is not
+                                    defined
 ``out_ready`` low for a long time   the output holds; slices and links stall behind
                                     it; nothing is lost
 run cleared while links are skewed  every link finishes the newest event that any
-                                    link has started, then stops
+by events, or after split or lost   link has started, or one more after a dropped
+frames or ``rst_n`` in mid-traffic  event, and all stop after the same event by
+                                    tag; idle then rises
 ==================================  =================================================

@@ -108,6 +108,12 @@ significance lanes, and the ingress that closes before a table load (review
 finding F1.0-2). The slice keeps the outline below, its pins, their order and
 its memory places, since the seed rule adds only a few gates.
 
+Release 1.2 changes the RTL of both levels for the review findings F1.1-2 to
+F1.1-5 (slice port order, the closing rule, the energy range). Its slice
+netlist derives an outline one site column narrower, which would move the
+top's channels and grid, so the width is a setting of the flow, fixed at the
+frozen 175.392 um. The new netlist then starts at 51.8%.
+
 ==========================  =====================================================
 item                        value
 ==========================  =====================================================
@@ -375,7 +381,9 @@ replaced by the SDFH of the same drive and threshold. Both have only the
 inverted output, so the chains invert at every stage. No scan flop has an
 asynchronous reset, and the RTL uses synchronous resets throughout.
 ``scan_en`` drives every SE pin and the test enable of every clock gate, and
-placement builds its buffer tree.
+placement builds its buffer tree. It is held at 0 in functional mode and is a
+free input in shift, timed at the 10 ns period against ``clk`` and, at the
+top, against ``hclk``, each clock's launch only to its own registers.
 
 After the first global placement the chains are stitched by location. A slice
 has four chains. Its flops are split into four stripes from west to east, and

@@ -211,7 +211,8 @@ bits     field   update
 A new label's word starts at zero. While ``S`` is 0 every field is exact:
 ``|E| < 64 w``, so the energy sum stays below 64 x 2047 = 131,008 in
 magnitude, inside 18 bits, and ``X`` and ``Y`` stay below 31 x 2047. Beyond
-that range ``W``, ``X`` and ``Y`` clamp and ``E`` wraps. Since every update is
+that range ``W``, ``X`` and ``Y`` clamp and ``E`` wraps, so the record does
+not carry ``E`` of a saturated word (see Folding and records). Since every update is
 either a modular sum or a clamped sum of non-negative terms, the word does not
 depend on the order of the updates, in range or beyond it.
 
@@ -235,7 +236,8 @@ Slice record (``rec_data``, ``rec_last`` = 0):
 =======  ===============  ================================================
 bits     field            meaning
 =======  ===============  ================================================
-17:0     ``energy``       ``E`` of the folded word
+17:0     ``energy``       ``E`` of the folded word, or 131,071 when ``S``
+                          is set
 28:18    ``weight``       ``W``
 29       ``saturated``    ``S``
 37:30    ``col``          local column in eighths
@@ -244,6 +246,9 @@ bits     field            meaning
 53       ``provisional``  the root was opened as a provisional cluster
 63:54    zero
 =======  ===============  ================================================
+
+The energy of a saturated record is not known, since its sum may have
+wrapped, and it reads 131,071, the largest 18-bit value.
 
 Because seeds are opened before any provisional cluster, a set that holds a
 seeded label has a seeded root. A record is therefore provisional exactly when
@@ -332,48 +337,47 @@ Run and closing
 
 The run bit (register ``CTRL``) lives in the ``clk`` domain and is cleared
 only by ``rst_n`` or a write. While it is set every link starts events freely.
-While it is clear, a link at an event boundary starts a new event only if it
-has started fewer events than the link that has started most since the last
-reset. Clearing run therefore lets every link continue through the newest
-event that any link has started, and then closes all of them after the same
-event. The links are never more than three events apart, since each slice
-holds at most two events and the top waits for all slices.
+
+A link holds an event from its start until the tag check (see Event close and
+tags) pairs it with the other links' events or drops it. The tag check decides
+the heads of all eight links in one step. While run is clear, a link at an
+event boundary starts its waiting event only when it holds no event and some
+other link holds one, because the tag check cannot decide that other link's
+event without an event of this link. A clear therefore lets the links finish
+the newest event that any link has started, and then they all stop after the
+same event by tag. This holds after any sequence of resets, split or lost
+frames and dropped events, since the rule follows the events that the tag check
+pairs and not a count of starts. A dropped event can make the links run one
+event further, for example when one link holds the second part of a split
+event: the others start their next event for it, and it is then dropped. While
+the links keep sending, they stop within the time of as many events as the
+newest link is ahead of the oldest, seven at most.
 
 The core is idle when no link is inside an event and no slice, band stage or
 top unit holds any part of an event. ``STATUS.idle`` is that signal
 synchronized to ``hclk``.
 
-Once the core is idle with run clear, the ingress closes. A closed ingress
-starts no event on any link until run is set again. A link that has started
-fewer events than the leader owes an event, which it could still start with
-run clear. On the close it gives that event up, and the counts of started
-events are cleared. Its event waits at the link until run is set and then starts as a new event. If the
-other links have already sent that event, the tag check drops it as the older
-one and flags a mismatch on the next processed event (see Event close and
-tags).
+Ready is decided two ``clk`` cycles ahead of a start, so ``ing_ready`` can
+still be high at an event boundary, and a start be taken, in the cycle in which
+the run bit clears in the ``clk`` domain and in the cycle after it. Such a
+start counts like any other: the link holds the event, and the other links
+start the same event. The ingress closes two cycles after the core is idle,
+run is clear and no link shows ``ing_ready`` high at an event boundary, all in
+one cycle. A closed ingress starts no event on any link until run is set
+again.
 
-A table word is taken only while the ingress is closed, the core is idle and
-run is clear. Every other table write ends with ERROR and writes nothing, also
-one that comes in the few cycles between idle and the close. No event
-therefore ever reads a table that is being loaded. When a link starts an owed
-event in the same cycles as a table write, either the event started before
-the close, and the write ends with ERROR and the event reads the old tables,
-or the ingress closed first, and the write ends OKAY and the event starts only
-after run is set, with the new tables.
+A table word is taken only after the ingress has been closed for four cycles,
+while the core is idle and run is clear. Every other table write ends with
+ERROR and writes nothing. No event therefore ever reads a table that is being
+loaded. When a link starts an event in the same cycles as a table write,
+either the event started before the close, and the write ends with ERROR and
+the event reads the old tables, or the ingress closed first, and the write
+ends OKAY and the event starts only after run is set, with the new tables.
 
-A link that starts its owed event before the ingress closes keeps the core
-busy, because the event waits in the top for its partners on the other links,
-and these start no event while run is clear. Software that loads tables
-clears run and waits for ``STATUS.idle``. If idle does not rise within the
-time the links need for one event, software asserts ``rst_n``, which clears
-the counts of started events, and loads the tables after the reset. Setting
-run until the other links have sent their next event and clearing it again
-recovers only when the link that owed the event has nothing more to send at
-that time. A link that lost a frame and keeps sending carries the tag of the
-others' next event in each of its events, so at every run clear its newest
-event waits for partners that start nothing, and idle does not rise until
-``rst_n``. A link that never sends the event it owes needs nothing of the
-kind, since the ingress closes without it.
+Software that loads tables clears run, waits for ``STATUS.idle``, writes the
+tables and sets run again. A link that has stopped sending for good while
+another link holds an event keeps the core busy, since that event waits in
+the top for its partner. Only ``rst_n`` recovers from that.
 
 Event close and tags
 ~~~~~~~~~~~~~~~~~~~~
@@ -461,9 +465,12 @@ slot, seeded or not, in the order of its first record. When every slot is taken,
 groups pass on as clusters of their own, as if they had joined nothing, and
 set the group-overflow flag.
 
-The cluster of a group combines its records: the energy is the sum of their
-energies modulo 2^20, the weight the sum of their weights, and the saturation
-flag the OR of theirs. The weight field saturates at 16383, since a group can
+The cluster of a group combines its records: the energy is the exact sum of
+their energy fields, the weight the sum of their weights, and the saturation
+flag the OR of theirs. A cluster with a saturated record has no known energy
+and reads 524,287, the largest value of the field, whatever its group. An exact
+sum outside -524,288 to 524,287 is clamped to the nearer end of that range and
+sets the saturation flag. The weight field saturates at 16383, since a group can
 hold several records of one slice. The positions below are divided by the
 exact weight sum. The
 position is taken in sector coordinates, in eighths:
@@ -478,11 +485,12 @@ Output cluster record (``out_data``, ``out_last`` = 0):
 =======  ===============  ================================================
 bits     field            meaning
 =======  ===============  ================================================
-19:0     ``energy``       sum of energies, two's complement, modulo 2^20
+19:0     ``energy``       sum of energies, two's complement, clamped;
+                          524,287 when ``saturated`` comes from a record
 33:20    ``weight``       sum of weights, saturating at 16383
 43:34    ``col``          sector column in eighths, 0 to 1023
 52:44    ``row``          sector row in eighths, 0 to 511
-53       ``saturated``    some part was saturated
+53       ``saturated``    some record was saturated or the energy clamped
 56:54    ``slice``        slice of the key
 63:57    ``label``        label of the key
 =======  ===============  ================================================
@@ -496,6 +504,11 @@ below and sends them in that order:
 - higher energy first (the 20-bit field, signed);
 - then lower key slice;
 - then lower key label.
+
+No cluster energy wraps, so among clusters of exact energy none ranks below
+one of smaller energy. A cluster with a saturated record ranks with the
+largest energy, whatever its true energy, since that is not known, and
+clusters that share a clamped value rank by key.
 
 Keys are unique within an event, so the order is total and does not depend on
 the order of arrival.
