@@ -36,6 +36,9 @@ S19                                 final         +42.5      0        +11.5    0
 S20  release 1.1: seed rule,        place         +42.9      0        --       --        --    --        37,385
 S20  spares                         groute        +28.6      0        +10.6    0         --    6,137     39,176
 S20                                 final         +34.1      0        +10.5    0         0     6,137     39,176
+S21  release 1.2: port order,       place         +40.5      0        --       --        --    --        37,400
+S21  saturated record, scan_en      groute        +24.5      0        +10.3    1         --    6,108     38,986
+S21  free in shift, outline kept    final         +30.4      0        +12.7    1         0     6,148     39,473
 ===  =============================  ============  =========  =======  =======  ========  ====  ========  ======
 
 Top
@@ -92,6 +95,9 @@ T28  release 1.1: T27's scan,       place         -34.2      -111       --      
 T28  spares, closing ingress, S20   groute        +4.4       0          +4.1     48        --     10,218    56,320
 T28                                 final         +12.4      0          +9.2     48        0      10,233    56,721
 T29  scan behind the slices         final         +13.4      0          +10.5    45        0      10,229    56,702
+T30  release 1.2 on S21: closing    place         -0.1       -0.1       --       --        --     --        48,602
+T30  rule, group energy clamp,      groute        +12.9      0          +6.5     62        --     10,379    57,462
+T30  scan_en free in shift          final         +12.6      0          +6.6     62        0      10,409    57,865
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design

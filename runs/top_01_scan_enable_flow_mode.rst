@@ -17,9 +17,12 @@ first repair behind the clock tree spent itself there. The worst path:
 19,150 endpoints failed, almost all of them SE pins, and after its passes the
 repair still left -384.8 ps and 13,832 endpoints.
 
-Sign-off times ``scan_en`` only as a constant (functional mode) or at the
-10 ns shift period, so the 1 GHz reading is an artefact of the layout's own
-mode. The run was stopped in its clock tree stage.
+``scan_en`` moves only in shift, at the 10 ns period, so the 1 GHz reading
+is an artefact of the layout's own mode. The run was stopped in its clock
+tree stage. Note that the sign-off modes of this release held ``scan_en`` as a
+constant in both modes (0 in functional mode, 1 in shift), so no mode timed
+its tree; release 1.2 leaves it free in shift against both clocks (run
+record "Release 1.2: layouts S21 and T30").
 
 Fix: in the layout's mode alone, the top's constraints give paths from
 ``scan_en`` ten core periods for setup (and nine for hold), as in shift.
