@@ -6,7 +6,17 @@
   localparam int PORT_STALL = 120;
   localparam int PORT_LEFT = 4;
 
-  logic        port_rst_n = 1'b0;
+  // the stand-alone slice follows the core reset, registered on clk as the band does, and the
+  // order run adds a reset of its own
+  logic        port_core_rst_n = 1'b0;
+  logic        port_run_rst_n = 1'b1;
+  logic        port_rst_n;
+
+  always @(posedge clk) begin
+    port_core_rst_n <= rst_n;
+  end
+
+  assign port_rst_n = port_core_rst_n && port_run_rst_n;
   logic [63:0] port_cin_data = '0;
   logic        port_cin_valid = 1'b0;
   logic        port_cin_last = 1'b0;
@@ -240,9 +250,9 @@
     port_stall_played = 1'b0;
     port_event_count = PORT_EVENTS;
 
-    port_rst_n = 1'b0;
+    port_run_rst_n = 1'b0;
     core_cycles(8);
-    port_rst_n = 1'b1;
+    port_run_rst_n = 1'b1;
     start = cycle;
     while (port_bnd_event < PORT_EVENTS || port_rec_event < PORT_EVENTS) begin
       if (cycle - start > 20000) begin
@@ -260,7 +270,6 @@
             $sformatf("stand-alone slice event %0d: %0d boundary labels, %0d edge cells set", e, port_labels_seen[e], port_labels[e]));
     end
     check(port_violations == 0, $sformatf("stand-alone slice: %0d faults at the ports", port_violations));
-    port_rst_n = 1'b0;
   endtask
 
   // the output of case energy_range, judged apart from its expected stream
