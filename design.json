@@ -35,15 +35,16 @@
     "files": [
       "tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "plusargs": [
       "+test=workload",
       "+test=full,accum",
-      "+test=empty,edges",
-      "+test=framing",
+      "+test=empty,edges,framing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",
@@ -51,7 +52,8 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=directed",
-      "+test=seed_grown,seed_negative,seed_edge"
+      "+test=seed_grown,seed_negative,seed_edge",
+      "+test=closing"
     ]
   },
   "spec": "doc/specification.rst",

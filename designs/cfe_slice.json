@@ -23,7 +23,9 @@
       "rtl/top/*.sv",
       "tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -31,8 +33,7 @@
     "plusargs": [
       "+test=workload",
       "+test=full,accum",
-      "+test=empty,edges",
-      "+test=framing",
+      "+test=empty,edges,framing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",
@@ -40,7 +41,8 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=directed",
-      "+test=seed_grown,seed_negative,seed_edge"
+      "+test=seed_grown,seed_negative,seed_edge",
+      "+test=closing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,7 +23,9 @@
       "build/eco/design/rtl/top/*.sv",
       "build/eco/design/tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/design/tb"
+    ],
     "data": [
       "tests/cases"
     ],

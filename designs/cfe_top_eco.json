@@ -35,7 +35,9 @@
     "files": [
       "build/eco/design/tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/design/tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -1,3 +1,4 @@
++incdir+tb
 tb/models/ICGx1_ASAP7_75t_R.sv
 tb/models/fakeram7_256x32.sv
 tb/models/fakeram_256x64.sv

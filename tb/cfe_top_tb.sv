@@ -1018,10 +1018,13 @@ module cfe_top_tb;
       "reset_both": test_reset_both();
       "directed": test_directed();
       "table_race": test_table_race();
+      "closing": test_closing();
       default: test_cases(test_name);
     endcase
     finish_bench();
   end
+
+  `include "cfe_closing_tests.svh"
 
   // a comma-separated list of case names
   task automatic test_cases(input string names);
