@@ -1219,7 +1219,7 @@ module cfe_top_tb;
     // an owed event against the run clear and a table write, every second offset, so that
     // the first two rounds end with ERROR and play both recoveries
     next_case();
-    table_race(7, 29, 2);
+    table_race(0, 22, 2);
   endtask
 
   // The first event processed after a core reset is the newest one that any link starts.
@@ -1837,9 +1837,10 @@ module cfe_top_tb;
   // and link 3 is let go at one offset a round from the clear. Where the write ends with
   // ERROR because event D started, software recovers and repeats the write. In even rounds
   // run is set until the other links have sent D, with link 3 held after D, and cleared
-  // again. In odd rounds link 3 also sends event E while run is set. E then waits in the top
-  // for partners that start nothing, idle must stay low, and only rst_n recovers. Event E,
-  // a second cell event of link 3, then reads the table that the round leaves in place.
+  // again. Event E, a second cell event of link 3, then reads the table that the round leaves
+  // in place. In odd rounds link 3 also sends E while run is set, and the other links send
+  // their E only once run is cleared again. They must start it to meet link 3's, so that idle
+  // rises and the write ends OKAY without rst_n, and rst_n then follows as a second recovery.
   localparam int RACE_LINK = 3;
   localparam int RACE_CELL = 37;
   localparam logic [15:0] RACE_ENERGY = 16'h0400;
@@ -1920,6 +1921,7 @@ module cfe_top_tb;
       int reads;
       bit started;
       bit written;
+      bit sent_e;
       logic [31:0] value;
       tag = 4'(5 * round);
       offset = first_offset + round * step;
@@ -1958,6 +1960,7 @@ module cfe_top_tb;
       if (resp == RESP_OKAY) expect_status(tag + 4'd3, 1'b0, 1'b0, 1'b0);
       else expect_cell_cluster(tag + 4'd3, RACE_LINK, RACE_CELL, RACE_ENERGY);
       written = resp == RESP_OKAY;
+      sent_e = 1'b0;
 
       // a started event D holds the core busy, so software recovers and writes again
       if (!written && started) begin
@@ -1992,39 +1995,49 @@ module cfe_top_tb;
                    cycle, round, reads, cycle - start);
           table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after the recovery", round));
         end else begin
-          // core reset
-          // an empty core shows idle 6 clk cycles after the clear, far inside 1000 hclk cycles (2002 clk)
+          // the others' event E after the clear, paired with link 3's, which read the old table
+          expect_cell_cluster(tag + 4'd4, RACE_LINK, RACE_CELL, RACE_ENERGY);
+          for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 5);
           start = hcycle;
-          reads = 0;
-          while (hcycle - start < 1000) begin
-            read_okay(ADDR_STATUS, value, "STATUS while event E waits");
-            reads++;
-            if (value[0]) begin
-              fail($sformatf("race round %0d: STATUS reads %08h %0d hclk cycles after the recovery's run clear, with event E sent on link %0d only",
-                             round, value, hcycle - start, RACE_LINK));
-              break;
+          forever begin
+            read_okay(ADDR_STATUS, value, "STATUS while event E goes through");
+            if (value[0]) break;
+            if (hcycle - start > 2000) begin
+              fatal($sformatf("hclk cycle %0d: race round %0d: STATUS.idle still 0 %0d hclk cycles after the other links were let go with event E, run clear (links at %0d %0d %0d %0d %0d %0d %0d %0d)",
+                              hcycle, round, hcycle - start, link_pos[0], link_pos[1], link_pos[2], link_pos[3],
+                              link_pos[4], link_pos[5], link_pos[6], link_pos[7]));
             end
+            bus_cycles(4);
           end
+          for (int k = 0; k < LINKS; k++) begin
+            check(link_pos[k] == round_start(k, round, 5),
+                  $sformatf("race round %0d: link %0d at word %0d once idle, expected %0d (end of event E)",
+                            round, k, link_pos[k], round_start(k, round, 5)));
+          end
+          check(exp_pos == exp_len, $sformatf("race round %0d: output at word %0d of %0d once idle", round, exp_pos, exp_len));
+          table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after event E, no rst_n", round));
+          $display("cycle %0d: round %0d, idle %0d hclk cycles after the other links were let go with event E, table write OKAY",
+                   cycle, round, hcycle - start);
+
+          // core reset
           next_case();
           rx_mode = RX_CHECK;
           table_write(select, noise_addr, empty_word, RESP_OKAY, $sformatf("race round %0d: table write after rst_n", round));
-          $display("cycle %0d: round %0d, idle low over %0d STATUS reads after the recovery's run clear, table write OKAY after rst_n",
-                   cycle, round, reads);
-
-          // rst_n dropped event E of link 3, which sends it again to meet the other links' E
-          link_pos[RACE_LINK] = round_start(RACE_LINK, round, 4);
+          sent_e = 1'b1;
         end
         written = 1'b1;
       end
 
-      // event E, with event D unless the recovery sent it
-      if (written) expect_status(tag + 4'd4, 1'b0, 1'b0, 1'b0);
-      else expect_cell_cluster(tag + 4'd4, RACE_LINK, RACE_CELL, RACE_ENERGY);
-      set_run(1'b1);
-      for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 5);
-      wait_output(exp_len, 6000, $sformatf("race round %0d, events D and E", round));
+      // event E, with event D unless the recovery sent them
+      if (!sent_e) begin
+        if (written) expect_status(tag + 4'd4, 1'b0, 1'b0, 1'b0);
+        else expect_cell_cluster(tag + 4'd4, RACE_LINK, RACE_CELL, RACE_ENERGY);
+        set_run(1'b1);
+        for (int k = 0; k < LINKS; k++) link_stop[k] = round_start(k, round, 5);
+        wait_output(exp_len, 6000, $sformatf("race round %0d, events D and E", round));
+      end
 
-      // rst_n brings every link to the same count for the next round
+      // every round starts from rst_n
       next_case();
       if (written) table_write(select, noise_addr, seed_word, RESP_OKAY, "seed noise word again");
     end
