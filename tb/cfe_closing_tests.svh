@@ -57,16 +57,6 @@
     if (resp == RESP_OKAY) shadow_store(4'd0, 11'h010, 64'h0);
   endtask
 
-  task automatic close_check_quiet(input string what);
-    int held [LINKS];
-    for (int k = 0; k < LINKS; k++) held[k] = link_pos[k];
-    core_cycles(CLOSE_QUIET);
-    for (int k = 0; k < LINKS; k++) begin
-      check(link_pos[k] == held[k], $sformatf("cycle %0d: %s: link %0d took words %0d to %0d with the ingress closed",
-                                                cycle, what, k, held[k], link_pos[k] - 1));
-    end
-  endtask
-
   // rst_n with the links' words withdrawn, since a part that did not close leaves words waiting
   task automatic close_recover();
     rx_mode = RX_IGNORE;
@@ -108,7 +98,9 @@
     end
     check(exp_pos > 0 && exp_mem[exp_pos - 1][64] && exp_mem[exp_pos - 1][3:0] == tag,
           $sformatf("%s: output at word %0d of %0d when the links stopped after tag %0d", what, exp_pos, exp_len, tag));
-    close_check_quiet(what);
+
+    // the table monitor fails any start in this stretch
+    core_cycles(CLOSE_QUIET);
     $display("cycle %0d: %s: idle %0d hclk cycles after the run clear, every link after tag %0d (%s), table write OKAY",
              cycle, what, waited, tag, close_positions());
     closed = 1'b1;
@@ -137,91 +129,103 @@
 
   // One link L shows its next event at a given clk edge after the address phase of the run
   // clear, and the other links show the same event 40 cycles later. L's start either counts,
-  // and the others follow it, or it is refused; idle must rise either way.
-  task automatic close_start_sweep(input int first_offset, input int last_offset);
+  // and the others follow it, or it is refused; idle must rise either way. In a late round L
+  // shows its event only after the clear has ended, when no other link holds one, so it must
+  // be refused.
+  task automatic close_start_round(input int round, input int offset, input bit late);
+    int first_link;
+    int id;
+    int resp;
+    int waited;
+    bit risen;
+    bit started;
+    real phase;
+    string what;
+    logic [31:0] value;
+    first_link = offset % LINKS;
+    what = late ? $sformatf("late start, %0d cycles after the run clear ended, link %0d", offset, first_link)
+                : $sformatf("start sweep, offset %0d, link %0d", offset, first_link);
+    wait_status(0, 1'b1, 2000, {what, ": idle with run set"});
+
+    // run clear, its address phase on the next hclk edge and away from the clk edges
+    do begin
+      @(bus_tick);
+      close_release_after = close_hclk_rise + hclk_period;
+      phase = close_release_after / clk_period - $rtoi(close_release_after / clk_period);
+    end while (phase < 0.25 || phase > 0.75);
+    close_release_count = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      close_release_edge[k] = k == first_link ? offset : offset + CLOSE_PARTNER_DELAY;
+      close_release_stop[k] = event_start(k, round + 1);
+    end
+    close_release_armed = !late;
+    id = ahb_send(1'b1, ADDR_CTRL, 32'h0);
+    ahb_wait(id, resp, value);
+    check(resp == RESP_OKAY, $sformatf("%s: run clear ended %s", what, resp_text(resp)));
+    if (late) begin
+      close_release_after = $realtime;
+      close_release_armed = 1'b1;
+    end
+    while (close_release_count <= offset + CLOSE_PARTNER_DELAY) @(core_tick);
+    close_release_armed = 1'b0;
+
+    close_wait_idle(risen, waited);
+    started = link_pos[first_link] > event_start(first_link, round);
+    close_table_write(resp);
+    if (!risen || resp != RESP_OKAY) begin
+      fail($sformatf("cycle %0d: %s, hclk edge at %0.3f of the clk cycle: event %0s, STATUS.idle %0s after %0d hclk cycles, table write ended %s (%s)",
+                     cycle, what, phase, started ? "started" : "not started", risen ? "rose" : "still 0", waited,
+                     resp_text(resp), close_positions()));
+      close_recover();
+      for (int k = 0; k < LINKS; k++) begin
+        link_pos[k] = event_start(k, round);
+        link_stop[k] = event_start(k, round + 1);
+      end
+      rx_buffer.delete();
+      resync_event = round;
+      resync_content = 1'b1;
+      resync_skip_limit = 0;
+      resync_skipped = 0;
+      rx_mode = RX_RESYNC;
+      set_run(1'b1);
+      wait_output(exp_event_start[round + 1], 4000, {what, ": after rst_n"});
+      return;
+    end
+
+    // every link took the event, or none did
+    for (int k = 0; k < LINKS; k++) begin
+      check(link_pos[k] == event_start(k, started ? round + 1 : round),
+            $sformatf("%s: link %0d at word %0d with the event %0s on link %0d", what, k, link_pos[k],
+                      started ? "started" : "refused", first_link));
+    end
+    check(exp_pos == exp_event_start[started ? round + 1 : round],
+          $sformatf("%s: output at word %0d once idle, event %0s", what, exp_pos, started ? "started" : "refused"));
+    check(!late || !started, $sformatf("%s: the event started with run clear and no other link holding one", what));
+
+    // the table monitor fails any start in this stretch, since the ingress stays closed
+    core_cycles(CLOSE_QUIET);
+    $display("cycle %0d: %s, hclk edge at %0.3f of the clk cycle: event %0s, idle %0d hclk cycles after the clear, table write OKAY",
+             cycle, what, phase, started ? "started, partners followed" : "refused", waited);
+
+    set_run(1'b1);
+    wait_output(exp_event_start[round + 1], 4000, what);
+  endtask
+
+  task automatic close_start_sweep(input int first_offset, input int last_offset, input int late_offset);
     int rounds;
     rounds = last_offset - first_offset + 1;
     clear_streams();
-    for (int e = 0; e < rounds; e++) begin
+    for (int e = 0; e <= rounds; e++) begin
       for (int k = 0; k < LINKS; k++) append_event(k, 4'(e + 1), 256, 255);
       expect_status(4'(e + 1), 1'b0, 1'b0, 1'b0);
     end
     index_streams();
     start_streams(0);
     set_run(1'b1);
-
     for (int round = 0; round < rounds; round++) begin
-      int offset;
-      int first_link;
-      int id;
-      int resp;
-      int waited;
-      bit risen;
-      bit started;
-      real phase;
-      string what;
-      logic [31:0] value;
-      offset = first_offset + round;
-      first_link = offset % LINKS;
-      what = $sformatf("start sweep, offset %0d, link %0d", offset, first_link);
-      wait_status(0, 1'b1, 2000, {what, ": idle with run set"});
-
-      // run clear, its address phase on the next hclk edge and away from the clk edges
-      do begin
-        @(bus_tick);
-        close_release_after = close_hclk_rise + hclk_period;
-        phase = close_release_after / clk_period - $rtoi(close_release_after / clk_period);
-      end while (phase < 0.25 || phase > 0.75);
-      close_release_count = 0;
-      for (int k = 0; k < LINKS; k++) begin
-        close_release_edge[k] = k == first_link ? offset : offset + CLOSE_PARTNER_DELAY;
-        close_release_stop[k] = event_start(k, round + 1);
-      end
-      close_release_armed = 1'b1;
-      id = ahb_send(1'b1, ADDR_CTRL, 32'h0);
-      ahb_wait(id, resp, value);
-      check(resp == RESP_OKAY, $sformatf("%s: run clear ended %s", what, resp_text(resp)));
-      while (close_release_count <= offset + CLOSE_PARTNER_DELAY) @(core_tick);
-      close_release_armed = 1'b0;
-
-      close_wait_idle(risen, waited);
-      started = link_pos[first_link] > event_start(first_link, round);
-      close_table_write(resp);
-      if (!risen || resp != RESP_OKAY) begin
-        fail($sformatf("cycle %0d: %s, hclk edge at %0.3f of the clk cycle: event %0s, STATUS.idle %0s after %0d hclk cycles, table write ended %s (%s)",
-                       cycle, what, phase, started ? "started" : "not started", risen ? "rose" : "still 0", waited,
-                       resp_text(resp), close_positions()));
-        close_recover();
-        for (int k = 0; k < LINKS; k++) begin
-          link_pos[k] = event_start(k, round);
-          link_stop[k] = event_start(k, round + 1);
-        end
-        rx_buffer.delete();
-        resync_event = round;
-        resync_content = 1'b1;
-        resync_skip_limit = 0;
-        resync_skipped = 0;
-        rx_mode = RX_RESYNC;
-        set_run(1'b1);
-        wait_output(exp_event_start[round + 1], 4000, {what, ": after rst_n"});
-        continue;
-      end
-
-      // every link took the event, or none did
-      for (int k = 0; k < LINKS; k++) begin
-        check(link_pos[k] == event_start(k, started ? round + 1 : round),
-              $sformatf("%s: link %0d at word %0d with the event %0s on link %0d", what, k, link_pos[k],
-                        started ? "started" : "refused", first_link));
-      end
-      check(exp_pos == exp_event_start[started ? round + 1 : round],
-            $sformatf("%s: output at word %0d once idle, event %0s", what, exp_pos, started ? "started" : "refused"));
-      close_check_quiet(what);
-      $display("cycle %0d: %s, hclk edge at %0.3f of the clk cycle: event %0s, idle %0d hclk cycles after the clear, table write OKAY",
-               cycle, what, phase, started ? "started, partners followed" : "refused", waited);
-
-      set_run(1'b1);
-      wait_output(exp_event_start[round + 1], 4000, what);
+      close_start_round(round, first_offset + round, 1'b0);
     end
+    close_start_round(rounds, late_offset, 1'b1);
     finish_stream("start sweep");
     set_run(1'b0);
   endtask
@@ -327,7 +331,7 @@
   endtask
 
   task automatic test_closing();
-    close_start_sweep(0, 12);
+    close_start_sweep(0, 12, 20);
     close_reset_ahead(1'b0);
     close_reset_ahead(1'b1);
     close_split_event();
