@@ -35,7 +35,9 @@
     "files": [
       "tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -43,7 +45,7 @@
       "+test=workload",
       "+test=full,accum",
       "+test=empty,edges,slice_order",
-      "+test=framing",
+      "+test=framing,closing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",

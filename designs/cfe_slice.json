@@ -23,7 +23,9 @@
       "rtl/top/*.sv",
       "tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -32,7 +34,7 @@
       "+test=workload",
       "+test=full,accum",
       "+test=empty,edges,slice_order",
-      "+test=framing",
+      "+test=framing,closing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",

@@ -23,7 +23,9 @@
       "build/eco/design/rtl/top/*.sv",
       "build/eco/design/tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/design/tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -31,8 +33,8 @@
     "plusargs": [
       "+test=workload",
       "+test=full,accum",
-      "+test=empty,edges",
-      "+test=framing",
+      "+test=empty,edges,slice_order",
+      "+test=framing,closing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",
@@ -40,7 +42,7 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=directed",
-      "+test=seed_grown,seed_negative,seed_edge"
+      "+test=seed_grown,seed_negative,seed_edge,energy_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,15 +35,17 @@
     "files": [
       "build/eco/design/tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/design/tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "plusargs": [
       "+test=workload",
       "+test=full,accum",
-      "+test=empty,edges",
-      "+test=framing",
+      "+test=empty,edges,slice_order",
+      "+test=framing,closing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",
@@ -51,7 +53,7 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=directed",
-      "+test=seed_grown,seed_negative,seed_edge"
+      "+test=seed_grown,seed_negative,seed_edge,energy_range"
     ]
   },
   "spec": "doc/specification.rst",
