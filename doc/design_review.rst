@@ -233,8 +233,9 @@ of release 1.0.
 Findings on release 1.1
 -----------------------
 
-This case was found in the specification of release 1.1 by a testbench
-variant of the table-load rounds.
+F1.1-1 was found in the specification of release 1.1 by a testbench variant
+of the table-load rounds, and F1.1-2 to F1.1-6 at the ports and in the
+constraints of release 1.1. All are mended in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +248,131 @@ variant of the table-load rounds.
      - Covered by
    * - F1.1-1
      - Software recovery of a table load. Link 3 has lost a frame and started
-       the event it owed before the ingress closed, so idle stays low. The
-       specified recovery set run until the other links had sent their next
-       event and cleared it again. With link 3 still sending, its newest
-       event carries the others' next tag and waits for partners at every run
-       clear, so idle never rose (2,000 ``hclk`` cycles in the variant).
+       the event it owed before the ingress closed, so idle stays low. With
+       link 3 still sending, its newest event carries the others' next tag
+       and waits for partners at every run clear, so idle never rose (2,000
+       ``hclk`` cycles in the variant), and only ``rst_n`` recovered.
      - medium
-     - Specification, Run and closing: software asserts ``rst_n``, which
-       clears the counts of started events, and loads the tables after it.
-       The run toggle recovers only when the link that owed the event has
-       nothing more to send. The RTL is unchanged.
-     - Testbench ``table_race`` rounds that end with ERROR: even rounds play
-       the run toggle with link 3 quiet, and idle must rise; odd rounds let
-       link 3 send on, idle must stay low for 1,000 ``hclk`` cycles, and
-       after ``rst_n`` the write must end OKAY and the next event read the
-       new table. The ``tables`` run of the bench holds one round of each.
+     - The closing rule follows the events that the tag check pairs or
+       drops (specification, Run and closing). A plain run clear after the
+       lost frame reaches idle, with no recovery step.
+     - Testbench run ``tables``: in the ``table_race`` rounds that end with
+       ERROR, link 3 sends its event with run set and the others only after
+       run is cleared again; idle must rise within 2,000 ``hclk`` cycles and
+       the write end OKAY without ``rst_n``, and ``rst_n`` follows as a
+       second recovery. Run ``closing``: a lost event and a plain run
+       clear.
+   * - F1.1-2
+     - Slice port order. ``bnd_ready`` low from before an event of 256 zero
+       words, ``rec_ready`` high. The record status word left before the
+       boundary status word, and the flag that holds records back stayed set
+       into the next event, so every later event whose boundary port stalled
+       near its end sent records before the rest of its boundary stream.
+     - medium
+     - The record status word waits for the boundary status word of its
+       event, as the records do.
+     - Testbench run ``slice_order``: a stand-alone slice at its own ports
+       under a port-order monitor, ``bnd_ready`` held low over a zero event
+       and dropped four words before the end of six edge events. It fails on
+       release 1.1 at all seven events.
+   * - F1.1-3
+     - A link start granted just before a run clear takes effect was taken
+       after the ingress had closed, raised no count on the other links, and
+       its event waited in the top for partners that could not start: idle
+       stayed low and table writes ended with ERROR.
+     - high
+     - The ingress closes only when no link shows ready at an event
+       boundary, so such a start is taken first and counts, and the other
+       links start the same event.
+     - Testbench run ``closing``: one link's first word swept over ``clk``
+       cycles 0 to 12 after the address phase of the run clear, the other
+       links 40 cycles behind. Idle must rise, a table write end OKAY, no
+       word be taken while closed and the output be right, whether the start
+       counted or was refused; a late round must be refused.
+   * - F1.1-4
+     - After ``rst_n`` in mid-traffic, a framing split or a lost frame, the
+       counts of started events no longer followed the events that the tag
+       check pairs, since it drops events without telling the ingress. At
+       every later run clear a link that looked behind started an event whose
+       partners were gone, and idle never rose.
+     - high
+     - A link holds an event from its start until the tag check pairs or
+       drops it, and the tag check reports every decision to the ingress.
+       With run clear a link starts only while it holds none and another link
+       holds one.
+     - Testbench run ``closing``: run clears with the links sending after
+       ``rst_n`` with link 0 an event ahead (whole and in part), after an
+       event split by a second last flag, and after a lost event, plainly and
+       with ``rst_n`` after the next event. Each clear must reach idle within
+       5,000 ``hclk`` cycles with every link after the same event by tag.
+   * - F1.1-5
+     - Energy range. A seven-cell cluster of 32,767 counts a cell gave a
+       saturated record whose 18-bit energy wrapped negative, and a group of
+       597,905 counts wrapped in 20 bits, so the most energetic cluster of
+       each event ranked last and was cut.
+     - high
+     - A saturated slice record reads 131,071. The top sums group energies
+       exactly and clamps them to the 20-bit field with the saturated flag,
+       and a cluster with a saturated record reads 524,287.
+     - Case ``energy_range`` (the two events above) in the bench, with the
+       bench's own check of each event's first cluster; it fails on release
+       1.1. Model tests of the clamp and the order.
+   * - F1.1-6
+     - ``scan_en`` was held by case analysis in both sign-off modes and in
+       flat timing, so its tree was timed in no mode, and only against
+       ``clk``.
+     - medium
+     - In shift mode ``scan_en`` is a free input at the 10 ns period, timed
+       against ``clk`` and ``hclk``, each launch only to its own clock's
+       registers.
+     - Sign-off of both levels in shift mode, and flat timing at SS and FF,
+       which reports the ``scan_en`` paths to each clock and fails when one
+       is missing or unmet.
+
+Findings on release 1.2
+-----------------------
+
+These cases were found by a review of the revised closing and energy rules
+against the specification and the RTL of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1.2-1
+     - A saturated record first read 131,071 at the top too, below an exact
+       group of 200,000, and a saturated cluster of negative true energy
+       ranked above exact ones of smaller value.
+     - medium
+     - A cluster with a saturated record reads 524,287 and ranks first. Its
+       true energy is not known, and the specification says so.
+     - Model test of the order (saturated cluster above an exact group of
+       200,000).
+   * - F1.2-2
+     - Link 3 splits event 0, and the other seven links then lose events 1
+       to 7. The heads are 0 and 8 apart, neither older, and the events are
+       processed together with the mismatch flag from then on. The reference
+       model stops on tags more than seven apart.
+     - low
+     - None. It needs seven links to lose seven events each while one link
+       splits a frame. The specification bounds the loss on a link.
+     - Not covered.
+   * - F1.2-3
+     - A group of 129 nodes or more, each with a weight of 2,047, overflows
+       the boundary merge's 18-bit weight sum, so its position is wrong.
+     - low
+     - None. Each node needs a stored boundary label of a saturated
+       cluster, and a group that large is not met at 10% occupancy.
+     - Not covered.
+   * - F1.2-4
+     - After a dropped event the drain can run one event past the newest
+       started one, which the specification did not say.
+     - low
+     - Specification, Run and closing, and the interface's conflict table
+       say so.
+     - Not covered by a test of its own.
