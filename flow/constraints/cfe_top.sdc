@@ -10,7 +10,13 @@ set shift [expr {$mode eq "shift"}]
 
 # clocks
 create_clock -name clk -period [expr {$shift ? 10000 : 1000}] [get_ports clk]
-create_clock -name hclk -period [expr {$shift ? 10000 : 2000}] [get_ports hclk]
+# in shift the tester drives both clocks from one source, so hclk is timed in phase with clk, and scan_en and
+# the capture paths between the domains are timed at the shift period like any other
+if {$shift} {
+  create_generated_clock -name hclk -source [get_ports clk] -divide_by 1 [get_ports hclk]
+} else {
+  create_clock -name hclk -period 2000 [get_ports hclk]
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -74,15 +80,17 @@ set_output_delay {*}$core -max $budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max $budget [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
-# scan_en drives the hclk registers too, so it is also timed against hclk; each clock's launch of it is timed
-# only to that clock's own registers, since it is one tester input held for a whole shift period, not a
-# crossing between the clocks
-set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_output_delay {*}$fabric -max $budget [get_ports {scan_out[9]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
+# scan_en drives the hclk registers too, so where it is free it is also timed against hclk
+if {$mode ne "func"} {
+  set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+}
+# the layout leaves out each clock's launch of scan_en into the other clock's registers, which shift times
+# with the clocks in phase; at the core clock's rate it would fall under the one-period bound of the crossings
+if {$mode eq "flow"} {
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # core reset
 # rst_n is asynchronous at the pin and is synchronized inside, so it is only held to one clock period of wire and no hold
@@ -92,8 +100,8 @@ set_false_path -hold -from [get_ports rst_n]
 # crossings between clk and hclk
 # the bridge hands requests and acknowledges through synchronizers with the data held stable, so a crossing
 # from clk into hclk is bounded to one core period and has no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+if {!$shift} { set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] }
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # the same holds from hclk into clk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+if {!$shift} { set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] }
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
