@@ -33,8 +33,8 @@
     "plusargs": [
       "+test=workload",
       "+test=full,accum",
-      "+test=empty,edges,slice_order",
-      "+test=framing,closing",
+      "+test=empty,edges,slice_order,framing",
+      "+test=closing",
       "+test=growth,bmerge_limits",
       "+test=backpressure",
       "+test=tables",
