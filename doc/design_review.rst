@@ -323,8 +323,8 @@ constraints of release 1.1. All are mended in release 1.2.
        ``clk``.
      - medium
      - In shift mode ``scan_en`` is a free input at the 10 ns period, timed
-       against ``clk`` and ``hclk``, each launch only to its own clock's
-       registers.
+       against ``clk`` and ``hclk``, with ``hclk`` in phase with ``clk`` as
+       the tester drives them.
      - Sign-off of both levels in shift mode, and flat timing at SS and FF,
        which reports the ``scan_en`` paths to each clock and fails when one
        is missing or unmet.

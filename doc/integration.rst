@@ -20,7 +20,8 @@ Clocks and port timing
 ----------------------
 
 ``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, and the two are
-asynchronous. In scan shift both run at 100 MHz.
+asynchronous. In scan shift both run at 100 MHz from one source and in phase,
+as the shift mode times them, and ``scan_en`` is timed against both.
 
 The port budgets are counted from the mean clock arrival at the block's port
 registers, not from the ``clk`` pin. The link receivers and the trigger link

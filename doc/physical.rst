@@ -383,7 +383,9 @@ asynchronous reset, and the RTL uses synchronous resets throughout.
 ``scan_en`` drives every SE pin and the test enable of every clock gate, and
 placement builds its buffer tree. It is held at 0 in functional mode and is a
 free input in shift, timed at the 10 ns period against ``clk`` and, at the
-top, against ``hclk``, each clock's launch only to its own registers.
+top, against ``hclk`` too. The tester drives both clocks from one source in
+shift, so the top's shift mode times ``hclk`` in phase with ``clk``, and paths
+between the domains are timed there at the shift period without a hold check.
 
 After the first global placement the chains are stitched by location. A slice
 has four chains. Its flops are split into four stripes from west to east, and

@@ -98,6 +98,9 @@ T29  scan behind the slices         final         +13.4      0          +10.5   
 T30  release 1.2 on S21: closing    place         -0.1       -0.1       --       --        --     --        48,602
 T30  rule, group energy clamp,      groute        +12.9      0          +6.5     62        --     10,379    57,462
 T30  scan_en free in shift          final         +12.6      0          +6.6     62        0      10,409    57,865
+T31  T30 with hclk in phase with    place         -8.2       -8.2       --       --        --     --        48,645
+T31  clk in shift                   groute        +18.9      0          +6.4     61        --     10,375    57,573
+T31                                 final         +21.0      0          +8.7     61        0      10,411    58,010
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
