@@ -172,7 +172,7 @@ def through_buffers(net, end, loads, driven, layout):
         for current in frontier:
             for inst, pin in loads.get(current, []):
                 part = layout.components[inst]
-                if part["block"] or not re.match(r"^(BUF|INV|HB)", part["master"]) or pin != "A":
+                if part["block"] or not re.match(r"^(BUF|INV|CKINV|HB)", part["master"]) or pin != "A":
                     continue
                 after = driven.get((inst, "Y"))
                 if after is None:

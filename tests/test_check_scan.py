@@ -8,8 +8,9 @@ sys.path.insert(0, os.path.join(ROOT, "flow"))
 from check_scan import balance  # noqa: E402
 
 
-def slice_def(lengths):
-    """A slice whose chain k holds lengths[k] flops, with scan_en on one buffer."""
+def slice_def(lengths, tail=()):
+    """A slice whose chain k holds lengths[k] flops, with scan_en on one buffer and the cells of tail
+    between each chain's last flop and its scan output."""
     components, nets, pins = ["- enable0 BUFx2_ASAP7_75t_R + PLACED ( 1000 1000 ) N ;"], [], []
     enables = []
     for chain, length in enumerate(lengths):
@@ -22,6 +23,11 @@ def slice_def(lengths):
             nets.append(f"- link{chain}_{index} {previous} ( {flop} SI ) + USE SIGNAL ;")
             previous = f"( {flop} QN )"
             enables.append(f"( {flop} SE )")
+        for index, master in enumerate(tail):
+            cell = f"chain{chain}_tail{index}"
+            components.append(f"- {cell} {master} + PLACED ( {1000 * index} {2000 * chain + 2000} ) N ;")
+            nets.append(f"- tail{chain}_{index} {previous} ( {cell} A ) + USE SIGNAL ;")
+            previous = f"( {cell} Y )"
         nets.append(f"- scan_out[{chain}] {previous} ( PIN scan_out[{chain}] ) + USE SIGNAL ;")
     pins.append("- scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;")
     nets += ["- scan_en ( PIN scan_en ) ( enable0 A ) + USE SIGNAL ;",
@@ -34,9 +40,9 @@ def slice_def(lengths):
     return "\n".join(lines) + "\n"
 
 
-def check(tmp_path, lengths):
+def check(tmp_path, lengths, tail=()):
     path = tmp_path / "final.def"
-    path.write_text(slice_def(lengths))
+    path.write_text(slice_def(lengths, tail))
     return subprocess.run([sys.executable, "flow/check_scan.py", "cfe_slice", str(tmp_path)],
                           cwd=ROOT, capture_output=True, text=True)
 
@@ -46,6 +52,18 @@ def test_equal_chains_pass(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "balance chains 0 1 2 3 mean 3.0 shortest 3 longest 3 limit 10%" in result.stdout
     assert result.stdout.strip().endswith("PASS")
+
+
+def test_repair_inverters_on_the_tail_pass(tmp_path):
+    # repair put a clock-style inverter pair between chain 8's last flop and its port in one layout
+    result = check(tmp_path, [3, 3, 3, 3], ("INVx8_ASAP7_75t_L", "CKINVDCx16_ASAP7_75t_L", "HB1xp67_ASAP7_75t_SL"))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_a_gate_on_the_tail_breaks_the_chain(tmp_path):
+    result = check(tmp_path, [3, 3, 3, 3], ("NAND2xp5_ASAP7_75t_R",))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAULT chain 0: breaks after 3 flops" in result.stdout, result.stdout
 
 
 def test_a_long_chain_fails(tmp_path):
