@@ -120,7 +120,8 @@ was worked against the design as it now stands.
      - high
      - While run is clear a link starts an event only if it has started fewer
        than the link that has started most. All links stop after the same
-       event.
+       event. Release 1.2 counts the events that the tag check decides
+       instead (F1.1-4).
      - Testbench run ``tables``: run cleared with links one event apart, then
        idle and a table write.
    * - R2-2
@@ -223,6 +224,8 @@ of release 1.0.
        word only while the ingress is closed, the core is idle and run is
        clear, so an owed event either starts before the close and the write
        ends with ERROR, or starts after run is set and reads the new tables.
+       Release 1.2 keeps the close and the table gate and replaces the counts
+       of started events (F1.1-3, F1.1-4).
      - Testbench run ``tables``: in each round link 3 owes an event and is let
        go at one offset from the run clear, with a table write queued behind
        it. The write's answer must match the start of the event, and the

@@ -109,7 +109,8 @@ finding F1.0-2). The slice keeps the outline below, its pins, their order and
 its memory places, since the seed rule adds only a few gates.
 
 Release 1.2 changes the RTL of both levels for the review findings F1.1-2 to
-F1.1-5 (slice port order, the closing rule, the energy range). Its slice
+F1.1-5 (slice port order, the closing rule, the energy range), frozen again at
+commit ``2a6842d``. Its slice
 netlist derives an outline one site column narrower, which would move the
 top's channels and grid, so the width is a setting of the flow, fixed at the
 frozen 175.392 um. The new netlist then starts at 51.8%.
