@@ -45,7 +45,7 @@ reason = "flops become scan flops after the floorplan, and the band's registers 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.u_sync.stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "rst_n is asynchronous at the pin; u_reset synchronizes it in the clk domain and band registers carry it on"
 
 [[crossing]]
