@@ -361,10 +361,10 @@ Ready is decided two ``clk`` cycles ahead of a start, so ``ing_ready`` can
 still be high at an event boundary, and a start be taken, in the cycle in which
 the run bit clears in the ``clk`` domain and in the cycle after it. Such a
 start counts like any other: the link holds the event, and the other links
-start the same event. The ingress closes two cycles after the core is idle,
-run is clear and no link shows ``ing_ready`` high at an event boundary, all in
-one cycle. A closed ingress starts no event on any link until run is set
-again.
+start the same event. The ingress closes one cycle after a cycle in which the
+core is idle, run is clear and no link has shown ``ing_ready`` high at an
+event boundary in that cycle or the one before. A closed ingress starts no
+event on any link until run is set again.
 
 A table word is taken only after the ingress has been closed for four cycles,
 while the core is idle and run is clear. Every other table write ends with
