@@ -80,6 +80,8 @@ set_output_delay {*}$core -max $budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max $budget [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric -max $budget [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
 # scan_en drives the hclk registers too, so where it is free it is also timed against hclk
 if {$mode ne "func"} {
   set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
