@@ -44,42 +44,42 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of release
-1.2's routed layout T31 in the run R4 (``make flat-timing``, functional mode),
+1.2's routed layout T32 in the run R4 (``make flat-timing``, functional mode),
 and change with every new layout of the top. Release 1.1 (T29) had arrivals
 some 20 ps earlier at SS and an ingress launch window of -18.4 to +13.7 ps.
 
 =============  ===========  ===========  ===========
 ports          arrival, SS  arrival, TT  arrival, FF
 =============  ===========  ===========  ===========
-link 0         465 ps       356 ps       255 ps
-link 1         465 ps       355 ps       255 ps
-link 2         465 ps       356 ps       255 ps
-link 3         465 ps       355 ps       255 ps
-link 4         465 ps       356 ps       255 ps
-link 5         465 ps       355 ps       254 ps
-link 6         465 ps       355 ps       254 ps
-link 7         464 ps       355 ps       254 ps
-``out_*``      472 ps       364 ps       260 ps
-``ahb_*``      183 ps       132 ps       90 ps
+link 0         472 ps       369 ps       269 ps
+link 1         467 ps       365 ps       266 ps
+link 2         467 ps       364 ps       265 ps
+link 3         466 ps       364 ps       265 ps
+link 4         469 ps       366 ps       266 ps
+link 5         467 ps       365 ps       266 ps
+link 6         467 ps       364 ps       265 ps
+link 7         468 ps       365 ps       266 ps
+``out_*``      479 ps       369 ps       264 ps
+``ahb_*``      159 ps       115 ps       78 ps
 =============  ===========  ===========  ===========
 
 Arrivals are the mean over each group's port registers, counted from the
 ``clk`` pin (``hclk`` for the AHB ports). The registers of a link lie within
-14 ps of each other at SS. The window is set by the worst register of each
+20 ps of each other at SS. The window is set by the worst register of each
 group, so one window holds for all eight links:
 
 ============  ===================  ===================
 ports         launch may part by   capture may part by
 ============  ===================  ===================
-``ing_*``     -20.8 to +17.3 ps    -120.4 to +18.8 ps
-``out_*``     -29.8 to +140.1 ps   -185.1 to +49.9 ps
-``ahb_*``     -16.8 to +620.6 ps   -586.6 to +66.9 ps
+``ing_*``     -15.7 to +18.0 ps    -84.6 to +26.8 ps
+``out_*``     -25.0 to +125.0 ps   -130.9 to +58.0 ps
+``ahb_*``     -8.6 to +609.2 ps    -582.7 to +69.4 ps
 ============  ===================  ===================
 
 A positive figure means a later neighbor clock. Each link receiver must
-launch within 17.3 ps after and 20.8 ps before its link's arrival above, at
-the corner where it runs, and the trigger link must capture within 185 ps
-before and 49 ps after the output's arrival. The ingress window is this narrow
+launch within 18.0 ps after and 15.7 ps before its link's arrival above, at
+the corner where it runs, and the trigger link must capture within 130 ps
+before and 58 ps after the output's arrival. The ingress window is this narrow
 because the 650 ps input budget leaves 350 ps, of which the clock paths' 5%
 derate takes some 45 ps at SS and the hold buffers of the port paths most of
 the rest.
@@ -117,7 +117,7 @@ file                   contents
 =============  ==================  ==================  ==============================
 release        slice               top                 whole sign-off runs
 =============  ==================  ==================  ==============================
-1.2            layout S21          layout T31          R4-S (slice), R4-T (top)
+1.2            layout S21          layout T32          R4-S (slice), R4-T3 (top)
 1.1            layout S20          layout T29          R3-S (slice), R3-T (top)
 1.0            layout S15          layout T24          R1-S (slice), R1-T (top)
 1.0, ECO       layout E1           layout E2           R1-ES (slice), R1-ET (top)
@@ -125,8 +125,9 @@ release        slice               top                 whole sign-off runs
 
 The layouts are described in the run table. Every view is rebuilt by make
 from the committed files of its release: the run R4 (``make signoff`` from a
-clean checkout, release 1.2) rebuilt S21 and T31 and signed off each level
-from that build, R3 did the same for release 1.1's S20 and T29, and R1 for
+clean checkout, release 1.2) rebuilt S21 and signed off the slice, and R4-T3
+signed off T32 on that build after two fixes of the top's constraints and
+configuration, R3 did the same for release 1.1's S20 and T29, and R1 for
 release 1.0's four layouts.
 
 The memories have one Liberty view each, which every corner reads. Timing into

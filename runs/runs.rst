@@ -101,6 +101,9 @@ T30  scan_en free in shift          final         +12.6      0          +6.6    
 T31  T30 with hclk in phase with    place         -8.2       -8.2       --       --        --     --        48,645
 T31  clk in shift                   groute        +18.9      0          +6.4     61        --     10,375    57,573
 T31                                 final         +21.0      0          +8.7     61        0      10,411    58,010
+T32  T31 with scan_out[9]'s output  place         -0.1       -0.1       --       --        --     --        48,602
+T32  delay restored (the same       groute        +12.9      0          +6.5     62        --     10,379    57,462
+T32  figures as T30)                final         +12.6      0          +6.6     62        0      10,409    57,865
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
@@ -195,6 +198,15 @@ R3-T   top T29           SIGNOFF PASS, release bars       none (30 passed), leve
                                                           +5.4 ps, hold +10.8 ps, 526.7 mW
 M1s    metal slice M1    SIGNOFF PASS, --record           none (29 passed); frozen base layers and logic,
                                                           0 cells moved, 8 nets rerouted
+R4-S   slice S21         SIGNOFF PASS, --record           none (28 passed); ``make signoff`` from a
+                                                          clean checkout of ``e4d5435``; setup +41.9 ps,
+                                                          hold +12.6 ps, 64.60 mW
+R4-T   top T31           stopped                          crossings (the reset crossing in shift mode,
+                                                          listed for functional mode only)
+R4-T2  top T31           SIGNOFF FAIL, --record           constrained (``scan_out[9]`` without output
+                                                          delay); 28 passed, setup +8.6 ps
+R4-T3  top T32           SIGNOFF PASS, --record           none (29 passed), levels on R4-S; setup
+                                                          +12.4 ps, hold +6.6 ps, 527.0 mW
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

@@ -1,5 +1,5 @@
-Release 1.2: layouts S21, T30 and T31
-=====================================
+Release 1.2: layouts S21, T30, T31 and T32
+==========================================
 
 Release 1.2 changes the RTL of both levels and the constraints of both
 modes (review findings F1.1-1 to F1.1-6):
@@ -93,3 +93,31 @@ FF      +7,128.1 ps      +83.3 ps        +7,352.9 ps      +165.0 ps
 
 On T30, with the earlier constraints, the same paths had +6,074.3 and
 +233.0 ps against ``clk`` and +6,763.2 and +187.2 ps against ``hclk`` at SS.
+
+Output delay of ``scan_out[9]``
+-------------------------------
+
+The edit of the top's constraints that built T31 also dropped the two
+``set_output_delay`` lines of ``scan_out[9]``. The early run let it pass
+(``scan_out[9]`` has no driver before the chains are stitched), and flat
+timing does not look for unconstrained ports, but the whole sign-off of T31
+failed on it (R4-T2, ``runs/release_04_make_signoff.rst``):
+
+::
+
+   FAIL  constrained  15 of 19 items passed
+         fail output_delay/func: 1 outputs have no set_output_delay: scan_out[9]
+         fail endpoints/func: 1 endpoints are unconstrained: scan_out[9]
+
+With the lines back, the layout's mode reads the same constraints as for
+T30, and T32 came out with T30's figures at every stage (setup +12.6 ps,
+hold +6.6 ps, 57,865 cells, SLVT 14.9%). Flat timing on S21 and T32 (in R4):
+setup +18.0 ps at SS and hold +6.6 ps at FF in functional mode, port clock
+difference 9.6 ps at SS, and ``scan_en`` in shift:
+
+======  ===============  ==============  ===============  ==============
+corner  clk setup        clk hold        hclk setup       hclk hold
+======  ===============  ==============  ===============  ==============
+SS      +6,074.3 ps      +233.0 ps       +6,450.3 ps      +187.2 ps
+FF      +7,004.8 ps      +95.0 ps        +7,170.6 ps      +81.7 ps
+======  ===============  ==============  ===============  ==============
