@@ -362,9 +362,11 @@ against the specification and the RTL of release 1.2.
        processed together with the mismatch flag from then on. The reference
        model stops on tags more than seven apart.
      - low
-     - None. It needs seven links to lose seven events each while one link
-       splits a frame. The specification bounds the loss on a link.
-     - Not covered.
+     - The specification bounds the drift between links at 7 events,
+       counting each lost event and each extra event of a split frame, so
+       this input lies outside the bound (Event close and tags). The design
+       is unchanged.
+     - No test, since the input is outside the specification.
    * - F1.2-3
      - A group of 129 nodes or more, each with a weight of 2,047, overflows
        the boundary merge's 18-bit weight sum, so its position is wrong.

@@ -392,8 +392,11 @@ differ, every slice whose tag is older than the newest one drops that event
 is repeated with that slice's next event. The next event that is processed
 carries the tag-mismatch flag. A dropped event produces no output.
 
-A link may lose at most 7 events in a row, because the 4-bit tags cannot tell
-a longer loss from a lag. After a longer loss the top may combine events of
+The links may drift at most 7 events apart, because the 4-bit tags cannot
+tell a longer drift from a lag. The drift between two links counts each event
+that one of them lost and each extra event that a split frame made on the
+other (a frame closed early by ``ing_last`` and framed again from its next
+word, with the same tag). Beyond that bound the top may combine events of
 different links. Of two tags exactly 8 apart neither is older, so their events
 are processed together as one event with the mismatch flag. After a loss of 9
 to 15 events the returning link's events are dropped as older until its tag

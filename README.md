@@ -114,10 +114,8 @@ Open, each with its cause:
   start (`runs/top_14_table_load.rst`).
 - A link that stops sending for good while another link holds an event keeps
   idle low until `rst_n` (specification, Run and closing).
-- Two findings of the review are listed without a fix (F1.2-2, F1.2-3): a
-  split frame on one link with seven events lost on each other link puts the
-  heads eight tags apart, where the reference model stops; and a group of
-  more than 128 nodes at the largest weight overflows the boundary merge's
+- Finding F1.2-3 of the review is listed without a fix: a group of more
+  than 128 nodes at the largest weight overflows the boundary merge's
   weight sum.
 - No logic change has been taken through the spare cells, and the metal-only
   stage has not been run on S21.
