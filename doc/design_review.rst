@@ -369,11 +369,14 @@ against the specification and the RTL of release 1.2.
      - No test, since the input is outside the specification.
    * - F1.2-3
      - A group of 129 nodes or more, each with a weight of 2,047, overflows
-       the boundary merge's 18-bit weight sum, so its position is wrong.
-     - low
-     - None. Each node needs a stored boundary label of a saturated
-       cluster, and a group that large is not met at 10% occupancy.
-     - Not covered.
+       the boundary merge's 18-bit weight sum, so its weight reads low and its
+       position is wrong.
+     - medium
+     - The group's weight sum is kept in 19 bits and its column and row
+       moments in 29 and 28, exact for 256 records of weight 2,047, the
+       most that the stored labels allow. The divider takes the 19-bit sum.
+     - Directed run ``group_weight``: 136 nodes of weight 2,047, one
+       cluster of weight 16,383 at column 525 and row 261; and 110 nodes.
    * - F1.2-4
      - After a dropped event the drain can run one event past the newest
        started one, which the specification did not say.

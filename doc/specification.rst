@@ -473,10 +473,11 @@ their energy fields, the weight the sum of their weights, and the saturation
 flag the OR of theirs. A cluster with a saturated record has no known energy
 and reads 524,287, the largest value of the field, whatever its group. An exact
 sum outside -524,288 to 524,287 is clamped to the nearer end of that range and
-sets the saturation flag. The weight field saturates at 16383, since a group can
-hold several records of one slice. The positions below are divided by the
-exact weight sum. The
-position is taken in sector coordinates, in eighths:
+sets the saturation flag. The top keeps the energy, weight and position sums
+exact for every group that the stored labels allow, up to 256 records of
+weight 2047. The weight field saturates at 16383, since a group can hold
+several records of one slice. The positions below are divided by the exact
+weight sum. The position is taken in sector coordinates, in eighths:
 ``col8 = 256 * (k % 4) + col`` and ``row8 = 256 * (k / 4) + row`` for a record
 of slice ``k``. The group's position is
 ``sum(weight * col8) / sum(weight)`` and likewise for the row, by integer

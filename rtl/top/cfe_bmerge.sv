@@ -716,10 +716,10 @@ module cfe_bmerge (
   logic [7:0]  slot_group [16];
   logic        slot_seeded [16];
   logic [9:0]  slot_key [16];
-  // sum word: energy 25:0, weight 43:26, column moment 71:44, row moment 98:72, saturated 99
-  logic [99:0] slot_sum [16];
-  logic [99:0] slot_sum_next;
-  logic [99:0] slot_sum_write;
+  // sum word: energy 25:0, weight 44:26, column moment 73:45, row moment 101:74, saturated 102
+  logic [102:0] slot_sum [16];
+  logic [102:0] slot_sum_next;
+  logic [102:0] slot_sum_write;
   logic [4:0]  slot_count;
   logic [3:0]  slot_index [4:5];
   logic        slot_fresh;
@@ -739,7 +739,7 @@ module cfe_bmerge (
   logic        divide_start;
   logic [9:0]  col_quotient;
   logic [8:0]  row_quotient;
-  logic [99:0] sum_read;
+  logic [102:0] sum_read;
   logic [3:0]  sum_index;
 
   // main sequence
@@ -1435,7 +1435,7 @@ module cfe_bmerge (
 
   // the new sum is masked by slot_add, which is set whenever a sum gate opens, so that a gate
   // and not the adder's last full adder drives the sixteen slots
-  assign slot_sum_write = slot_sum_next & {100{slot_add}};
+  assign slot_sum_write = slot_sum_next & {103{slot_add}};
 
   // one key gate and one sum gate for each slot
   for (genvar s = 0; s < 16; s++) begin : slot
@@ -1444,7 +1444,7 @@ module cfe_bmerge (
     logic [7:0]  group;
     logic        seeded;
     logic [9:0]  key;
-    logic [99:0] sum;
+    logic [102:0] sum;
 
     cfe_clock_gate u_key_gate (
       .clk         (clk),
@@ -1480,14 +1480,14 @@ module cfe_bmerge (
   assign sum_read = slot_sum[sum_index];
 
   always_comb begin
-    logic [99:0] base;
-    base = slot_fresh ? 100'd0 : sum_read;
-    // eight bits above the record's energy keep the sum exact for the 256 nodes that the stored labels allow
+    logic [102:0] base;
+    base = slot_fresh ? 103'd0 : sum_read;
+    // eight bits above each part keep the sums exact for the 256 nodes that the stored labels allow
     slot_sum_next[25:0] = base[25:0] + {{8{lookup[5].energy[17]}}, lookup[5].energy};
-    slot_sum_next[43:26] = base[43:26] + {7'd0, lookup[5].weight};
-    slot_sum_next[71:44] = base[71:44] + {7'd0, lookup[5].col_moment};
-    slot_sum_next[98:72] = base[98:72] + {7'd0, lookup[5].row_moment};
-    slot_sum_next[99] = base[99] || lookup[5].saturated;
+    slot_sum_next[44:26] = base[44:26] + {8'd0, lookup[5].weight};
+    slot_sum_next[73:45] = base[73:45] + {8'd0, lookup[5].col_moment};
+    slot_sum_next[101:74] = base[101:74] + {8'd0, lookup[5].row_moment};
+    slot_sum_next[102] = base[102] || lookup[5].saturated;
   end
 
   assign to_output = lookup_valid[5] && !slot_add && !lookup[5].provisional;
@@ -1503,14 +1503,14 @@ module cfe_bmerge (
   assign row_start = drain_state == DRAIN_DIVIDE && !divide_busy && !drain_row;
 
   cfe_mean_divider #(
-    .DIVISOR_WIDTH  (18),
+    .DIVISOR_WIDTH  (19),
     .QUOTIENT_WIDTH (10)
   ) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (divide_start || row_start),
-    .numerator (row_start ? {1'b0, sum_read[98:72]} : sum_read[71:44]),
-    .divisor   (sum_read[43:26]),
+    .numerator (row_start ? {1'b0, sum_read[101:74]} : sum_read[73:45]),
+    .divisor   (sum_read[44:26]),
     .quotient  (quotient),
     .busy      (divide_busy)
   );
@@ -1591,13 +1591,13 @@ module cfe_bmerge (
   logic        emit_drain;
   logic        emit_end;
 
-  assign drain_weight = sum_read[43:40] != 4'd0 ? 14'h3FFF : sum_read[39:26];
+  assign drain_weight = sum_read[44:40] != 5'd0 ? 14'h3FFF : sum_read[39:26];
 
   // a group with a saturated part has no known energy and reads as the largest; an exact sum beyond
   // the 20-bit field is clamped and marked saturated
   assign drain_high = sum_read[25:19] != 7'h00 && sum_read[25:19] != 7'h7F;
-  assign drain_energy = sum_read[99] ? 20'h7FFFF : !drain_high ? sum_read[19:0] : sum_read[25] ? 20'h80000 : 20'h7FFFF;
-  assign drain_cluster = {slot_key[drain_slot[3:0]][6:0], slot_key[drain_slot[3:0]][9:7], sum_read[99] || drain_high,
+  assign drain_energy = sum_read[102] ? 20'h7FFFF : !drain_high ? sum_read[19:0] : sum_read[25] ? 20'h80000 : 20'h7FFFF;
+  assign drain_cluster = {slot_key[drain_slot[3:0]][6:0], slot_key[drain_slot[3:0]][9:7], sum_read[102] || drain_high,
                           row_quotient, col_quotient, drain_weight, drain_energy};
   assign own_cluster = {lookup[5].label, lookup[5].slice, lookup[5].saturated,
                         lookup[5].slice[2], lookup[5].row, lookup[5].slice[1:0], lookup[5].col,
