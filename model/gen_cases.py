@@ -1001,6 +1001,88 @@ def energy_range():
     }
 
 
+# cases of the group weight
+
+GROUP_CELL = -32768
+GROUP_SEED = (15, 30)
+
+
+def row_of(row, cols):
+    return [(row, col) for col in cols]
+
+
+def column_of(col, rows):
+    return [(row, col) for row in rows]
+
+
+def four_across(row, col):
+    return row_of(row, range(col, col + 4))
+
+
+def four_down(row, col):
+    return column_of(col, range(row, row + 4))
+
+
+def group_parts():
+    """Sector cells of the records of one group: hubs, the bridge of slice 1 and leaves of
+    four cells with one edge cell each. The leaves of slices 6 and 7 on sector rows 32 to 35
+    are kept apart."""
+    hubs = [
+        column_of(30, range(32)) + row_of(30, range(30)) + column_of(31, range(1, 30, 4))
+        + row_of(31, range(0, 27, 2)),
+        row_of(0, range(32, 64)) + row_of(1, range(60, 64)),
+        column_of(65, range(32)) + row_of(0, range(64, 95)) + column_of(94, range(31))
+        + row_of(30, range(66, 94)) + column_of(64, range(2, 31, 4))
+        + column_of(95, range(1, 30, 4)) + row_of(31, range(68, 93, 2)),
+        row_of(30, range(96, 128)) + row_of(31, range(102, 127, 2)),
+        column_of(30, range(32, 64)) + column_of(31, range(35, 64, 4)),
+        column_of(65, range(32, 64)) + row_of(63, range(66, 94)) + column_of(94, range(33, 64))
+        + column_of(64, range(34, 63, 4)) + column_of(95, range(35, 64, 4)),
+    ]
+    leaves = ([four_across(row, 32) for row in range(2, 31, 2)]
+              + [four_across(row, 60) for row in range(3, 30, 2)]
+              + [four_across(row, 96) for row in range(0, 29, 2)]
+              + [four_down(32, col) for col in range(0, 27, 2)]
+              + [four_across(row, 32) for row in range(34, 63, 2)]
+              + [four_across(row, 60) for row in range(33, 64, 2)]
+              + [four_across(row, 96) for row in range(34, 63, 2)])
+    under_edge = [four_down(32, col) for col in list(range(68, 93, 2)) + list(range(102, 127, 2))]
+    return hubs + leaves, under_edge
+
+
+def group_event(parts):
+    energies = [0] * SECTOR_CELLS
+    for part in parts:
+        for row, col in part:
+            energies[m.SECTOR_COLS * row + col] = GROUP_CELL
+    row, col = GROUP_SEED
+    energies[m.SECTOR_COLS * row + col] = BIG_CELL
+    return energies
+
+
+def group_weight():
+    recips = [ENERGY_RECIP] * SECTOR_CELLS
+    parts, under_edge = group_parts()
+    return {
+        "about": "One seeded group of more than 128 records of the largest weight. Reciprocal "
+                 "noise 0x0100 (1/16) on every cell. The cells of the group are -32,768 but for "
+                 "the seed of 32,767 at sector (15,30), so every record has weight 2,047 with S "
+                 "set. The moment sums of the hubs and the bridge clamp at 65,535, so their record "
+                 "columns read 255, and the hubs' rows too. No slice sends more than 32 boundary "
+                 "labels.\n"
+                 "  event 0: hubs in slices 0, 2, 3, 4 and 6, a bridge along sector row 0 in "
+                 "slice 1 and 130 leaves of four cells, one group of 136 records and weight "
+                 "sum 278,392 (16,248 modulo 2^18).\n"
+                 "  event 1: the same without the 26 leaves of slices 6 and 7 on sector rows "
+                 "32 to 35, one group of 110 records and weight sum 225,170.\n"
+                 "Both clusters read weight 16,383, and their positions are divided by the "
+                 "exact sum (column 525 and row 261, then 465 and 260, in eighths).",
+        "phases": [(ev.table_writes(recips, NEIGHBORS),
+                    streams_for([group_event(parts + under_edge), group_event(parts)]))],
+        "clamps": True,
+    }
+
+
 CASES = {
     "workload": workload,
     "full": full,
@@ -1016,6 +1098,7 @@ CASES = {
     "seed_negative": seed_negative,
     "seed_edge": seed_edge,
     "energy_range": energy_range,
+    "group_weight": group_weight,
 }
 
 
@@ -1042,9 +1125,12 @@ def out_lines(words):
     return ["%017x" % (last << 64 | data) for data, last in words]
 
 
-def check_ranges(sector):
+def check_ranges(sector, clamps=False):
     # Keep the cases clear of the two clamps whose behavior the RTL may not
-    # share: record positions of 256 and output weights above 14 bits.
+    # share: record positions of 256 and output weights above 14 bits. A case
+    # that is written for the clamps says so, and its bench run checks them.
+    if clamps:
+        return
     for event in sector.events:
         for result in event.slices:
             for record in result.records:
@@ -1093,7 +1179,7 @@ def generate(name, out_root, positive_seeds=True, folder=None, note=""):
     for writes, streams in spec["phases"]:
         sector.write_tables(writes)
         phases_out.append(sector.run(streams))
-    check_ranges(sector)
+    check_ranges(sector, spec.get("clamps", False))
     for event_number, k, flag in spec.get("expect", []):
         assert sector.events[event_number].slices[k].flags & flag, (name, event_number, k)
     for event_number, k, labels, flags in spec.get("slices", []):

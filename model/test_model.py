@@ -963,3 +963,30 @@ def test_energy_range_big_clusters_first():
         assert event.words[-1][1] == 1 and (status >> 4) & 0x1F == 16 and (status >> 9) & 0x7FF == 21
     group = [c for c in sector.events[1].merged.clusters if c.key == (0, 3)][0]
     assert len(group.nodes) == 9
+
+
+def test_group_weight_beyond_128_records():
+    _, sector = case_sector("group_weight")
+    first, second = sector.events
+    for event, nodes in ((first, 136), (second, 110)):
+        records = [(k, r) for k, result in enumerate(event.slices) for r in result.records]
+        assert len(records) == nodes
+        assert all((r.weight, r.saturated) == (m.WEIGHT_LIMIT, 1) for _, r in records)
+        assert all(result.flags == 0 and len(result.boundary) <= m.BOUNDARY_STORE
+                   for result in event.slices)
+        assert len(event.merged.clusters) == 1 and len(event.merged.clusters[0].nodes) == nodes
+        assert [last for _, last in event.words] == [0, 1]
+        assert event.words[1][0] == 0x210 | event.tag
+    assert first.merged.clusters[0].weight == 278392
+    assert first.words[0][0] == 0x00305837FFF7FFFF
+
+    # positions of the exact sum, which the 14-bit weight field does not hold
+    records = [(k, r) for k, result in enumerate(second.slices) for r in result.records]
+    total = sum(r.weight for _, r in records)
+    col = sum(r.weight * (256 * (k % 4) + r.col) for k, r in records) // total
+    row = sum(r.weight * (256 * (k // 4) + r.row) for k, r in records) // total
+    assert total == 225170 and (col, row) == (465, 260)
+    fields = output_fields(second.words[0][0])
+    assert (fields["weight"], fields["saturated"]) == (m.OUT_WEIGHT_LIMIT, 1)
+    assert (fields["col"], fields["row"]) == (col, row)
+    assert (fields["slice"], fields["label"]) == (0, 0)
