@@ -272,15 +272,20 @@
     check(port_violations == 0, $sformatf("stand-alone slice: %0d faults at the ports", port_violations));
   endtask
 
-  // the output of case energy_range, judged apart from its expected stream
-  localparam logic [19:0] RANGE_TOP = 20'h7_FFFF;
+  // output words of a case, judged apart from its expected stream
+  bit          out_watch = 1'b0;
+  logic [64:0] out_words [$];
+  int unsigned out_word_cycles [$];
 
-  bit          range_watch = 1'b0;
-  logic [64:0] range_words [$];
-
+  // a word seen at the strobe is taken on the next clk edge, which the bench counts as cycle + 1
   always @(posedge clk_strobe) begin
-    if (range_watch && out_valid && out_ready) range_words.push_back({out_last, out_data});
+    if (out_watch && out_valid && out_ready) begin
+      out_words.push_back({out_last, out_data});
+      out_word_cycles.push_back(cycle + 1);
+    end
   end
+
+  localparam logic [19:0] RANGE_TOP = 20'h7_FFFF;
 
   function automatic string cluster_text(input logic [64:0] word);
     return $sformatf("energy %0d, weight %0d, saturated %0d, slice %0d, label %0d", $signed(word[19:0]),
@@ -297,15 +302,16 @@
     bit first;
     weight = '{14'd2047, 14'd9373};
     slice = '{3'd2, 3'd0};
-    range_words.delete();
-    range_watch = 1'b1;
+    out_words.delete();
+    out_word_cycles.delete();
+    out_watch = 1'b1;
     run_case("energy_range");
-    range_watch = 1'b0;
+    out_watch = 1'b0;
     event_index = 0;
     first = 1'b1;
-    foreach (range_words[i]) begin
+    foreach (out_words[i]) begin
       logic [64:0] word;
-      word = range_words[i];
+      word = out_words[i];
       if (first && event_index < 2) begin
         check(!word[64] && word[19:0] == RANGE_TOP && word[53] && word[33:20] == weight[event_index]
               && word[56:54] == slice[event_index],
@@ -324,12 +330,60 @@
     check(event_index == 2, $sformatf("energy_range: %0d status words, expected 2", event_index));
   endtask
 
+  // Every record of case group_weight has weight 2047 with S set. Event 0 joins 136 of them
+  // in one group, a weight sum of 278392, beyond the 262144 that 18 bits hold, and event 1
+  // joins 110 (225170). Both clusters read weight 16383, and their positions are divided by
+  // the exact sum.
+  localparam logic [63:0] GROUP_FIRST = 64'h0030_5837_FFF7_FFFF;
+  localparam logic [13:0] GROUP_WEIGHT = 14'd16383;
+
+  function automatic string group_text(input logic [64:0] word);
+    if (word[64]) return $sformatf("status %016h", word[63:0]);
+    return $sformatf("%016h (weight %0d, saturated %0d, column %0d, row %0d, slice %0d, label %0d)", word[63:0],
+                     word[33:20], word[53], word[43:34], word[52:44], word[56:54], word[63:57]);
+  endfunction
+
+  task automatic test_group_weight();
+    int event_index;
+    bit first;
+    out_words.delete();
+    out_word_cycles.delete();
+    out_watch = 1'b1;
+    run_case("group_weight");
+    out_watch = 1'b0;
+    event_index = 0;
+    first = 1'b1;
+    foreach (out_words[i]) begin
+      logic [64:0] word;
+      word = out_words[i];
+      if (first && event_index == 0) begin
+        check(word == {1'b0, GROUP_FIRST},
+              $sformatf("cycle %0d: group_weight event 0: first word %s, expected %s", out_word_cycles[i],
+                        group_text(word), group_text({1'b0, GROUP_FIRST})));
+      end
+      if (first && event_index == 1) begin
+        check(!word[64] && word[33:20] == GROUP_WEIGHT && word[53],
+              $sformatf("cycle %0d: group_weight event 1: first word %s, expected weight %0d, saturated 1",
+                        out_word_cycles[i], group_text(word), GROUP_WEIGHT));
+      end
+      first = word[64];
+      if (word[64]) begin
+        check(word[63:0] == {44'b0, 11'd1, 5'd1, 4'(event_index)},
+              $sformatf("cycle %0d: group_weight event %0d: status word %016h, expected tag %0d, 1 cluster sent of 1, no flag",
+                        out_word_cycles[i], event_index, word[63:0], event_index));
+        event_index++;
+      end
+    end
+    check(event_index == 2, $sformatf("group_weight: %0d status words, expected 2", event_index));
+  endtask
+
   // runs of this file that may stand in a list of cases
   task automatic port_test(input string name, output bit done);
     done = 1'b1;
     case (name)
       "slice_order": test_slice_order();
       "energy_range": test_energy_range();
+      "group_weight": test_group_weight();
       default: done = 1'b0;
     endcase
   endtask
