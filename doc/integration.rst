@@ -44,42 +44,42 @@ neighbors' registers must see their clock at that arrival, within a window
 that the port paths' slack leaves: a later launch into the block or an earlier
 capture from it costs setup at SS, and an earlier launch or a later capture
 costs hold at FF. The figures below are from the flat timing of release
-1.2's routed layout T32 in the run R4 (``make flat-timing``, functional mode),
-and change with every new layout of the top. Release 1.1 (T29) had arrivals
-some 20 ps earlier at SS and an ingress launch window of -18.4 to +13.7 ps.
+1.3's routed layout T33 in the run R5 (``make flat-timing``, functional mode),
+and change with every new layout of the top. Release 1.2 (T32) had arrivals
+some 35 ps earlier at SS and an ingress launch window of -15.7 to +18.0 ps.
 
 =============  ===========  ===========  ===========
 ports          arrival, SS  arrival, TT  arrival, FF
 =============  ===========  ===========  ===========
-link 0         472 ps       369 ps       269 ps
-link 1         467 ps       365 ps       266 ps
-link 2         467 ps       364 ps       265 ps
-link 3         466 ps       364 ps       265 ps
-link 4         469 ps       366 ps       266 ps
-link 5         467 ps       365 ps       266 ps
-link 6         467 ps       364 ps       265 ps
-link 7         468 ps       365 ps       266 ps
-``out_*``      479 ps       369 ps       264 ps
-``ahb_*``      159 ps       115 ps       78 ps
+link 0         509 ps       392 ps       282 ps
+link 1         508 ps       391 ps       281 ps
+link 2         508 ps       391 ps       281 ps
+link 3         507 ps       390 ps       280 ps
+link 4         510 ps       391 ps       281 ps
+link 5         502 ps       385 ps       276 ps
+link 6         503 ps       386 ps       277 ps
+link 7         504 ps       386 ps       277 ps
+``out_*``      500 ps       383 ps       274 ps
+``ahb_*``      153 ps       111 ps       75 ps
 =============  ===========  ===========  ===========
 
 Arrivals are the mean over each group's port registers, counted from the
 ``clk`` pin (``hclk`` for the AHB ports). The registers of a link lie within
-20 ps of each other at SS. The window is set by the worst register of each
+22 ps of each other at SS. The window is set by the worst register of each
 group, so one window holds for all eight links:
 
 ============  ===================  ===================
 ports         launch may part by   capture may part by
 ============  ===================  ===================
-``ing_*``     -15.7 to +18.0 ps    -84.6 to +26.8 ps
-``out_*``     -25.0 to +125.0 ps   -130.9 to +58.0 ps
-``ahb_*``     -8.6 to +609.2 ps    -582.7 to +69.4 ps
+``ing_*``     -5.9 to +11.8 ps     -72.7 to +28.1 ps
+``out_*``     -22.0 to +137.5 ps   -138.1 to +74.8 ps
+``ahb_*``     -8.4 to +665.6 ps    -602.7 to +66.2 ps
 ============  ===================  ===================
 
 A positive figure means a later neighbor clock. Each link receiver must
-launch within 18.0 ps after and 15.7 ps before its link's arrival above, at
-the corner where it runs, and the trigger link must capture within 130 ps
-before and 58 ps after the output's arrival. The ingress window is this narrow
+launch within 11.8 ps after and 5.9 ps before its link's arrival above, at
+the corner where it runs, and the trigger link must capture within 138 ps
+before and 74 ps after the output's arrival. The ingress window is this narrow
 because the 650 ps input budget leaves 350 ps, of which the clock paths' 5%
 derate takes some 45 ps at SS and the hold buffers of the port paths most of
 the rest.

@@ -104,6 +104,9 @@ T31                                 final         +21.0      0          +8.7    
 T32  T31 with scan_out[9]'s output  place         -0.1       -0.1       --       --        --     --        48,602
 T32  delay restored (the same       groute        +12.9      0          +6.5     62        --     10,379    57,462
 T32  figures as T30)                final         +12.6      0          +6.6     62        0      10,409    57,865
+T33  release 1.3 on S21: group       place         -7.5       -7.5       --       --        --     --        49,054
+T33  sums exact for 256 records     groute        +8.8       0          +4.3     45        --     10,486    59,163
+T33                                 final         +6.2       0          +6.6     45        0      10,507    59,421
 ===  =============================  ============  =========  =========  =======  ========  =====  ========  ======
 
 ECO design
