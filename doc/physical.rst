@@ -113,7 +113,9 @@ F1.1-5 (slice port order, the closing rule, the energy range), frozen again at
 commit ``2a6842d``. Its slice
 netlist derives an outline one site column narrower, which would move the
 top's channels and grid, so the width is a setting of the flow, fixed at the
-frozen 175.392 um. The new netlist then starts at 51.8%.
+frozen 175.392 um. The new netlist then starts at 51.8%. Release 1.3 changes
+the top's boundary merge alone (review finding F1.2-3), frozen again at
+commit ``8a49f7b``, and leaves the slice as it is.
 
 ==========================  =====================================================
 item                        value

@@ -48,7 +48,7 @@ cfe_top,cell_area_um2,10409.1
 cfe_top,core_area_um2,222159
 cfe_top,die_area_um2,222805
 cfe_top,event_cycles_over_budget,-110.1
-cfe_top,excepted_endpoints,17382
+cfe_top,excepted_endpoints,17432
 cfe_top,exceptions,7
 cfe_top,hold_slack_ns,0.00661
 cfe_top,max_delays_ns,1
