@@ -117,6 +117,7 @@ file                   contents
 =============  ==================  ==================  ==============================
 release        slice               top                 whole sign-off runs
 =============  ==================  ==================  ==============================
+1.3            layout S21          layout T33          R6-S (slice), R6-T (top)
 1.2            layout S21          layout T32          R4-S (slice), R4-T3 (top)
 1.1            layout S20          layout T29          R3-S (slice), R3-T (top)
 1.0            layout S15          layout T24          R1-S (slice), R1-T (top)
@@ -124,8 +125,9 @@ release        slice               top                 whole sign-off runs
 =============  ==================  ==================  ==============================
 
 The layouts are described in the run table. Every view is rebuilt by make
-from the committed files of its release: the run R4 (``make signoff`` from a
-clean checkout, release 1.2) rebuilt S21 and signed off the slice, and R4-T3
+from the committed files of its release: the run R6 (``make signoff`` from a
+clean checkout, release 1.3) rebuilt S21 and T33 and signed off both, R4
+(release 1.2) rebuilt S21 and signed off the slice, and R4-T3
 signed off T32 on that build after two fixes of the top's constraints and
 configuration, R3 did the same for release 1.1's S20 and T29, and R1 for
 release 1.0's four layouts.

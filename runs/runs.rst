@@ -210,6 +210,18 @@ R4-T2  top T31           SIGNOFF FAIL, --record           constrained (``scan_ou
                                                           delay); 28 passed, setup +8.6 ps
 R4-T3  top T32           SIGNOFF PASS, --record           none (29 passed), levels on R4-S; setup
                                                           +12.4 ps, hold +6.6 ps, 527.0 mW
+R5-S   slice S21         SIGNOFF PASS, release bars       none (29 passed); ``make signoff`` from a
+                                                          clean checkout of ``3373886``
+R5-T   top T33           SIGNOFF FAIL, release bars       record (excepted endpoints 17,432 against
+                                                          17,382); 29 passed, setup +11.0 ps, hold
+                                                          +4.0 ps, 526.8 mW
+R5-X   top T33           PARTIAL, --only exceptions       none; the exceptions' figures recorded
+                         --record
+R6-S   slice S21         SIGNOFF PASS, release bars       none (29 passed); ``make signoff`` from a
+                                                          clean checkout of ``e926367``; setup +41.9 ps,
+                                                          hold +12.6 ps, 64.60 mW
+R6-T   top T33           SIGNOFF PASS, release bars       none (30 passed), levels on R6-S; setup
+                                                          +11.0 ps, hold +4.0 ps, 526.8 mW
 =====  ================  ===============================  ==============================================
 
 SLVT stays barred through placement and is freed for repair behind the tree

@@ -10,141 +10,136 @@ ASAP7 and the core clock runs at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![routed top level, eight slices around the band](doc/images/cfe_top_routed.png)
 
-This is release 1.2, a revision of both levels, and it is signed off at both
-levels. One `make signoff` from a clean checkout of commit `e4d5435` (run R4,
-`runs/release_04_make_signoff.rst`) rebuilt both levels from the RTL, passed
-every own check and ended `SIGNOFF PASS` at the slice (R4-S, 28 checks). The
-top's sign-off then found two faults of the top's configuration and
-constraints, a reset crossing listed for one mode only and an output delay
-lost in an edit. Each was mended, and with commit `5b0f0ab`, the release
-commit, the top was rebuilt on R4's build (layout T32), its own checks ran
-again, and its sign-off R4-T3 ended `SIGNOFF PASS` (29 checks). All sign-offs ran with
-`--record` rather than under the release bars, because the revision moved
-the recorded figures beyond the record check's 2% (the shift mode now times
-`scan_en`, which adds about 8,000 timed endpoints at the slice and 17,500 at
-the top), so the record had to be renewed first. Releases 1.1 (commit
-`f506684`, R3) and 1.0 (commit `63f503b`, R1) stay signed off on their own
-commits.
+This is release 1.3, a revision of the top's boundary merge, and it is
+signed off at both levels. One `make signoff` from a clean checkout of
+commit `e926367`, the release commit, under the release bars (run R6,
+`runs/release_05_make_signoff.rst`) rebuilt both levels from the RTL (slice
+layout S21, unchanged, and top layout T33), passed every own check and ended
+`SIGNOFF PASS` at the slice (R6-S, 29 checks) and at the top (R6-T, 30
+checks). The run before it, R5, failed only the top's record check, on the
+count of endpoints that the exceptions cover, which was then recorded. Releases 1.2 (commit `5b0f0ab`, R4), 1.1 (commit `f506684`, R3) and
+1.0 (commit `63f503b`, R1) stay on their own commits.
 
-Release 1.2 mends five defects of release 1.1 found at its ports and in its
-constraints (review findings F1.1-1 to F1.1-6, `doc/design_review.rst`):
+Release 1.3 mends one defect of release 1.2. The top keeps a group's weight
+sum and both position sums exact for every group that the stored boundary
+labels allow (256 records of weight 2,047), so such a group reads weight
+16,383 and its position is divided by the exact sum (review finding F1.2-3,
+directed run `group_weight`, which fails on release 1.2). The specification
+also bounds the drift between links at 7 events, counting each extra event of
+a split frame as well as each lost event (finding F1.2-2).
+
+Release 1.2 mended five defects of release 1.1, each with a directed run:
 
 - A slice sends no record word of an event, its status word included, before
-  that event's boundary status word (F1.1-2).
+  that event's boundary status word (F1.1-2, run `slice_order`).
 - The closing rule follows the events that the tag check pairs or drops, so a
   run clear ends with every link after the same event and idle rises after
   any reset, split or lost frame, and no table load needs `rst_n` (F1.1-1,
-  F1.1-4). A start granted just before the clear is counted (F1.1-3).
+  F1.1-3, F1.1-4, runs `closing` and `tables`).
 - Energies never wrap: a saturated slice record reads 131,071, a group's
   energy is summed exactly and clamped to the 20-bit field with the saturated
   flag, and a cluster with a saturated record reads 524,287, so the most
-  energetic cluster is sent, and first (F1.1-5).
+  energetic cluster is sent, and first (F1.1-5, run `energy_range`).
 - `scan_en` is a free input in the shift mode of both levels, timed at the
   10 ns period against both clocks at SS and FF, in sign-off and in flat
   timing (F1.1-6).
 
-Each defect has a directed testbench run that fails on release 1.1 and passes
-on 1.2 (`slice_order`, `closing`, `energy_range` and the `tables` run's
-recovery rounds). The slice keeps the outline, pins, pin order and memory
-places of release 1.1; its outline is now a setting of the flow, since the new
-netlist would derive one site column less. The metal-only stage and the ECO
+The slice keeps the outline, pins, pin order and memory places of release
+1.1; its outline is a setting of the flow. The metal-only stage and the ECO
 targets of earlier releases stay in the tree but are not part of `make
 signoff` or CI: the ECO targets (`eco/eco.mk`, `signoff/cfe_slice_eco.toml`,
 `signoff/cfe_top_eco.toml`) ran at commit `63f503b` (R1) and, with no patch,
 at `f506684` (E3), and the metal-only stage with its rehearsal
 (`eco/metal/rehearsal.edits`, `signoff/cfe_slice_metal.toml`) at commit
-`1d74404` on layout S20 (M1s). Neither was run on the layouts of release 1.2.
+`1d74404` on layout S20 (M1s). Neither was run on the layouts of releases 1.2
+and 1.3.
 
 ## Targets and results
 
 Each figure names the run that made it; the run table and records are in
-`runs/`. R4-S is the whole sign-off of the slice in the release run R4 and
-R4-T3 that of the top on R4's build (`runs/release_04_make_signoff.rst`),
-both with `--record`; "flat" is the flat timing across both levels in R4-T3's
-make (`make flat-timing`). Layouts S21 and T32 are the ones signed off. The last column is release 1.1 (R3, layouts
-S20 and T29).
+`runs/`. R6-S and R6-T are the whole sign-offs of the slice and the top in
+the release run R6 (`runs/release_05_make_signoff.rst`), under the release
+bars; "flat" is the flat timing across both levels in R6's make (`make
+flat-timing`). Layouts S21 and T33 are the ones signed off. The last column
+is release 1.2 (R4, layouts S21 and T32).
 
-| target | specification | release 1.2 | release 1.1 (R3) |
+| target | specification | release 1.3 | release 1.2 (R4) |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | slice +41.9 ps (R4-S); top +12.4 ps (R4-T3); flat +18.0 ps | slice +35.0 ps, top +5.4 ps, flat +13.7 ps |
-| hold, worst corner | met | slice +12.6 ps (R4-S); top +6.6 ps (R4-T3); flat +6.6 ps at FF | slice +9.5 ps, top +10.8 ps, flat +10.5 ps |
-| scan shift at 100 MHz, `scan_en` tree | timed in every mode | met against `clk` and `hclk` at SS and FF in both levels' sign-off and in flat timing; worst flat hold +81.7 ps at FF (R4-T3) | held constant in every mode, so not timed |
-| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of R4-S, R4-T3) | 701.9 cycles |
-| slice size | 26,000 cells estimated; the size check allows 78,000 | 34,867 cells, buffers and ties aside (R4-S) | 34,934 |
-| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,361 cells synthesized, slices and buffers aside (R4-T3) | 40,842 |
-| spare cells | about 1% of each level | unchanged: 30 islands in the slice (37,400 placed cells, S21), 37 at the top (48,602, T32) | the same islands |
-| top scan chains | within 10% of their mean, same ports | chains 0 to 8 of 8,800 or 8,801 flops, chain 9 of 180 (`make scan-check` in R4-T3) | 8,787 or 8,788, chain 9 of 180 |
+| core clock, setup at SS with OCV | 1.0 GHz | slice +41.9 ps (R6-S); top +11.0 ps (R6-T); flat +11.8 ps | slice +41.9 ps, top +12.4 ps, flat +18.0 ps |
+| hold, worst corner | met | slice +12.6 ps (R6-S); top +4.0 ps (R6-T); flat +5.9 ps at FF | slice +12.6 ps, top +6.6 ps, flat +6.6 ps |
+| scan shift at 100 MHz, `scan_en` tree | timed in every mode | met against `clk` and `hclk` at SS and FF in both levels' sign-off and in flat timing; worst flat hold +74.1 ps at FF (R6) | worst flat hold +81.7 ps |
+| event time at 10% occupancy | 300 + 1024 / L = 812 cycles (L = 2) | 701.9 cycles (bench of R6-S, R6-T) | 701.9 cycles |
+| slice size | 26,000 cells estimated; the size check allows 78,000 | 34,867 cells, buffers and ties aside (R6-S) | 34,867 |
+| top's own logic | 14,000 cells estimated; the size check allows 42,000 | 41,705 cells synthesized, slices and buffers aside (R6-T) | 41,361 |
+| spare cells | about 1% of each level | 30 islands in the slice (S21), 37 at the top (49,054 placed cells, T33) | the same islands |
+| top scan chains | within 10% of their mean, same ports | chains 0 to 8 of 8,806 flops, chain 9 of 180 (`make scan-check` in R6) | 8,800 or 8,801, chain 9 of 180 |
 | macros | 80 | 80 | 80 |
-| SLVT share | at most 25% | slice 0%, top 14.9% (T32, R4-T3) | slice 0%, top 13.8% |
-| slice outline | 52% starting utilization, at most 20,380 um2 | 175.392 x 113.4 um = 19,889 um2, kept; 51.8% of the new netlist (R4-S) | the same outline |
-| channels between slices | at most 12 um | 9.936 um (R4-T3) | 9.936 um |
-| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; launch window -15.7 to +18.0 ps (flat, R4-T3) | -18.4 to +13.7 ps |
-| growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run (R4-S, R4-T3) | the same |
-| table load against an event start | no event reads a table being loaded | proved (`make proof-tables`, abc pdr, R4) and checked by the bench's table-load rounds and monitor | the same |
-| run clear | every link stops after the same event, idle rises | after resets, split and lost frames too (run `closing`, R4-S, R4-T3) | not after a dropped event (F1.1-1, F1.1-4) |
-| most energetic clusters | the 16 most energetic are sent | no energy wraps; a saturated or clamped cluster ranks first (run `energy_range`) | wrapped beyond 18 and 20 bits (F1.1-5) |
-| clock balance across the slice ports | 50 ps (physical plan) | 9.6 ps at SS, 6.0 ps at FF (flat, R4-T3) | 14.7 ps, 6.5 ps |
-| static IR drop, slice | 1.0% | 0.96% (6.7 mV) at the top's landings (R4-S) | 0.96% |
-| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.60 mW (R4-T3) | 1.73% |
-| power at TT | -- | slice 64.60 mW (R4-S), top with slices 527.0 mW (R4-T3) | slice 64.58 mW, top 526.7 mW |
-| DRC, LVS | no class beyond a stock block's | 0 violations and LVS clean at both levels (R4-S, R4-T3) | 0, clean |
-| coverage of lines and branches | 90% | slice 99.2% and 98.6% (R4-S); top 99.0% and 97.3% (R4-T3) | slice 99.2% and 98.6%, top 99.0% and 97.4% |
-| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 16 of 20 (R4-S); top 27 of 30 and 20 of 20 (R4-T3) | slice 28 of 30 and 15 of 20, top 26 of 30 and 20 of 20 |
-| equivalence with the RTL | proved | both levels (`make equivalence-slice` in R4; equiv and rtl in R4-S and R4-T3) | both levels |
+| SLVT share | at most 25% | slice 0%, top 12.4% (7,380 of 59,421 cells, T33, R6) | slice 0%, top 14.9% |
+| slice outline | 52% starting utilization, at most 20,380 um2 | 175.392 x 113.4 um = 19,889 um2; 51.8% of the netlist (R6-S) | the same outline |
+| channels between slices | at most 12 um | 9.936 um (R6) | 9.936 um |
+| ingress, pin to first flop | 350 ps | inputs land in port registers through buffers only; launch window -5.9 to +11.8 ps (flat, R6) | -15.7 to +18.0 ps |
+| growth loop, pop to write-back | 7 cycles | assertion holds in every testbench run (R6-S, R6-T) | the same |
+| table load against an event start | no event reads a table being loaded | proved (`make proof-tables`, abc pdr, R6) and checked by the bench's table-load rounds and monitor | the same |
+| run clear | every link stops after the same event, idle rises | after resets, split and lost frames too (run `closing`, R6-S, R6-T) | the same |
+| most energetic clusters | the 16 most energetic are sent | no energy wraps; a saturated or clamped cluster ranks first (run `energy_range`) | the same |
+| group weight and position | weight sum saturating at 16383, positions by the exact sum | exact for 256 records of weight 2,047 (run `group_weight`) | wrapped beyond 128 such records (F1.2-3) |
+| clock balance across the slice ports | 50 ps (physical plan) | 28.3 ps at SS, 11.4 ps at FF (flat, R6) | 9.6 ps, 6.0 ps |
+| static IR drop, slice | 1.0% | 0.96% (6.7 mV) at the top's landings (R6-S) | 0.96% |
+| static IR drop, top | 2.0% | 1.73% (12.1 mV) at the bump plan, slices at 64.60 mW (R6-T) | 1.73% |
+| power at TT | -- | slice 64.60 mW (R6-S), top with slices 526.8 mW (R6-T) | slice 64.60 mW, top 527.0 mW |
+| DRC, LVS | no class beyond a stock block's | 0 violations and LVS clean at both levels (R6-S, R6-T) | 0, clean |
+| coverage of lines and branches | 90% | slice 99.2% and 98.6% (R6-S); top 99.0% and 97.4% (R6-T) | slice 99.2% and 98.6%, top 99.0% and 97.3% |
+| drawn mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 16 of 20 (R6-S); top 27 of 30 and 20 of 20 (R6-T) | the same |
+| equivalence with the RTL | proved | both levels (`make equivalence-slice` in R6; equiv and rtl in R6-S and R6-T) | both levels |
 
 ## What is closed and what is open
 
-Closed in release 1.2: review findings F1.1-1 to F1.1-6 in the RTL, the
-constraints, the model, the cases and the documents, each with a directed
-run that fails on release 1.1 (`doc/design_review.rst`); a review of the
-revised closing and energy rules, whose medium finding (the rank of a
-saturated cluster, F1.2-1) is mended; the scan trace of the own checks,
-which now follows the repair inverters on a chain's tail; the sign-off of
-both levels and the own checks in R4.
+Closed in release 1.3: review finding F1.2-3 in the RTL, the specification
+and the review table, with the directed run `group_weight`; the bound on the
+drift between links in the specification (F1.2-2, outside the specified
+input); one clean `make signoff` of the release commit under the release
+bars, after the record of the exceptions' coverage was renewed (R5, R6).
 
 Open, each with its cause:
 
-- R4 and R4-T3 recorded their figures (`--record`) because the revision
-  moved them past the record check's 2%, and the top's sign-off ran again on
-  R4's build after two fixes. A single clean `make signoff` of the release
-  commit under the release bars, on the renewed record, is still to be made.
 - The table-load proof keeps the real ingress and bridge but leaves the
   slices, the merge, the tag check's decisions and the other idle terms
   free, assumes `hclk` at most half the `clk` rate and `rst_n` only at the
   start (`runs/top_14_table_load.rst`).
 - A link that stops sending for good while another link holds an event keeps
   idle low until `rst_n` (specification, Run and closing).
-- Finding F1.2-3 of the review is listed without a fix: a group of more
-  than 128 nodes at the largest weight overflows the boundary merge's
-  weight sum.
 - No logic change has been taken through the spare cells, and the metal-only
-  stage has not been run on S21.
+  stage has not been run on S21 or T33.
 - The west margin's VDD M6 straps have no M9 above them and are fed through
   the band (physical plan, power grid).
 - Surviving mutants, argued in `runs/top_12_mutants.rst` and
-  `runs/top_14_table_load.rst`: at the top 2 (the accumulator's clock-gate enable), 7 (the label-valid register without reset) and 19 (the reset synchronizer) of the whole draw (R4-T3); in the slice's draw 7 and
-  18 of the whole draw and 99, 100, 106 and 108 of the control draw (R4-S),
+  `runs/top_14_table_load.rst`: at the top 2 (the accumulator's clock-gate enable), 7 (the label-valid register without reset) and 19 (the reset synchronizer) of the whole draw (R5-T, R6-T); in the slice's draw 7 and
+  18 of the whole draw and 99, 100, 106 and 108 of the control draw (R5-S, R6-S),
   among them 108 (`tbl_ready` held at 1), which the closing ingress makes
   equivalent under the top's protocol; no test catches it.
 - One known difference from a flat clustering, stated in the specification
   (boundary merge): 1.06 counts of energy lost per event on average at 10%
   occupancy, 9 of 979 events affected (`model/flat_difference.py`, rerun
   with the model of release 1.2, the same figures).
-- CI aims at 20 minutes and took 1,232 s in a clean clone after R3
-  (`runs/ci_05_clean_clone.rst`); the bench of release 1.2 takes some 75 s a
-  pass against about 45 s, which lengthens the top's mutant check. No clean
-  clone of release 1.2 has been timed.
+- CI aims at 20 minutes. It took 1,232 s in a clean clone after R3
+  (`runs/ci_05_clean_clone.rst`) and 981 s in the landing check of release
+  1.2's last commit, as that check reported it. The bench takes some 78 s a
+  pass (77.6 s of RTL simulation in R5-T) against the sign-off's 40 s, which
+  lengthens the mutant check. No clean clone of release 1.3 has been timed.
 
 ## Release
 
 | release | commit | signed off by | what it holds |
 |---|---|---|---|
+| 1.3 | `e926367` | R6: `make signoff` from a clean checkout under the release bars, both levels `SIGNOFF PASS` (`runs/release_05_make_signoff.rst`) | group weight and position sums exact for 256 records |
 | 1.2 | `5b0f0ab` | R4: `make signoff` from a clean checkout of `e4d5435` with `--record`, slice `SIGNOFF PASS`; R4-T3: the top rebuilt and signed off on R4's build after two fixes (`runs/release_04_make_signoff.rst`) | slice port order, the closing rule by the tag check's decisions, energies that never wrap, `scan_en` timed in shift |
 | 1.1 | `f506684` | R3: `make signoff` from a clean checkout under the release bars, both levels `SIGNOFF PASS` (`runs/release_03_make_signoff.rst`) | the seed rule in the RTL, the closing ingress, spare cells, balanced top scan |
 | 1.0 | `63f503b` | R1: `make signoff` from a clean checkout, the closed levels and the ECO levels under the release bars (`runs/release_01_make_signoff.rst`) | the closed design and the late change as an ECO on its routed slice |
 
 Each release stays buildable from its commit: its `make signoff` reads only
-that checkout. R2 (`runs/release_02_make_signoff.rst`), on `b02bbc2`, signed
+that checkout. R5, on `3373886`, passed every check of both levels but the
+top's record of the endpoints that the exceptions cover, which the revision's
+50 new flops raise; `e926367` renews that figure. R2 (`runs/release_02_make_signoff.rst`), on `b02bbc2`, signed
 off the slice but failed the top's equivalence and RTL checks on layout T28;
 T29 moved the top's scan segments behind the slices. A first start of R4 on
 `80b8d82` was stopped when the scan trace reported a chain that the shift
