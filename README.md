@@ -121,11 +121,10 @@ Open, each with its cause:
   (boundary merge): 1.06 counts of energy lost per event on average at 10%
   occupancy, 9 of 979 events affected (`model/flat_difference.py`, rerun
   with the model of release 1.2, the same figures).
-- CI aims at 20 minutes. It took 1,232 s in a clean clone after R3
-  (`runs/ci_05_clean_clone.rst`) and 981 s in the landing check of release
-  1.2's last commit, as that check reported it. The bench takes some 78 s a
-  pass (77.6 s of RTL simulation in R5-T) against the sign-off's 40 s, which
-  lengthens the mutant check. No clean clone of release 1.3 has been timed.
+- The bench takes some 75 s a pass (73.5 s of RTL simulation in R6-T)
+  against the 40 s that the sign-off command's guide gives, which lengthens
+  the mutant check. CI still passed in 921 s in a clean checkout of release
+  1.3 (`runs/ci_06_clean_clone.rst`), inside its 20 minutes.
 
 ## Release
 
