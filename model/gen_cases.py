@@ -1083,6 +1083,78 @@ def group_weight():
     }
 
 
+# cases of the fold
+
+FOLD_SITES = [cell_at(row, col) for row in range(2, 30, 2) for col in range(2, 30, 2)]
+
+# root of each label, by event and slice
+FOLD_ROOTS = [
+    {1: list(range(13)) + [7, 3, 11, 1, 9, 5, 12, 2, 10, 4, 8, 6],
+     6: [0, 1, 2, 2, 1]},
+    {1: [0, 1, 1, 3, 3],
+     6: list(range(13)) + [4, 9, 1, 12, 6, 2, 11, 7, 3, 10, 5, 8]},
+    {1: [0, 1, 2, 1, 4, 4, 2],
+     3: [0, 1, 1],
+     6: [0, 1, 2, 3, 3, 1, 2, 7, 7]},
+    {1: [0, 1, 2, 3, 4, 5, 3, 5, 1, 4, 2],
+     3: [0, 1, 2, 2],
+     6: [0, 1, 1, 3, 4, 4, 3]},
+]
+
+
+def spoken_list(numbers):
+    words = [str(n) for n in numbers]
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
+def fold_text(roots):
+    folded = [label for label, root in enumerate(roots) if root != label]
+    if len(folded) > 2 and folded[-1] - folded[0] == len(folded) - 1:
+        labels = "labels %d to %d" % (folded[0], folded[-1])
+    else:
+        labels = "label%s %s" % ("s" if len(folded) > 1 else "", spoken_list(folded))
+    return "%s fold%s into %s" % (labels, "" if len(folded) > 1 else "s",
+                                  spoken_list(roots[label] for label in folded))
+
+
+def fold_roots():
+    rng = random.Random(1011)
+    recips = [ENERGY_RECIP] * SECTOR_CELLS
+    events = []
+    changes = []
+    lines = []
+    used = [0] * m.SLICES
+    for n, design in enumerate(FOLD_ROOTS):
+        event = Event(recips)
+        for k, roots in sorted(design.items()):
+            sites = FOLD_SITES[used[k]:used[k] + len(roots)]
+            used[k] += len(roots)
+            for site, energy in zip(sites, rng.sample(range(300, 3000), len(roots))):
+                event.raw(k, site // m.SIDE, site % m.SIDE, energy)
+            for label, root in enumerate(roots):
+                assert roots[root] == root and root <= label, (n, k, label)
+                if root != label:
+                    changes.append((k, 0x400 | sites[label], m.pack_neighbor_word([sites[root]])))
+            lines.append("  event %d, slice %d: %s." % (n, k, fold_text(roots)))
+        events.append(event.energies)
+    sent = [sum(len(set(roots)) for roots in design.values()) for design in FOLD_ROOTS]
+    return {
+        "about": "Folds into roots other than label 0, with neighbor words written for the "
+                 "purpose. Reciprocal noise 0x0100 (1/16) on every cell. The cells are lone seeds "
+                 "of 300 to 2,999 counts on even rows and columns from 2 to 28, clear of the "
+                 "slice edges, and take their labels in row order. A seed that is not a root "
+                 "names only the seed of its root in its neighbor word, so its label merges into "
+                 "that root. Label 0 stands alone in every slice event, each root takes one "
+                 "label, and a label folded in two events of a slice in a row has a new root.\n"
+                 + "\n".join(lines) + "\n"
+                 "Every record is sent as a cluster of its own, %s clusters in the four events."
+                 % spoken_list(sent),
+        "phases": [(ev.table_writes(recips, NEIGHBORS) + sorted(changes), streams_for(events))],
+        "slices": [(n, k, len(roots), 0) for n, design in enumerate(FOLD_ROOTS)
+                   for k, roots in design.items()],
+    }
+
+
 CASES = {
     "workload": workload,
     "full": full,
@@ -1099,6 +1171,7 @@ CASES = {
     "seed_edge": seed_edge,
     "energy_range": energy_range,
     "group_weight": group_weight,
+    "fold_roots": fold_roots,
 }
 
 

@@ -990,3 +990,74 @@ def test_group_weight_beyond_128_records():
     assert (fields["weight"], fields["saturated"]) == (m.OUT_WEIGHT_LIMIT, 1)
     assert (fields["col"], fields["row"]) == (col, row)
     assert (fields["slice"], fields["label"]) == (0, 0)
+
+
+def fold_runs(roots):
+    runs = [[]]
+    for label, root in enumerate(roots):
+        if root != label:
+            runs[-1].append(label)
+        elif runs[-1]:
+            runs.append([])
+    return [run for run in runs if run]
+
+
+def test_fold_roots_beyond_label_0():
+    _, sector = case_sector("fold_roots")
+    assert len(sector.events) == len(gen.FOLD_ROOTS) == 4
+    before = {}
+    longest = []
+    shorter = []
+    for event, design in zip(sector.events, gen.FOLD_ROOTS):
+        clusters = {}
+        for k, result in enumerate(event.slices):
+            # every lit cell is a seed that opens its own label, in cell order
+            seeds = [cell for cell in range(m.CELLS) if result.classes[cell] == m.SEED]
+            assert result.labels_used == len(seeds) and result.flags == 0
+            assert not result.boundary and not result.dropped
+            roots = [result.cell_root[cell] for cell in seeds]
+            assert roots == design.get(k, [])
+            folded = [label for label, root in enumerate(roots) if root != label]
+            assert folded or k not in design
+            targets = [roots[label] for label in folded]
+            assert 0 not in targets and len(set(targets)) == len(targets)
+            assert roots.count(0) == (1 if roots else 0)
+            assert [record.label for record in result.records] == sorted(set(roots))
+
+            # a root left from the slice's previous event would be wrong for every label
+            for label in folded:
+                assert before.get((k, label)) != roots[label]
+            before = {key: root for key, root in before.items() if key[0] != k}
+            before.update(((k, label), roots[label]) for label in folded)
+
+            for run in fold_runs(roots):
+                if len(run) >= 12:
+                    longest.append((event.tag, k, [roots[label] for label in run]))
+                else:
+                    shorter.append(len(run))
+            for record in result.records:
+                clusters[(k, record.label)] = (m.to_signed(record.energy, 18), record.weight,
+                                               256 * (k % 4) + record.col,
+                                               256 * (k // 4) + record.row)
+
+        # every record is a cluster of its own and is sent unchanged
+        energies = [fields[0] for fields in clusters.values()]
+        assert len(set(energies)) == len(energies)
+        words = [data for data, last in event.words if not last]
+        assert len(words) == len(clusters) <= m.OUTPUT_CLUSTERS
+        for word in words:
+            fields = output_fields(word)
+            assert (fields["energy"], fields["weight"], fields["col"], fields["row"]) == \
+                clusters.pop((fields["slice"], fields["label"]))
+            assert fields["saturated"] == 0
+        assert not clusters
+        status, last = event.words[-1]
+        assert last == 1
+        assert status == event.tag | len(words) << 4 | len(words) << 9
+
+    # two runs of 12 folds in a row, each root once and out of order
+    assert [(tag, k) for tag, k, _ in longest] == [(0, 1), (1, 6)]
+    for _, _, targets in longest:
+        assert len(targets) == len(set(targets)) == 12
+        assert targets != sorted(targets)
+    assert min(shorter) == 1 and max(shorter) < 12
