@@ -42,7 +42,7 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=directed",
-      "+test=seed_grown,seed_negative,seed_edge,energy_range,group_weight"
+      "+test=seed_grown,seed_negative,seed_edge,energy_range,group_weight,fold_roots"
     ]
   },
   "spec": "doc/specification.rst",
