@@ -100,6 +100,12 @@ drift between links in the specification (F1.2-2, outside the specified
 input); one clean `make signoff` of the release commit under the release
 bars, after the record of the exceptions' coverage was renewed (R5, R6).
 
+The bench's last run list holds the directed case `fold_roots`, whose
+merged sets fold into roots other than label 0, so a slice that folds a label
+into the wrong root fails it (`runs/top_17_fold_roots.rst`). The case came
+after release 1.3 and runs in CI at both levels, but has not been through a
+whole sign-off.
+
 Open, each with its cause:
 
 - The table-load proof keeps the real ingress and bridge but leaves the
