@@ -129,8 +129,9 @@ Open, each with its cause:
   with the model of release 1.2, the same figures).
 - The bench takes some 75 s a pass (73.5 s of RTL simulation in R6-T)
   against the 40 s that the sign-off command's guide gives, which lengthens
-  the mutant check. CI still passed in 921 s in a clean checkout of release
-  1.3 (`runs/ci_06_clean_clone.rst`), inside its 20 minutes.
+  the mutant check. CI passed in 1,106 s in a clean clone of `a4abc5a`,
+  with the fold case, inside its 20 minutes, where the sign-off command read
+  143 s of bench runs at the top (`runs/ci_07_clean_clone.rst`).
 
 ## Release
 
